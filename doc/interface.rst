@@ -1,0 +1,366 @@
+..
+   ==========================================================================
+   interface.rst : ports, registers and partition interfaces
+   ==========================================================================
+
+==========================================
+Probe Engine Interface
+==========================================
+
+1 Conventions
+=============
+
+Every stream is valid/ready. A transfer happens at a rising edge of ``clk``
+at which both valid and ready are high. A source holds valid and its payload
+stable until the transfer. Every output of the engine comes from a register
+or from a register through a buffer. Every ready and valid output of the
+engine is low while the logic behind it is in reset.
+
+Times are in cycles of ``clk`` (909 ps) unless stated otherwise. Cycle n is
+the clock period that ends with edge n. A transfer "in cycle n" is sampled at
+the edge that ends cycle n.
+
+2 Top-level ports
+=================
+
+The top level, ``probe_engine``, has the ports below. Widths are in bits.
+
+2.1 Clocks, resets and test
+---------------------------
+
+The clock, reset and test ports are listed in the table below.
+
+=============== ===== ===== ==========================================================
+Port            Dir   Width Function
+=============== ===== ===== ==========================================================
+``clk``         in    1     Core clock, 909 ps
+``rst_n``       in    1     Core reset, active low, asynchronous to ``clk``
+``reg_rst_n``   in    1     Register reset, active low, asynchronous to ``clk``
+``reg_phase``   in    1     High in the ``clk`` cycle that ends with a ``reg_clk`` edge
+``scan_en``     in    1     Scan shift enable
+``test_mode``   in    1     Test mode; holds the ``reg_clk`` gate open
+``scan_in``     in    12    Scan chain inputs
+``scan_out``    out   12    Scan chain outputs
+=============== ===== ===== ==========================================================
+
+``reg_phase`` must be high in exactly every other ``clk`` cycle while the
+engine runs. In functional mode ``scan_en`` and ``test_mode`` are low.
+Scan chain k of the top passes through the partition given in section 5.
+
+2.2 Probe input (west edge)
+---------------------------
+
+One probe is a 64-bit key and a 32-bit row ID.
+
+================= ===== ===== ===============================================
+Port              Dir   Width Function
+================= ===== ===== ===============================================
+``probe_valid``   in    1     Probe offered
+``probe_ready``   out   1     Probe accepted at this edge if valid is high
+``probe_key``     in    64    Probe key
+``probe_row_id``  in    32    Row ID, returned with the result
+================= ===== ===== ===============================================
+
+``probe_ready`` is low while the core is in reset, while ``ENABLE`` is 0,
+while a flush is pending, and while the batcher's intake is full. It may
+fall at any edge; a probe offered while it is low simply waits.
+
+2.3 Bucket fetch (west edge)
+----------------------------
+
+The engine asks the flash-side fabric for a bucket with one fetch request.
+
+================== ===== ===== ==============================================
+Port               Dir   Width Function
+================== ===== ===== ==============================================
+``fetch_valid``    out   1     Fetch request offered
+``fetch_ready``    in    1     Fabric accepts the request
+``fetch_request``  out   64    Request word, format below
+================== ===== ===== ==============================================
+
+The request word holds the fields below.
+
+============ ======= ========================================================
+Bits         Field   Content
+============ ======= ========================================================
+[31:0]       page    Flash page of the bucket, ``TABLE_BASE`` + bucket number
+[58:32]      bucket  Bucket number (27 bits)
+[61:59]      slot    Slot of the bank that receives the bucket
+[63:62]      bank    Bank that receives the bucket (bucket number bits [1:0])
+============ ======= ========================================================
+
+The page field is a 32-bit sum and wraps. The fabric must return exactly 128
+beats for every accepted request, with ``bucket_bank`` and ``bucket_slot``
+equal to the request's bank and slot.
+
+2.4 Bucket data (west edge)
+---------------------------
+
+================== ===== ===== ==============================================
+Port               Dir   Width Function
+================== ===== ===== ==============================================
+``bucket_valid``   in    1     Beat offered
+``bucket_ready``   out   1     Beat accepted
+``bucket_data``    in    256   Two tuples
+``bucket_bank``    in    2     Bank of the bucket
+``bucket_slot``    in    3     Slot of the bucket
+================== ===== ===== ==============================================
+
+``bucket_ready`` is high whenever the core is out of reset. It depends on no
+bank and on no other input. A bucket is 128 beats in tuple order. Beat b
+(0 to 127) carries line b/4, tuples 2(b mod 4) and 2(b mod 4)+1. In each beat
+the even tuple is in bits [127:0] and the odd tuple in bits [255:128]. In
+each tuple the key is in the low 64 bits and the payload in the high 64 bits.
+Beats of one bucket come in order. Beats of different buckets may interleave
+in any way, in one bank or in several.
+
+A beat is dropped, and counted in ``BEAT_DROP_COUNT``, when:
+
+* its bank and slot have no fetch outstanding (no accepted fetch for that
+  bank and slot whose 128 beats have not all arrived), or
+* a core reset alone has left beats owed by the fabric (section 4 of the
+  specification), in which case every beat is dropped until the count of
+  owed beats is zero.
+
+2.5 Result output (east edge)
+-----------------------------
+
+================== ===== ===== ==============================================
+Port               Dir   Width Function
+================== ===== ===== ==============================================
+``result_valid``   out   1     Result offered
+``result_ready``   in    1     Host accepts the result
+``result_row_id``  out   32    Row ID of the probe
+``result_payload`` out   64    Payload of the matching build tuple
+================== ===== ===== ==============================================
+
+One result is returned for every probe whose key equals the key of a tuple in
+the line that the probe's hash selects, in the bucket that the probe's hash
+selects. Results leave in the order in which their probes were accepted.
+Probes that miss produce no result and are counted in ``MISS_COUNT``. Keys in
+one bucket are unique; where a line holds a key twice, the payload returned
+is undefined.
+
+No key value is reserved. A tuple position that holds no build tuple must
+hold a key whose hash selects another line or another bucket (an empty
+tuple). Such a key can never equal a probe key that reaches the line.
+
+2.6 Register interface (north edge)
+-----------------------------------
+
+An AXI4-Lite slave with a 12-bit address and 32-bit data, on ``reg_clk``.
+Every AXI input is sampled, and every AXI output changes, only at ``reg_clk``
+edges. ``axi_awprot`` and ``axi_arprot`` are not present: the engine has no
+protection levels.
+
+================== ===== ===== ==============================================
+Port               Dir   Width Function
+================== ===== ===== ==============================================
+``axi_awvalid``    in    1     Write address valid
+``axi_awready``    out   1     Write address ready
+``axi_awaddr``     in    12    Write address (byte)
+``axi_wvalid``     in    1     Write data valid
+``axi_wready``     out   1     Write data ready
+``axi_wdata``      in    32    Write data
+``axi_wstrb``      in    4     Write byte strobes
+``axi_bvalid``     out   1     Write response valid
+``axi_bready``     in    1     Write response ready
+``axi_bresp``      out   2     Write response, always OKAY (0)
+``axi_arvalid``    in    1     Read address valid
+``axi_arready``    out   1     Read address ready
+``axi_araddr``     in    12    Read address (byte)
+``axi_rvalid``     out   1     Read data valid
+``axi_rready``     in    1     Read data ready
+``axi_rdata``      out   32    Read data
+``axi_rresp``      out   2     Read response, always OKAY (0)
+================== ===== ===== ==============================================
+
+The slave takes one write and one read at a time. Write address and data may
+arrive in either order or together; the register is written when both have
+been taken, and the response follows at a later ``reg_clk`` edge. Address bits
+[1:0] are ignored. Byte strobes select the bytes written. A write to an
+address that holds no writable register is taken and ignored, with an OKAY
+response. A read of an address that holds no register returns 0. The ready
+outputs are low while the register domain is in reset.
+
+3 Registers
+===========
+
+The registers are listed below with their byte offsets and reset values.
+
+======= ================= ==== ========== ====================================
+Offset  Name              Type Reset      Content
+======= ================= ==== ========== ====================================
+0x000   ``CONTROL``       RW   0          [0] ENABLE, [1] FLUSH, [2] CLEAR
+0x004   ``TABLE_BITS``    RW   0          [4:0] log2 of the bucket count
+0x008   ``TABLE_BASE``    RW   0          [31:0] flash page of bucket 0
+0x00C   ``STATUS``        RO   --         [0] IDLE, [1] FLUSH_BUSY, [2] OWED, [3] CORE_RESET
+0x010   ``PROBE_COUNT``   RO   0          Probes accepted
+0x014   ``RESULT_COUNT``  RO   0          Results transferred
+0x018   ``MISS_COUNT``    RO   0          Probes retired without a match
+0x01C   ``FETCH_COUNT``   RO   0          Fetch requests transferred
+0x020   ``BEAT_DROP_COUNT`` RO 0          Beats dropped
+======= ================= ==== ========== ====================================
+
+``CONTROL``
+   ENABLE lets the engine accept probes. Writing 1 to FLUSH asks for a
+   directory flush (section 4); FLUSH reads as 1 while the flush is pending.
+   Writing 1 to CLEAR zeroes the five counters; CLEAR reads as 0.
+
+``TABLE_BITS``
+   The bucket number is hash bits [31:5] masked to the low ``TABLE_BITS``
+   bits. Values from 27 to 31 all give the full 27 bits. Each accepted probe
+   keeps the value that was in force in the cycle in which it was accepted.
+
+``TABLE_BASE``
+   Added to the bucket number to form the page field of a fetch request.
+   The value at the time the fetch is issued is used, so it should change
+   only while the engine is idle.
+
+``STATUS``
+   IDLE is 1 when no accepted probe is in flight. FLUSH_BUSY is 1 while a
+   flush is pending. OWED is 1 while beats owed after a core reset are being
+   dropped. CORE_RESET is 1 while the core is in reset.
+
+Counters
+   Each is 32 bits, counts events of the core on ``clk``, wraps, and is
+   cleared by the core reset and by CONTROL.CLEAR. An event in the same
+   cycle as the clear is lost. A read returns the value at the ``reg_clk``
+   edge at which the read address is taken.
+
+4 Requests that meet
+====================
+
+The outcome where two requests meet on one address or resource is given
+below.
+
+================================= ===========================================
+Case                              Outcome
+================================= ===========================================
+Fill beat and lookup on one bank  The beat is written; the lookup waits one
+                                  cycle. ``bucket_ready`` stays high.
+Two probes of one bucket          Both hit the same resident copy; results
+                                  leave in probe order.
+Probe of a bucket being filled    The probe waits in its bank queue until the
+                                  128th beat is written, then looks up.
+Allocation against release        A slot released in cycle n is free for
+                                  allocation from cycle n+1. A slot whose
+                                  count is still above zero is never taken.
+Two allocations in one bank       One per cycle, in window order.
+AXI write against counter update  CLEAR wins; the event in that cycle is lost.
+AXI write against flush           A second FLUSH written while one is pending
+                                  is ignored.
+ENABLE cleared with probes queued Probes already accepted complete and return
+                                  their results. Only intake stops.
+TABLE_BITS written in traffic     Probes accepted before the write use the
+                                  old value, later ones the new value.
+Simultaneous read and write       Independent; a read of a register in the
+                                  reg_clk cycle of its write returns the old
+                                  value.
+================================= ===========================================
+
+5 Partition interfaces
+======================
+
+The two hardened partitions have the ports below. ``rst_n`` at a partition is
+the core reset after the top's synchronizer, active low and synchronous to
+``clk``. Dispatch, fill and result signals are registered on both sides of
+each partition boundary.
+
+5.1 ``probe_batcher``
+---------------------
+
+==================== ===== ===== ===============================================
+Port                 Dir   Width Function
+==================== ===== ===== ===============================================
+``clk``              in    1     Core clock
+``rst_n``            in    1     Synchronous core reset, active low
+``cfg_enable``       in    1     ENABLE, registered at the top
+``cfg_table_bits``   in    5     TABLE_BITS, registered at the top
+``cfg_table_base``   in    32    TABLE_BASE, registered at the top
+``cfg_flush``        in    1     One-cycle flush request
+``flush_busy``       out   1     Flush pending
+``idle``             out   1     No probe in the batcher
+``fetch_hold``       in    1     No fetch may be issued (owed beats)
+``probe_valid``      in    1     From the top port
+``probe_ready``      out   1     To the top port
+``probe_key``        in    64    From the top port
+``probe_row_id``     in    32    From the top port
+``fetch_valid``      out   1     To the top port
+``fetch_ready``      in    1     From the top port
+``fetch_request``    out   64    To the top port
+``order_valid``      out   1     One per accepted probe, in acceptance order
+``order_bank``       out   2     Bank of that probe
+``disp_valid``       out   1     Probe dispatched
+``disp_bank``        out   2     Bank
+``disp_key``         out   64    Key
+``disp_row_id``      out   32    Row ID
+``disp_line``        out   5     Line
+``disp_slot``        out   3     Slot in the bank
+``disp_gen``         out   1     Fill generation of the slot
+``disp_rob_addr``    out   7     Entry in the bank's reorder-buffer slice
+``release_valid``    in    4     One per bank: a lookup of that bank finished
+``release_slot``     in    12    Slot of each bank's release, 3 bits a bank
+``rob_credit``       in    4     One per bank: an entry of that slice retired
+``scan_en``          in    1     Scan shift enable
+``test_mode``        in    1     Test mode
+``scan_in``          in    2     Scan chain inputs
+``scan_out``         out   2     Scan chain outputs
+==================== ===== ===== ===============================================
+
+``cfg_enable`` and ``cfg_table_bits`` pass through the same number of
+registers from the register block, so a change reaches the batcher's input
+register in one cycle for both.
+
+5.2 ``probe_bank``
+------------------
+
+==================== ===== ===== ===============================================
+Port                 Dir   Width Function
+==================== ===== ===== ===============================================
+``clk``              in    1     Core clock
+``rst_n``            in    1     Synchronous core reset, active low
+``disp_valid``       in    1     Probe for this bank
+``disp_key``         in    64    Key
+``disp_row_id``      in    32    Row ID
+``disp_line``        in    5     Line
+``disp_slot``        in    3     Slot
+``disp_gen``         in    1     Fill generation
+``disp_rob_addr``    in    7     Entry in the bank's reorder-buffer slice
+``fill_valid``       in    1     Fill beat for this bank
+``fill_slot``        in    3     Slot of the beat
+``fill_data``        in    256   Two tuples
+``result_valid``     out   1     Lookup finished
+``result_hit``       out   1     A tuple matched
+``result_rob_addr``  out   7     Entry in the slice
+``result_row_id``    out   32    Row ID
+``result_payload``   out   64    Payload of the matching tuple, 0 on a miss
+``release_valid``    out   1     Lookup of a slot finished
+``release_slot``     out   3     Slot
+``scan_en``          in    1     Scan shift enable
+``test_mode``        in    1     Test mode
+``scan_in``          in    2     Scan chain inputs
+``scan_out``         out   2     Scan chain outputs
+==================== ===== ===== ===============================================
+
+The bank has no ready outputs. The batcher's reorder-buffer credits bound the
+probes in a bank to 128, the depth of its queue, and fill beats always have
+priority at the line store. ``release_valid`` is high in the same cycle as
+``result_valid``.
+
+5.3 Scan chains at the top
+--------------------------
+
+``scan_in[k]`` and ``scan_out[k]`` of the top connect as below. Until scan
+insertion every ``scan_out`` is driven low.
+
+========== ==========================================
+Chains     Connected to
+========== ==========================================
+1:0        Top-level registers
+3:2        ``u_batcher`` chains 1:0
+5:4        ``u_bank0`` chains 1:0
+7:6        ``u_bank1`` chains 1:0
+9:8        ``u_bank2`` chains 1:0
+11:10      ``u_bank3`` chains 1:0
+========== ==========================================

@@ -1,0 +1,371 @@
+..
+   ==========================================================================
+   specification.rst : probe engine design specification
+   ==========================================================================
+
+==========================================
+Probe Engine Specification
+==========================================
+
+1 Design
+========
+
+The probe engine is the probe unit of a bucketized hash join in a
+computational-storage SSD controller. It is built in ASAP7 for a core clock
+of 1.1 GHz (909 ps). Probes enter on the west edge, are hashed and sorted by
+bucket in the batcher, are looked up in one of four banks that hold
+build-table buckets in SRAM, and leave in probe order on the east edge.
+Buckets are fetched from flash over the west edge on demand.
+
+The build table sits in flash as 4 KB buckets. A bucket holds 256 tuples of a
+64-bit key and a 64-bit payload, as 32 lines of eight tuples. The hash of a
+key selects its bucket and its line.
+
+The design has two levels. The top, ``probe_engine``, contains one hardened
+``probe_batcher`` (``u_batcher``), four copies of the hardened ``probe_bank``
+(``u_bank0`` to ``u_bank3``), the crossbar, the reorder buffer and the register
+block. The design holds 50 SRAM macros.
+
+The ports and registers are specified in the interface document
+(Probe Engine Interface), which this document does not repeat.
+
+2 Units
+=======
+
+2.1 Level and macro plan
+------------------------
+
+The units, their level and their macros are listed below. Cell counts are
+the planned sizes; measured counts are in section 9.
+
+============================ ======== ============================== ======
+Unit                         Level    Macros                         Cells
+============================ ======== ============================== ======
+Input register and hash      batcher  none
+Probe buffer and free list   batcher  2 x fakeregfile_64x64
+Sort window                  batcher  none
+Slot directory, fetch issue  batcher  none
+Reorder-buffer allocator     batcher  none
+Batcher total                batcher  2                              19,000
+Dispatch input and queue     bank     2 x fakeregfile_128x64
+Fill                         bank     none
+Line store                   bank     8 x fakeram_256x128
+Compare and result           bank     none
+Bank total (each of four)    bank     10                             19,000
+Clock gate, resets, tracker  top      none
+Crossbar and spines          top      none
+Reorder buffer, retirement   top      8 x fakeregfile_128x64
+Register block               top      none
+Top own total                top      8                              13,000
+============================ ======== ============================== ======
+
+Every memory, clock gate and synchronizer is instantiated through a wrapper
+module (``pe_regfile_64x64``, ``pe_regfile_128x64``, ``pe_ram_256x128``,
+``pe_clock_gate``, ``pe_sync``).
+
+2.2 Hash
+--------
+
+The hash is CRC-32C (Castagnoli, reflected polynomial 0x82F63B78) of the
+eight key bytes, least significant byte first (``probe_key[7:0]`` first),
+each byte taken least significant bit first, with initial value 0xFFFFFFFF
+and the result inverted. This is the iSCSI checksum of the key stored in
+little-endian byte order. The check value of the ASCII string "123456789" is
+0xE3069283.
+
+The bucket number is hash bits [31:5] masked to ``TABLE_BITS`` bits. The
+line is hash bits [4:0]. The bank is bucket bits [1:0] and the bank-local
+tag is bucket bits [26:2]. The examples below fix the convention.
+
+====================== ============ ============ ==== ============== ====
+Key                    Hash         Bucket (27)  Line Bucket (10 b)  Bank
+====================== ============ ============ ==== ============== ====
+0x0123456789ABCDEF     0x65B0D823   0x32D86C1    3    705            1
+0x0000000000000000     0x8C28B28A   0x4614594    10   404            0
+0xFFFFFFFFFFFFFFFF     0x48674BC7   0x2433A5E    7    606            2
+====================== ============ ============ ==== ============== ====
+
+The hash is computed in two pipeline stages: the first folds the key's high
+32 bits, the second the low 32 bits with the first stage's remainder.
+
+2.3 Batcher
+-----------
+
+The batcher accepts at most one probe a cycle. Its stages are:
+
+#. Input register. Captures the probe with the ``TABLE_BITS`` value in force
+   in the cycle of acceptance. ``probe_ready`` comes from a register and is
+   high while a four-entry skid buffer behind the input register has room,
+   ``cfg_enable`` is 1, no flush is pending and the core is out of reset.
+#. Hash stage 1.
+#. Hash stage 2, bucket and line split with the captured table size.
+#. Allocation. Takes a reorder-buffer entry in the bank's slice (a 7-bit
+   tail counter per bank) if the bank has a credit, and a probe-buffer entry
+   from the free list. Writes key, row ID, line, bank and reorder-buffer
+   address into the probe buffer and sends ``order_valid`` with the bank.
+   The stage stalls while the bank has no credit or the buffer is full.
+#. Window insertion.
+#. Drain. The head entry leaves the window and its probe-buffer entry is
+   read.
+#. Directory and dispatch. The bucket is looked up in the bank's eight slots.
+   On a hit the slot's reference count rises by one. On a miss a slot with a
+   reference count of zero is taken (lowest index among slots not resident
+   first, then lowest index among resident slots), its tag is written, its
+   fill generation flips, its count becomes one, and a fetch for it is
+   queued. The probe leaves on the dispatch outputs with the slot and the
+   slot's generation after any flip. When no slot of the bank can be taken,
+   the drain stalls.
+
+A probe accepted in cycle n that finds the window empty, its bank with a
+credit and its bucket resident leaves on ``disp_valid`` in cycle n+7.
+
+Reorder-buffer credits start at 128 per bank and return one by one on
+``rob_credit``. A probe in a bank therefore always has a queue entry, so the
+banks need no flow control.
+
+Reference counts are eight bits and fall by one for each ``release_valid``
+of the slot. A count can rise and fall in one cycle.
+
+Fetch issue. A fetch enters an eight-entry fetch queue in the cycle in which
+its allocating probe leaves on ``disp_valid``, never before. The queue drives
+``fetch_request`` from a register. No fetch is offered while ``fetch_hold`` is
+high. The drain stalls while the fetch queue is full.
+
+2.4 Sort window
+---------------
+
+The window holds up to ``WINDOW_DEPTH`` entries (parameter, default 32, range
+16 to 64) of {sweep bit, bucket number, probe-buffer index, age}. Entries are
+kept sorted by {sweep bit, bucket number}, oldest first among equal keys. In
+one cycle the window can take one new entry and give up its head.
+
+A new entry is placed after every entry whose key is at most its own, found
+by comparing its key with every entry at once through the MSB-first
+parallel-prefix magnitude comparator described in "A 65nm Parallel Prefix
+High Speed Tree based 64-Bit Binary Comparator" (Section III), with two-bit
+groups. Entries behind the insertion point move one place toward the tail.
+
+Sweeps. The window records the bucket of the last drained entry of the
+current sweep. A new entry gets its sweep bit set when its bucket is at or
+below that bucket, or when the sweep is closed. The head therefore rises
+strictly in bucket order within a sweep. The sweep is closed once any entry
+has waited ``WINDOW_DEPTH`` drains (its age field saturates). When the head
+has its sweep bit set, or the window holds only such entries, the sweep ends:
+every sweep bit clears, the last-drained record is emptied and the sweep
+opens again.
+
+A probe leaves the window within 3 x ``WINDOW_DEPTH`` drains of its
+insertion: within ``WINDOW_DEPTH`` drains some entry saturates and the sweep
+closes, the closed sweep drains at most ``WINDOW_DEPTH`` - 1 entries, and in
+the next sweep the probe's age already holds the sweep closed, so at most
+``WINDOW_DEPTH`` - 1 entries drain ahead of it. The bound counts drains, so a
+drain stalled on allocation or fetch queue space stops it.
+
+2.5 Slot directory and flush
+----------------------------
+
+Each bank has eight slots of {valid, tag (25 bits), generation, reference
+count}. A slot is taken for a new bucket only when its count is zero, so no
+probe in flight ever refers to the slot's old contents. Its generation
+flips at every allocation, and every probe dispatched to the slot carries the
+generation. The bank flips its own copy when the 128th beat of a fill is
+written, and a probe waits in the bank queue until the two agree.
+
+Writing CONTROL.FLUSH asks the batcher to forget every resident bucket, for
+example before the first probe of a new build table. While the flush is
+pending ``probe_ready`` is low. Once the batcher is idle and every reference
+count is zero, all valid bits clear in one cycle and the flush ends.
+Generations are kept. Bucket numbers of the old table can never match again,
+so the new table's buckets are fetched.
+
+2.6 Bank
+--------
+
+Each bank holds eight slots of one bucket each. Tuple position t (0 to 7) of
+every line of every slot is in macro t at address {slot, line}, so one read
+returns a 1024-bit line.
+
+Dispatch input. A dispatched probe is captured in the bank input register.
+It goes to the line store straight from there when the queue is empty, its
+slot's generation agrees, and no fill beat is being written. Otherwise it
+enters the queue, 128 entries in two fakeregfile_128x64 macros, and the head
+of the queue looks up first. The queue never overflows (section 2.3).
+
+Fill. A beat captured in the fill input register is written in the next
+cycle into its two macros at {slot, line}, line and tuple pair from the
+slot's beat counter. A slot's counter counts 0 to 127 and wraps; at the
+wrap the slot's generation flips. Fill writes have priority over lookups.
+
+Compare. In the cycle after the read the eight keys are compared with the
+probe key and the payload of the matching tuple is selected into the compare
+register. The bank result register follows. ``result_payload`` is 0 on a
+miss.
+
+A lookup with an empty queue, a matching generation and no fill takes three
+cycles from ``disp_valid`` at the bank to ``result_valid``: bank input
+register, line-store read, compare register, bank result register.
+
+2.7 Top
+-------
+
+Clock. ``reg_clk`` is ``clk`` through the ``pe_clock_gate`` wrapper (an
+integrated clock gate) enabled by ``reg_phase`` or ``test_mode``.
+
+Resets. ``rst_n`` and ``reg_rst_n`` each enter a ``pe_sync`` synchronizer of
+two flops on their own clock and then one distribution register. Every other
+flop uses the distributed reset synchronously.
+
+Crossbar. The dispatch from the batcher is captured in the crossbar input
+register and passes the dispatch spine registers to the bank input register
+of its bank (section 5). Fill beats pass the bucket input register and fill
+spine registers with at least as many stages as the dispatch path to the same
+bank. Releases and results return through the return spine.
+
+Beat tracker. Counts the beats still owed by the fabric: 128 for each
+accepted fetch, less one for each beat accepted. It is cleared only by a full
+reset. It also keeps, for each of the 32 bank slots, whether a fetch is
+outstanding and how many beats have arrived.
+
+Reorder buffer. Slice k (two fakeregfile_128x64 macros, 128 entries of
+{hit, payload, row ID}) is written only by bank k at the entry that the
+batcher allocated. A valid bit per entry marks a written result. The order
+queue (512 entries of two bits) holds the bank of every accepted probe in
+acceptance order. Retirement looks at the bank at the head of the order
+queue and at that slice's head entry; when the entry is valid it retires it
+in one cycle, emits a result on a hit, drops a miss, and returns one credit
+for the slice. Retirement sustains one result a cycle.
+
+Register block. An AXI4-Lite slave on ``reg_clk``. ENABLE and TABLE_BITS pass
+one ``clk`` register at the top on their way to the batcher. Event counters
+count on ``clk`` in the core.
+
+3 Lookup latency
+================
+
+The lookup latency runs from the crossbar input register to the edge at
+which the reorder-buffer macro writes the result. It is 8 cycles at every
+bank, within the specification's bound of 10. The probe path runs west to
+east, so the dispatch and return distances add to the same total for every
+bank. The west banks (0 and 2) take dispatch from the first spine register
+and return through one return spine register; the east banks (1 and 3) take
+dispatch from the second spine register and return directly.
+
+The edges of the lookup path are listed below.
+
+====== =================================== ===================================
+Edge   West bank (0, 2)                    East bank (1, 3)
+====== =================================== ===================================
+0      Crossbar input register             Crossbar input register
+1      Dispatch spine register, west       Dispatch spine register, west
+2      Bank input register                 Dispatch spine register, east
+3      Line-store read                     Bank input register
+4      Compare register                    Line-store read
+5      Bank result register                Compare register
+6      Return spine register, east         Bank result register
+7      Reorder-buffer write register       Reorder-buffer write register
+8      Reorder-buffer macro write          Reorder-buffer macro write
+====== =================================== ===================================
+
+End to end, a probe accepted in cycle n that finds the window empty, its
+bucket resident, its bank queue empty and the result sink ready has
+``result_valid`` high in cycle n+18: seven cycles in the batcher, the eight
+cycles above starting in cycle n+8, and three cycles of retirement after the
+macro write in cycle n+15. The testbench derives the lookup latency of a bank
+as the end-to-end latency less 10.
+
+4 Resets
+========
+
+4.1 What each reset does
+------------------------
+
+``rst_n`` alone resets the core: the batcher, the banks, the crossbar, the
+reorder buffer and the counters. Probes in flight are dropped and the
+directory forgets every resident bucket. The registers keep their values.
+The beat tracker keeps its count of owed beats; while it is not zero after a
+core reset, every beat is dropped and no fetch is issued (``fetch_hold``).
+The slot states of the tracker are cleared.
+
+``reg_rst_n`` alone returns the registers to their reset values, which
+disables the engine. Probes already accepted complete with the table size
+they were accepted with, and their results leave. A pending flush request in
+the register block is cancelled, but a flush that has reached the batcher
+completes.
+
+Both together, overlapping for the minimum length below, are a full reset:
+the beat tracker is cleared as well. The fabric is assumed to be reset with
+the engine.
+
+Every port behind a domain in reset deasserts its ready and valid outputs
+from the third ``clk`` edge after the reset pin falls.
+
+4.2 Minimum lengths
+-------------------
+
+``rst_n`` must be low for at least 4 ``clk`` cycles. Two cycles cover the
+synchronizer, one the distribution register, and one cycle of asserted
+synchronous reset clears every core flop, including every pipeline and
+handshake register. ``reg_rst_n`` must be low for at least 4 ``reg_clk``
+cycles (8 ``clk`` cycles) for the same reason on the register clock. A full
+reset needs both low together for at least 8 ``clk`` cycles.
+
+The first transfer after a reset can take place in the fourth ``clk`` cycle
+after ``rst_n`` rises, or the fourth ``reg_clk`` cycle after ``reg_rst_n``
+rises.
+
+5 Clocks and modes
+==================
+
+``clk`` has a period of 909 ps. ``reg_clk`` is ``clk`` divided by two through
+the clock gate, defined as a generated clock on the gate output. Its phase is
+set by ``reg_phase`` from the chip's clock controller, so neither reset stops
+or shifts it. Paths between ``clk`` and ``reg_clk`` are timed as synchronous.
+
+The two modes are ``func`` (``clk`` 909 ps, ``reg_clk`` 1818 ps) and
+``scan_shift`` (``clk`` 5 ns, ``scan_en`` and ``test_mode`` high, ``reg_clk``
+equal to ``clk``).
+
+6 Floorplan
+===========
+
+The top outline is about 520 x 320 um, 1.6:1 with the long axis west to east.
+The banks stand in two rows of two, with the crossbar spine, about 35 um
+wide, between the rows. Banks 0 and 1 are placed R0 in the north row with
+their pins on their south edge; banks 2 and 3 are placed MX in the south row,
+so the same abstract and pin order face the spine at all four places. In
+every bank the dispatch and fill pins are in the west part of that edge and
+the result pins in the east part. The batcher is in the west column, centred
+on the spine, with the probe and fetch ports on its west edge. The reorder
+buffer and register block are in the east column, with the result ports on
+the east edge at the spine and the AXI and ``reg_phase`` ports on the north
+edge above the east column. Plain channels between partitions are at most
+12 um wide.
+
+Inside a bank the eight 256x128 macros (16.72 x 84 um, pins on one vertical
+edge on M4) stand in one row along the edge away from the spine, in mirrored
+pairs so that each pair shares a vertical channel for two key compares
+beside the read-data pins. The queue macros and the fill, input and result
+logic are in a band along the spine edge.
+
+7 Power
+=======
+
+The partitions route signals on M1 to M6 and bring their supply pins out on
+M6. The top routes signals on M1 to M7 and carries its mesh on M8 and M9. The
+IR-drop limit of 3% per rail is shared as 2% to the top and 1% to each
+partition. Macros are taken at 4 mW for each 256x128 and 2 mW for each
+two-port macro, about 164 mW in all.
+
+8 Verification
+==============
+
+The reference model (``model/pe_model_pkg.sv``) computes the hash, bucket and
+line of a key and the expected result of a probe against a build table. The
+top-level testbench checks every result against it. The Murphi models in
+``model/`` check the slot protocol and the directory pipeline.
+
+9 Sizes
+=======
+
+Measured cell counts are entered here after the first synthesis of each
+level.

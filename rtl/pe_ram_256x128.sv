@@ -1,0 +1,23 @@
+// ============================================================================
+// pe_ram_256x128.sv : line-store SRAM wrapper, 256 x 128
+// ============================================================================
+
+module pe_ram_256x128 (
+  input  logic         clk,
+  input  logic         enable,
+  input  logic         write,
+  input  logic [7:0]   addr,
+  input  logic [127:0] write_data,
+  output logic [127:0] read_data
+);
+
+  fakeram_256x128 u_macro (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (addr),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule
