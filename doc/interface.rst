@@ -346,7 +346,8 @@ Port                 Dir   Width Function
 The bank has no ready outputs. The batcher's reorder-buffer credits bound the
 probes in a bank to 128, the depth of its queue, and fill beats always have
 priority at the line store. ``release_valid`` is high in the same cycle as
-``result_valid``.
+``result_valid``. The other result and release outputs are undefined while
+``result_valid`` is low.
 
 5.3 Scan chains at the top
 --------------------------

@@ -201,9 +201,15 @@ probe key and the payload of the matching tuple is selected into the compare
 register. The bank result register follows. ``result_payload`` is 0 on a
 miss.
 
-A lookup with an empty queue, a matching generation and no fill takes three
-cycles from ``disp_valid`` at the bank to ``result_valid``: bank input
-register, line-store read, compare register, bank result register.
+A lookup with an empty queue, a matching generation and no fill passes four
+registers: the bank input register, the line-store read, the compare register
+and the bank result register. A probe with ``disp_valid`` high at the bank in
+cycle c therefore has ``result_valid`` high in cycle c+4, and the bank
+sustains one lookup a cycle.
+
+A probe that waits for its generation blocks every later probe of the bank,
+because the queue head looks up first. Every fill beat stops lookups for one
+cycle, because a lookup reads all eight macros.
 
 2.7 Top
 -------

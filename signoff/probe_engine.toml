@@ -1,0 +1,36 @@
+# -----------------------------------------------------------------------------
+# probe_engine.toml : top-level sign-off configuration
+# -----------------------------------------------------------------------------
+
+include = "signoff/probe_engine.limits.toml"
+design  = "designs/probe_engine.json"
+patience = 4
+
+[files]
+synth = "build/probe_engine/synth.v"
+odb   = "build/probe_engine/final.odb"
+gds   = "build/probe_engine/final.gds"
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["model/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["model/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["model/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "probe_batcher"
+lef  = "build/probe_batcher/views/probe_batcher.lef"
+gds  = "build/probe_batcher/final.gds"
+lib  = { slow = "build/probe_batcher/views/probe_batcher_ss.lib", typical = "build/probe_batcher/views/probe_batcher_tt.lib", fast = "build/probe_batcher/views/probe_batcher_ff.lib" }
+
+[[macro]]
+name = "probe_bank"
+lef  = "build/probe_bank/views/probe_bank.lef"
+gds  = "build/probe_bank/final.gds"
+lib  = { slow = "build/probe_bank/views/probe_bank_ss.lib", typical = "build/probe_bank/views/probe_bank_tt.lib", fast = "build/probe_bank/views/probe_bank_ff.lib" }
