@@ -302,8 +302,12 @@ Both together, overlapping for the minimum length below, are a full reset:
 the beat tracker is cleared as well. The fabric is assumed to be reset with
 the engine.
 
-Every port behind a domain in reset deasserts its ready and valid outputs
-from the third ``clk`` edge after the reset pin falls.
+Every ready and valid output behind a domain in reset is low from the
+fourth edge of the domain's clock after the reset pin falls until the third
+edge after it rises. Outputs that face a top-level port directly from a
+register of the top (``bucket_ready``, ``result_valid`` and the AXI outputs)
+are reset one edge earlier, from the synchronizer output, so they fall by the
+third edge and may rise after the third edge.
 
 4.2 Minimum lengths
 -------------------
@@ -315,9 +319,11 @@ handshake register. ``reg_rst_n`` must be low for at least 4 ``reg_clk``
 cycles (8 ``clk`` cycles) for the same reason on the register clock. A full
 reset needs both low together for at least 8 ``clk`` cycles.
 
-The first transfer after a reset can take place in the fourth ``clk`` cycle
-after ``rst_n`` rises, or the fourth ``reg_clk`` cycle after ``reg_rst_n``
-rises.
+The first transfer after a reset can take place at the fourth edge of the
+domain's clock after the pin rises for ports driven by the top, and at the
+fifth edge for ``probe_ready`` and ``fetch_valid``, which the batcher drives
+from the distributed reset. A source that offers a transfer through the end
+of a reset is served by the fifth edge, ``probe_ready`` also needing ENABLE.
 
 5 Clocks and modes
 ==================
