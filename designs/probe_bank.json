@@ -25,7 +25,56 @@
     "active": "low",
     "sync": true
   },
-  "bench": null,
+  "bench": {
+    "top": "probe_engine_tb",
+    "files": [
+      "rtl/pe_sync.sv",
+      "rtl/pe_clock_gate.sv",
+      "rtl/pe_regfile_64x64.sv",
+      "rtl/batcher_allocate.sv",
+      "rtl/batcher_control.sv",
+      "rtl/batcher_directory.sv",
+      "rtl/batcher_fetch_queue.sv",
+      "rtl/batcher_hash.sv",
+      "rtl/batcher_intake.sv",
+      "rtl/batcher_prefix_compare.sv",
+      "rtl/batcher_probe_buffer.sv",
+      "rtl/batcher_window.sv",
+      "rtl/probe_batcher.sv",
+      "rtl/engine_beat_tracker.sv",
+      "rtl/engine_clock_reset.sv",
+      "rtl/engine_config.sv",
+      "rtl/engine_counters.sv",
+      "rtl/engine_dispatch.sv",
+      "rtl/engine_fill.sv",
+      "rtl/engine_order_queue.sv",
+      "rtl/engine_registers.sv",
+      "rtl/engine_reorder_buffer.sv",
+      "rtl/engine_retire.sv",
+      "rtl/engine_return.sv",
+      "rtl/engine_rob_slice.sv",
+      "rtl/probe_engine.sv",
+      "model/pe_model_pkg.sv",
+      "tb/probe_engine_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "timescale": "1ns/1ps",
+    "seconds": 40,
+    "instance": "dut.u_bank0",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=fills",
+      "+test=interleave",
+      "+test=backlog",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=reset_min",
+      "+test=window",
+      "+test=registers"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/pe_model_pkg.sv",
   "macros": [

@@ -12,8 +12,8 @@ Probe Engine Interface
 
 Every stream is valid/ready. A transfer happens at a rising edge of ``clk``
 at which both valid and ready are high. A source holds valid and its payload
-stable until the transfer. Every output of the engine comes from a register
-or from a register through a buffer. Every ready and valid output of the
+stable until the transfer, except that a reset may withdraw it. Every output
+of the engine comes from a register, or from registers through one gate. Every ready and valid output of the
 engine is low while the logic behind it is in reset.
 
 Times are in cycles of ``clk`` (909 ps) unless stated otherwise. Cycle n is
@@ -224,9 +224,11 @@ Offset  Name              Type Reset      Content
 
 Counters
    Each is 32 bits, counts events of the core on ``clk``, wraps, and is
-   cleared by the core reset and by CONTROL.CLEAR. An event in the same
-   cycle as the clear is lost. A read returns the value at the ``reg_clk``
-   edge at which the read address is taken.
+   cleared by the core reset and by CONTROL.CLEAR. Events are registered
+   before they are counted, so a read returns the count of the events
+   transferred at least two ``clk`` edges before the ``reg_clk`` edge at
+   which the read address is taken. An event counted in the same cycle as
+   the clear is lost.
 
 4 Requests that meet
 ====================

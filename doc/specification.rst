@@ -302,12 +302,13 @@ Both together, overlapping for the minimum length below, are a full reset:
 the beat tracker is cleared as well. The fabric is assumed to be reset with
 the engine.
 
-Every ready and valid output behind a domain in reset is low from the
-fourth edge of the domain's clock after the reset pin falls until the third
-edge after it rises. Outputs that face a top-level port directly from a
-register of the top (``bucket_ready``, ``result_valid`` and the AXI outputs)
-are reset one edge earlier, from the synchronizer output, so they fall by the
-third edge and may rise after the third edge.
+Every ready and valid output behind a domain in reset is low from the third
+edge of the domain's clock after the reset pin falls until the third edge
+after it rises. The top's port registers are reset from the synchronizer
+output, one edge ahead of the distributed reset. The batcher's ``probe_ready``
+and ``fetch_valid``, which come from the distributed reset, are gated at the
+top with such a register, and ``probe_ready`` also with the registered
+ENABLE, so that no probe is taken in the cycle in which ENABLE falls.
 
 4.2 Minimum lengths
 -------------------

@@ -73,6 +73,11 @@ module probe_engine (
   logic             cfg_flush;
   logic             flush_busy;
   logic             batcher_idle;
+  logic             core_open;
+  logic             batcher_probe_valid;
+  logic             batcher_probe_ready;
+  logic             batcher_fetch_valid;
+  logic             batcher_fetch_ready;
 
   // counters and status
   logic [31:0]      probe_count;
@@ -233,6 +238,20 @@ module probe_engine (
   // Batcher
   // ==========================================================================
 
+  // The batcher's registered ready and valid fall one edge after the top's
+  // port registers at a core reset, and its ready lags ENABLE by one cycle.
+  // Both handshakes are gated here by the top's port reset register and the
+  // registered ENABLE, so no probe or fetch moves while the core is in reset
+  // or the engine is disabled.
+  always_ff @(posedge clk) begin
+    core_open <= core_port_reset_n;
+  end
+
+  assign batcher_probe_valid = probe_valid && core_open && cfg_enable;
+  assign probe_ready         = batcher_probe_ready && core_open && cfg_enable;
+  assign fetch_valid         = batcher_fetch_valid && core_open;
+  assign batcher_fetch_ready = fetch_ready && core_open;
+
   probe_batcher u_batcher (
     .clk            (clk),
     .rst_n          (core_reset_n),
@@ -243,12 +262,12 @@ module probe_engine (
     .flush_busy     (flush_busy),
     .idle           (batcher_idle),
     .fetch_hold     (fetch_hold),
-    .probe_valid    (probe_valid),
-    .probe_ready    (probe_ready),
+    .probe_valid    (batcher_probe_valid),
+    .probe_ready    (batcher_probe_ready),
     .probe_key      (probe_key),
     .probe_row_id   (probe_row_id),
-    .fetch_valid    (fetch_valid),
-    .fetch_ready    (fetch_ready),
+    .fetch_valid    (batcher_fetch_valid),
+    .fetch_ready    (batcher_fetch_ready),
     .fetch_request  (fetch_request),
     .order_valid    (order_valid),
     .order_bank     (order_bank),

@@ -17,3 +17,8 @@ model = ["model/macros/fakeram_256x128.sv"]
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["model/macros/fakeregfile_128x64.sv"]
+
+# Macros of the rest of the engine, for the top-level testbench
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["model/macros/fakeregfile_64x64.sv"]

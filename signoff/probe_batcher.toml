@@ -13,3 +13,12 @@ gds   = "build/probe_batcher/final.gds"
 [[macro]]
 name  = "fakeregfile_64x64"
 model = ["model/macros/fakeregfile_64x64.sv"]
+
+# Macros of the rest of the engine, for the top-level testbench
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["model/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["model/macros/fakeram_256x128.sv"]

@@ -34,3 +34,8 @@ name = "probe_bank"
 lef  = "build/probe_bank/views/probe_bank.lef"
 gds  = "build/probe_bank/final.gds"
 lib  = { slow = "build/probe_bank/views/probe_bank_ss.lib", typical = "build/probe_bank/views/probe_bank_tt.lib", fast = "build/probe_bank/views/probe_bank_ff.lib" }
+
+[power]
+workload = "test=workload"
+from_ns  = "steady_from_ns"
+to_ns    = "steady_to_ns"

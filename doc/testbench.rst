@@ -1,0 +1,213 @@
+..
+   ==========================================================================
+   testbench.rst : top-level testbench and test plan
+   ==========================================================================
+
+==========================================
+Probe Engine Testbench
+==========================================
+
+1 Design
+========
+
+The testbench ``probe_engine_tb`` drives the top level ``probe_engine``
+(instance ``dut``) only through its ports and checks every result against the
+reference model ``pe_model_pkg``. It was written from the Probe Engine
+Specification, the Probe Engine Interface and the plan review, without the
+RTL. The partitions are tested where they stand, by the same bench with
+``dut.u_batcher`` or ``dut.u_bank0`` as the instance under test.
+
+``clk`` runs at the period given by ``+period_ns`` (0.909 ns in sign-off).
+``reg_phase`` is high in every other cycle, with a phase chosen by the seed.
+Every agent acts once per cycle at the falling edge of ``clk``: inputs set
+there are sampled at the next rising edge, and the outputs read there are
+those left by the previous rising edge. Transfers, checks and counts are
+therefore exact to the cycle. The bench contains these agents:
+
+* a probe source, which offers probes from a queue with optional gaps and
+  holds each one until it is taken.
+* a flash fabric model, which accepts fetch requests with random or held
+  ``fetch_ready`` and returns exactly 128 beats for every accepted fetch, in
+  order per bucket, with the request's bank and slot. Beats of different
+  buckets are sent oldest first, in strict rotation or at random, with
+  optional gaps. The fabric also sends beats for slots that are not filling.
+* a result sink with random or held ``result_ready``.
+* an AXI4-Lite master that acts once per ``reg_clk`` cycle, with random
+  delays on address, data and response, and one write and one read at a
+  time.
+
+A run is chosen by ``+test=NAME`` and seeded by ``+seed=N``. It ends with
+``BENCH PASS`` as its last line, or with ``BENCH FAIL`` lines that give the
+cycle and the broken rule. A watchdog ends a run that exceeds its cycle limit.
+
+2 Reference model
+=================
+
+The package computes the CRC-32C hash of section 2.2 of the specification,
+splits it into bucket, line and bank, and gives the expected result of a
+probe. It reproduces the check value of "123456789" and the three worked keys
+of that section.
+
+A build table is a pure function of a seed, a width and a density, so the
+fabric can return any bucket on request. Tuple position p of line l of
+bucket b holds, with the given density, a build key whose hash selects bucket
+b and line l. The key is found by running the CRC backwards from the wanted
+hash over a random high word, and the high word ends in p, so keys in a line
+are unique. Hash bits above the table's width are random, so the table stays
+consistent for every ``TABLE_BITS`` up to that width. Every other position
+holds an empty tuple whose key selects another line of the same bucket. A
+table can also hold the three worked keys at positions 0 to 2 of their
+lines. The payload of each tuple is a hash of its position.
+
+The expected result of a probe is computed when the probe is taken, with the
+table size and table in force at that moment: a hit with the payload of the
+matching tuple, or a miss.
+
+3 Checks in every run
+=====================
+
+The rules below are checked in every cycle of every run. Results are checked
+in order: misses ahead of a result retire silently, and a result that belongs
+to a later probe is reported once, after which the check resumes at it.
+
+=================================== ==========================================
+Rule                                Source
+=================================== ==========================================
+Row ID and payload of every result  Interface 2.5
+Results in acceptance order         Interface 2.5
+No extra result, none missing       Interface 2.5, checked when idle
+Valid and payload held until taken  Interface 1
+Ready and valid low in reset        Interface 1, specification 4.1
+``bucket_ready`` high out of reset  Interface 2.4
+Fetch bank equals bucket bits 1:0   Interface 2.3
+Fetch page equals base plus bucket  Interface 2.3, 3
+No fetch for a slot still filling   Interface 2.4
+Every fetch serves a probe in use   Specification 2.3
+No fetch while beats are owed       Specification 4.1
+AXI outputs move at reg_clk edges   Interface 2.6
+Responses OKAY, none unrequested    Interface 2.6
+Write response after the write      Interface 2.6
+Intake stopped while ENABLE is 0    Interface 2.2
+Counters exact when idle            Interface 3
+=================================== ==========================================
+
+4 Runs
+======
+
+The runs are listed below with the cases of the plan review (R1 to R5, S1 to
+S4, D1 to D3) that they cover. The expected figures of sign-off come from the
+first two.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 66 22
+
+   * - Run
+     - Stimulus and checks
+     - Covers
+   * - workload
+     - TABLE_BITS 5, every bucket resident, random hits offered in every
+       cycle, sink always ready. Prints ``probe_rate_pct`` and
+       ``result_rate_pct`` over the steady window, which must reach 99.
+     - throughput, power
+   * - latency
+     - Isolated probes in every bank (window empty, bucket resident, queue
+       empty, sink ready, every earlier probe retired), then the same with
+       fills started in the other three banks. Every probe of a bank must
+       give the same latency, all banks the same, at most 10. Prints
+       ``lookup_latency_bank0`` to ``bank3``.
+     - R2, latency goal
+   * - fills
+     - TABLE_BITS 8 with a drifting set of 40 buckets, hits and misses, gaps
+       on every port, fabric stalls and random interleave, beats for slots
+       not filling. BEAT_DROP_COUNT must equal them.
+     - D2, D3, errors
+   * - interleave
+     - Two buckets of bank 0 fetched back to back and returned beat by beat,
+       then sixteen buckets of all banks at random, then every key of each.
+     - R1
+   * - backlog
+     - In banks 0 and 3, two fills behind and among 120 probes of a resident
+       bucket. Each fill must take its 128 beats in 128 cycles.
+     - R2, D2
+   * - core_reset
+     - ``rst_n`` alone in mid-traffic with a probe offered through its end,
+       once with a result and a fetch held valid. ``rst_n`` alone during an
+       AXI write, which must complete, and STATUS read during a core reset.
+       ``rst_n`` alone with 0, 1, 50 and 127 beats of a bucket written, the
+       fabric then completing the bucket, and every key of the next bucket
+       placed in that slot.
+     - R3, R4
+   * - reg_reset
+     - TABLE_BITS written between 5 and 6 while probes are in the hash
+       stages. ``reg_rst_n`` alone in traffic with a read response held,
+       then an AXI access at the fourth ``reg_clk`` edge. A flush against a
+       register reset, and ENABLE cleared with probes queued.
+     - R3, S3
+   * - reset_min
+     - Twelve resets at their minimum length and one cycle longer: core,
+       register and full, each falling in one of four cycles of a TABLE_BITS
+       write, a FLUSH write or a counter read, from a random state. Registers
+       and traffic are checked after each.
+     - resets
+   * - window
+     - Fetch queue held full, window filled behind it, then 300 probes of one
+       resident key. Every old entry must leave within 3 x 32 drains, and
+       intake must keep up once the backlog has cleared. Then an ascending
+       stream of new buckets with one low bucket behind the sweep, counting
+       its wait in fetches.
+     - R5, D1
+   * - registers
+     - Reset values, every register under random strobes, offsets 0x00B and
+       unmapped addresses, writes to read-only registers, a read in the
+       ``reg_clk`` cycle of a write, counters at the read edge in traffic,
+       STATUS.IDLE, CLEAR, a pending flush, FLUSH then a new table in the
+       same bucket numbers, the three worked keys with TABLE_BASE wrapping,
+       and TABLE_BITS 31.
+     - S1, S2, S4
+
+5 Rules the bench fixes
+=======================
+
+Where the specification leaves a cycle or an outcome open, the bench uses
+the reading below.
+
+* A cycle after a pin changes is counted from the first edge after the
+  change, so a pin that falls in cycle f is first sampled at edge f.
+* The top's ready and valid outputs are low from the third edge after
+  ``rst_n`` falls. The batcher's outputs (``probe_ready``, ``fetch_valid``)
+  are held to the same edge, because the core logic is in reset in the cycle
+  that follows it and no port may take a transfer then (Probe Engine
+  Interface, section 1). Section 4.1 of the specification lets them fall one
+  edge later, and the bench reports that as a failure. They may rise one
+  edge later than the top's, so a probe offered through the end of a core
+  reset is taken at the fifth edge after the rise.
+* AXI outputs follow the same rule in ``reg_clk`` edges, and the first AXI
+  transfer after ``reg_rst_n`` is at the fourth ``reg_clk`` edge after the
+  rise.
+* A written ENABLE 0 stops intake within 6 cycles of the write edge.
+  TABLE_BITS changes are made with intake paused from before the write until
+  6 cycles after it. After ``reg_rst_n``, every probe taken must keep the old
+  table size, because ENABLE 0 and TABLE_BITS 0 reach intake in the same
+  cycle.
+* A beat is sent no earlier than the cycle after its fetch is taken.
+* A read returns the counter as it stands before the read address edge, so
+  events at that edge are not included.
+* A read response may be valid at the edge that takes the read address. A
+  write response comes at a later edge than the write.
+* FLUSH may still read 1 after ``reg_rst_n`` when the flush had already
+  reached the batcher.
+* Unused register bits read 0.
+* A probe qualifies for the latency figure only when every earlier probe has
+  retired, besides the conditions of section 3 of the specification.
+
+6 Running
+=========
+
+``make -f tb/tb.mk sim`` builds the bench with Verilator under
+``build/tb/`` and runs all ten runs, and ``sim-NAME`` runs one (``SEED=N``
+picks another seed). The model of the clock gate cell is read from the
+installed ASAP7 platform of the flow. All ten runs take about 2 s of
+simulation. A run stops after 30 failures, and port rules are reported once
+between resets, so one fault does not hide the rest of a run. Runs that fail
+on the current RTL are listed in ``tb/pending`` with their cause.

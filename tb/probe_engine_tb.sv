@@ -1,0 +1,2684 @@
+// ============================================================================
+// probe_engine_tb.sv : self-checking top-level testbench
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module probe_engine_tb;
+
+  import pe_model_pkg::*;
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+
+  localparam int          WINDOW_DEPTH     = 32;
+  localparam int          MAX_FAILURES     = 30;
+  localparam int          NEVER            = 32'h3FFFFFFF;
+  localparam int          BUCKET_DELAY_MIN = 1;
+
+  // The interface gives no cycle at which a written ENABLE stops intake.
+  // Intake must be stopped this many cycles after the register changes.
+  localparam int          ENABLE_SETTLE    = 6;
+
+  localparam logic [11:0] ADDR_CONTROL     = 12'h000;
+  localparam logic [11:0] ADDR_TABLE_BITS  = 12'h004;
+  localparam logic [11:0] ADDR_TABLE_BASE  = 12'h008;
+  localparam logic [11:0] ADDR_STATUS      = 12'h00C;
+  localparam logic [11:0] ADDR_PROBES      = 12'h010;
+  localparam logic [11:0] ADDR_RESULTS     = 12'h014;
+  localparam logic [11:0] ADDR_MISSES      = 12'h018;
+  localparam logic [11:0] ADDR_FETCHES     = 12'h01C;
+  localparam logic [11:0] ADDR_DROPS       = 12'h020;
+
+  localparam int          STATUS_IDLE       = 0;
+  localparam int          STATUS_FLUSH_BUSY = 1;
+  localparam int          STATUS_OWED       = 2;
+  localparam int          STATUS_CORE_RESET = 3;
+
+  localparam int          MODE_FIFO        = 0;
+  localparam int          MODE_ROUND_ROBIN = 1;
+  localparam int          MODE_RANDOM      = 2;
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  logic          clk            = 1'b0;
+  logic          rst_n          = 1'b0;
+  logic          reg_rst_n      = 1'b0;
+  logic          reg_phase      = 1'b0;
+  logic          scan_en        = 1'b0;
+  logic          test_mode      = 1'b0;
+  logic [11:0]   scan_in        = '0;
+  logic [11:0]   scan_out;
+
+  logic          probe_valid    = 1'b0;
+  logic          probe_ready;
+  logic [63:0]   probe_key      = '0;
+  logic [31:0]   probe_row_id   = '0;
+
+  logic          fetch_valid;
+  logic          fetch_ready    = 1'b0;
+  logic [63:0]   fetch_request;
+
+  logic          bucket_valid   = 1'b0;
+  logic          bucket_ready;
+  logic [255:0]  bucket_data    = '0;
+  logic [1:0]    bucket_bank    = '0;
+  logic [2:0]    bucket_slot    = '0;
+
+  logic          result_valid;
+  logic          result_ready   = 1'b0;
+  logic [31:0]   result_row_id;
+  logic [63:0]   result_payload;
+
+  logic          axi_awvalid    = 1'b0;
+  logic          axi_awready;
+  logic [11:0]   axi_awaddr     = '0;
+  logic          axi_wvalid     = 1'b0;
+  logic          axi_wready;
+  logic [31:0]   axi_wdata      = '0;
+  logic [3:0]    axi_wstrb      = '0;
+  logic          axi_bvalid;
+  logic          axi_bready     = 1'b0;
+  logic [1:0]    axi_bresp;
+  logic          axi_arvalid    = 1'b0;
+  logic          axi_arready;
+  logic [11:0]   axi_araddr     = '0;
+  logic          axi_rvalid;
+  logic          axi_rready     = 1'b0;
+  logic [31:0]   axi_rdata;
+  logic [1:0]    axi_rresp;
+
+  probe_engine dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .reg_rst_n      (reg_rst_n),
+    .reg_phase      (reg_phase),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .probe_valid    (probe_valid),
+    .probe_ready    (probe_ready),
+    .probe_key      (probe_key),
+    .probe_row_id   (probe_row_id),
+    .fetch_valid    (fetch_valid),
+    .fetch_ready    (fetch_ready),
+    .fetch_request  (fetch_request),
+    .bucket_valid   (bucket_valid),
+    .bucket_ready   (bucket_ready),
+    .bucket_data    (bucket_data),
+    .bucket_bank    (bucket_bank),
+    .bucket_slot    (bucket_slot),
+    .result_valid   (result_valid),
+    .result_ready   (result_ready),
+    .result_row_id  (result_row_id),
+    .result_payload (result_payload),
+    .axi_awvalid    (axi_awvalid),
+    .axi_awready    (axi_awready),
+    .axi_awaddr     (axi_awaddr),
+    .axi_wvalid     (axi_wvalid),
+    .axi_wready     (axi_wready),
+    .axi_wdata      (axi_wdata),
+    .axi_wstrb      (axi_wstrb),
+    .axi_bvalid     (axi_bvalid),
+    .axi_bready     (axi_bready),
+    .axi_bresp      (axi_bresp),
+    .axi_arvalid    (axi_arvalid),
+    .axi_arready    (axi_arready),
+    .axi_araddr     (axi_araddr),
+    .axi_rvalid     (axi_rvalid),
+    .axi_rready     (axi_rready),
+    .axi_rdata      (axi_rdata),
+    .axi_rresp      (axi_rresp)
+  );
+
+  // ==========================================================================
+  // Clock
+  // ==========================================================================
+
+  real period_ns = 0.909;
+
+  initial begin
+    int period_ps;
+    int high_ps;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    period_ps = int'(period_ns * 1000.0);
+    high_ps   = (period_ps + 1) / 2;
+    forever begin
+      #(real'(period_ps - high_ps) / 1000.0) clk = 1'b1;
+      #(real'(high_ps) / 1000.0) clk = 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Bench
+  // ==========================================================================
+
+  // The bench lives in a class because Verilator copies module tasks and
+  // functions into every caller, which makes the bench too large to
+  // compile. Class methods stay out of line.
+  int   edge_count = 0;
+  event step_done;
+
+  always @(posedge clk) begin
+    edge_count <= edge_count + 1;
+  end
+
+  class bench;
+
+    // ========================================================================
+    // Input drive
+    // ========================================================================
+
+    // Inputs are copied to the design by the module after each step. Logic
+    // that depends on a variable written from a class method is not woken
+    // up in Verilator, so the clock gate enable would lag a cycle.
+    static logic          drive_rst_n           = '0;
+    static logic          drive_reg_rst_n       = '0;
+    static logic          drive_reg_phase       = '0;
+    static logic          drive_probe_valid     = '0;
+    static logic [63:0]   drive_probe_key       = '0;
+    static logic [31:0]   drive_probe_row_id    = '0;
+    static logic          drive_fetch_ready     = '0;
+    static logic          drive_bucket_valid    = '0;
+    static logic [255:0]  drive_bucket_data     = '0;
+    static logic [1:0]    drive_bucket_bank     = '0;
+    static logic [2:0]    drive_bucket_slot     = '0;
+    static logic          drive_result_ready    = '0;
+    static logic          drive_axi_awvalid     = '0;
+    static logic [11:0]   drive_axi_awaddr      = '0;
+    static logic          drive_axi_wvalid      = '0;
+    static logic [31:0]   drive_axi_wdata       = '0;
+    static logic [3:0]    drive_axi_wstrb       = '0;
+    static logic          drive_axi_bready      = '0;
+    static logic          drive_axi_arvalid     = '0;
+    static logic [11:0]   drive_axi_araddr      = '0;
+    static logic          drive_axi_rready      = '0;
+
+    // ========================================================================
+    // Run state
+    // ========================================================================
+
+    // Every agent acts once per cycle at the falling edge, in a fixed order.
+    // Inputs set there are sampled at the next rising edge, and outputs read
+    // there are the values left by the previous rising edge.
+    static int    cycle        = 0;
+    static int    failures     = 0;
+    static int    watchdog     = 150000;
+    static string test_name    = "workload";
+    static int    seed         = 1;
+
+    static function void fail(input string message);
+      failures++;
+      $display("BENCH FAIL %s: cycle %0d (%0.3f ns): %s", test_name, cycle, $realtime, message);
+      if (failures >= MAX_FAILURES) begin
+        $display("BENCH FAIL %s: stopped after %0d failures", test_name, failures);
+        $finish;
+      end
+    endfunction
+
+    // A port rule that breaks is reported once until the next reset or
+    // ENABLE change, so that one fault does not use up the failure limit.
+    static bit rule_reported[string];
+
+    static function void rule_fail(input string message);
+      if (!rule_reported.exists(message)) begin
+        rule_reported[message] = 1'b1;
+        fail(message);
+      end
+    endfunction
+
+    static function void note(input string message);
+      $display("%s: cycle %0d: %s", test_name, cycle, message);
+    endfunction
+
+    static function bit chance(input int percent);
+      return ($urandom_range(0, 99) < percent) ? 1 : 0;
+    endfunction
+
+    // ========================================================================
+    // Reference state
+    // ========================================================================
+
+    typedef struct {
+      int          row_id;
+      logic [63:0] key;
+      bit          hit;
+      logic [63:0] payload;
+      logic [26:0] bucket;
+      logic [4:0]  table_bits;
+      int          accept_cycle;
+      bit          qualify;
+    } expect_t;
+
+    typedef struct {
+      logic [63:0] key;
+      int          row_id;
+      bit          qualify;
+    } probe_item_t;
+
+    typedef struct {
+      logic [1:0]  bank;
+      logic [2:0]  slot;
+      logic [26:0] bucket;
+      table_t      build;
+      int          next_beat;
+      bit          stale;
+      int          accept_cycle;
+      int          first_beat_cycle;
+      int          last_beat_cycle;
+    } fetch_t;
+
+    typedef struct {
+      logic [26:0] bucket;
+      logic [1:0]  bank;
+      logic [2:0]  slot;
+      int          cycle;
+    } fetch_log_t;
+
+    typedef struct {
+      logic [26:0] bucket;
+      int          first_beat_cycle;
+      int          last_beat_cycle;
+    } fill_log_t;
+
+    static table_t      active_table;
+    static logic [4:0]  model_table_bits  = '0;
+    static bit          model_enable      = 1'b0;
+    static int          enable_low_from   = NEVER;
+
+    static logic        reg_enable        = 1'b0;
+    static logic [4:0]  reg_table_bits    = '0;
+    static logic [31:0] reg_table_base    = '0;
+
+    static expect_t     scoreboard[$];
+    static int          hits_pending      = 0;
+    static int          inflight_buckets[logic [26:0]];
+    static int          accept_cycle_of[int];
+    static int          result_cycle_of[int];
+    static int          next_row_id       = 1;
+
+    static int          exp_probes        = 0;
+    static int          exp_results       = 0;
+    static int          exp_misses        = 0;
+    static int          exp_fetches       = 0;
+    static int          exp_drops         = 0;
+
+    static int          latency_of_bank[4][$];
+    static int          total_probes      = 0;
+    static int          total_results     = 0;
+
+    // ========================================================================
+    // Resets
+    // ========================================================================
+
+    static bit core_reset_request = 1'b1;
+    static bit reg_reset_request  = 1'b1;
+
+    // core reset episode in clk edges
+    static int core_fall        = 1;
+    static int core_rise        = NEVER;
+    static int core_low_from    = 3;
+    static int core_low_until   = NEVER;
+    static int core_ready_from  = NEVER;
+    static int core_ready_until = NEVER;
+    static int core_clear_at    = 4;
+
+    // register reset episode in reg_clk edges
+    static int reg_edges        = 0;
+    static int reg_edges_done   = 0;
+    static bit reg_edge_now     = 1'b0;
+    static bit reg_edge_last    = 1'b0;
+    static int reg_phase_parity = 0;
+    static bit reg_pin_sampled  = 1'b0;
+    static int reg_fall         = 1;
+    static int reg_rise         = NEVER;
+    static int reg_low_from     = 3;
+    static int reg_low_until    = NEVER;
+    static int reg_clear_at     = 4;
+
+    static function void apply_resets();
+      logic core_pin;
+      logic reg_pin;
+      core_pin = !core_reset_request;
+      reg_pin  = !reg_reset_request;
+
+      // core pin
+      if (drive_rst_n && !core_pin) begin
+        rule_reported.delete();
+        core_fall        = cycle;
+        core_rise        = NEVER;
+        core_low_from    = cycle + 2;
+        core_low_until   = NEVER;
+        core_ready_until = cycle - 1;
+        core_ready_from  = NEVER;
+        core_clear_at    = cycle + 3;
+      end
+      if (!drive_rst_n && core_pin) begin
+        core_rise        = cycle;
+        core_low_until   = cycle + 1;
+        core_ready_from  = cycle + 2;
+        core_ready_until = NEVER;
+      end
+      drive_rst_n     = core_pin;
+      drive_reg_rst_n = reg_pin;
+
+      // the fabric is reset with the engine
+      if (!core_pin && !reg_pin) begin
+        fabric_reset();
+      end
+      if (cycle == core_clear_at) begin
+        core_reset_effects();
+      end
+    endfunction
+
+    static function void apply_reg_phase();
+      reg_edge_last   = reg_edge_now;
+      reg_edges_done  = reg_edges;
+      reg_edge_now    = ((cycle % 2) == reg_phase_parity);
+      drive_reg_phase = reg_edge_now;
+      if (!reg_edge_now) begin
+        return;
+      end
+      reg_edges++;
+
+      // register pin as sampled by reg_clk
+      if (reg_pin_sampled && !drive_reg_rst_n) begin
+        rule_reported.delete();
+        reg_fall      = reg_edges;
+        reg_rise      = NEVER;
+        reg_low_from  = reg_edges + 2;
+        reg_low_until = NEVER;
+        reg_clear_at  = reg_edges + 3;
+      end
+      if (!reg_pin_sampled && drive_reg_rst_n) begin
+        reg_rise      = reg_edges;
+        reg_low_until = reg_edges + 1;
+      end
+      reg_pin_sampled = drive_reg_rst_n;
+      if (reg_edges == reg_clear_at) begin
+        reg_reset_effects();
+      end
+    endfunction
+
+    // Probes and results in flight are dropped by a core reset, and the
+    // counters restart from zero.
+    static function void core_reset_effects();
+      while (scoreboard.size() > 0) begin
+        retire_entry();
+      end
+      inflight_buckets.delete();
+      exp_probes  = 0;
+      exp_results = 0;
+      exp_misses  = 0;
+      exp_fetches = 0;
+      exp_drops   = 0;
+      foreach (outstanding[i]) begin
+        outstanding[i].stale = 1'b1;
+      end
+    endfunction
+
+    // Probes taken until ENABLE 0 reaches intake keep the old table size.
+    // Fetches issued around the reset may carry either TABLE_BASE.
+    static int reg_clear_cycle = 0;
+
+    static function void reg_reset_effects();
+      reg_clear_cycle     = cycle;
+      reg_enable          = 1'b0;
+      reg_table_bits      = '0;
+      reg_table_base      = '0;
+      enable_low_from     = cycle + ENABLE_SETTLE;
+      table_bits_zero_at  = cycle + ENABLE_SETTLE;
+      model_enable        = 1'b0;
+      previous_table_base = model_table_base;
+      base_either         = 1'b1;
+      model_table_base    = '0;
+    endfunction
+
+    static function bit core_resetting(input int at_edge);
+      return (at_edge >= core_fall) && (at_edge <= core_low_until);
+    endfunction
+
+    static function bit reg_resetting(input int at_reg_edge);
+      return (at_reg_edge >= reg_fall) && (at_reg_edge <= reg_low_until);
+    endfunction
+
+    // ========================================================================
+    // Port rules
+    // ========================================================================
+
+    static bit          expect_probe_ready_low = 1'b0;
+    static logic        last_fetch_valid       = 1'b0;
+    static logic        last_fetch_ready       = 1'b0;
+    static logic [63:0] last_fetch_request     = '0;
+    static logic        last_result_valid      = 1'b0;
+    static logic        last_result_ready      = 1'b0;
+    static logic [95:0] last_result            = '0;
+    static logic        last_bvalid            = 1'b0;
+    static logic        last_bready            = 1'b0;
+    static logic [1:0]  last_bresp             = '0;
+    static logic        last_rvalid            = 1'b0;
+    static logic        last_rready            = 1'b0;
+    static logic [33:0] last_read              = '0;
+    static logic [7:0]  last_axi_outputs       = '0;
+    static bit          monitors_armed         = 1'b0;
+
+    static function logic [7:0] axi_outputs();
+      return {axi_awready, axi_wready, axi_bvalid, axi_bresp, axi_arready, axi_rvalid, ^{axi_rdata, axi_rresp}};
+    endfunction
+
+    static function void check_ports();
+      int output_edge;
+      output_edge = cycle - 1;
+      if (output_edge < 3) begin
+        return;
+      end
+
+      // Core ports in reset. Every output is low from the third edge after
+      // rst_n falls, because the core logic is in reset in the next cycle.
+      // The batcher's outputs rise one edge later than the top's.
+      if (output_edge >= core_low_from && output_edge <= core_low_until) begin
+        if (bucket_ready) rule_fail("bucket_ready high while the core is in reset");
+        if (result_valid) rule_fail("result_valid high while the core is in reset");
+      end
+      if (output_edge >= core_low_from && output_edge <= core_low_until + 1) begin
+        if (probe_ready) rule_fail("probe_ready high while the core is in reset");
+        if (fetch_valid) rule_fail("fetch_valid high while the core is in reset");
+      end
+      if (output_edge >= core_ready_from && output_edge <= core_ready_until && !bucket_ready) begin
+        rule_fail("bucket_ready low while the core is out of reset");
+      end
+
+      // register ports in reset
+      if (reg_edges_done >= reg_low_from && reg_edges_done <= reg_low_until) begin
+        if (axi_awready) rule_fail("axi_awready high while the register domain is in reset");
+        if (axi_wready)  rule_fail("axi_wready high while the register domain is in reset");
+        if (axi_arready) rule_fail("axi_arready high while the register domain is in reset");
+        if (axi_bvalid)  rule_fail("axi_bvalid high while the register domain is in reset");
+        if (axi_rvalid)  rule_fail("axi_rvalid high while the register domain is in reset");
+      end
+
+      // intake
+      if (expect_probe_ready_low && probe_ready) begin
+        rule_fail("probe_ready high while intake must be stopped");
+      end
+      if (!model_enable && cycle >= enable_low_from && probe_ready) begin
+        rule_fail("probe_ready high while ENABLE is 0");
+      end
+
+      // held outputs
+      if (monitors_armed && last_fetch_valid && !last_fetch_ready && !core_resetting(output_edge)) begin
+        if (!fetch_valid) rule_fail("fetch_valid fell before its transfer");
+        else if (fetch_request != last_fetch_request) rule_fail("fetch_request changed before its transfer");
+      end
+      if (monitors_armed && last_result_valid && !last_result_ready && !core_resetting(output_edge)) begin
+        if (!result_valid) rule_fail("result_valid fell before its transfer");
+        else if ({result_row_id, result_payload} != last_result) rule_fail("result changed before its transfer");
+      end
+      if (monitors_armed && last_bvalid && !(last_bready && reg_edge_last) && !reg_resetting(reg_edges_done)) begin
+        if (!axi_bvalid) rule_fail("axi_bvalid fell before its transfer");
+        else if (axi_bresp != last_bresp) rule_fail("axi_bresp changed before its transfer");
+      end
+      if (monitors_armed && last_rvalid && !(last_rready && reg_edge_last) && !reg_resetting(reg_edges_done)) begin
+        if (!axi_rvalid) rule_fail("axi_rvalid fell before its transfer");
+        else if ({axi_rdata, axi_rresp} != last_read) rule_fail("axi_rdata changed before its transfer");
+      end
+
+      // register outputs move only with reg_clk
+      if (monitors_armed && !reg_edge_last && axi_outputs() != last_axi_outputs) begin
+        rule_fail("an AXI output changed at a clk edge that is not a reg_clk edge");
+      end
+      if (axi_bvalid && axi_bresp != 2'd0) rule_fail($sformatf("axi_bresp %0d, expected OKAY", axi_bresp));
+      if (axi_rvalid && axi_rresp != 2'd0) rule_fail($sformatf("axi_rresp %0d, expected OKAY", axi_rresp));
+
+      // owed beats hold every fetch back
+      if (fetch_valid && stale_beats() > 0) begin
+        rule_fail("fetch_valid high with beats still owed after a core reset");
+      end
+    endfunction
+
+    static function void remember_outputs();
+      last_fetch_valid   = fetch_valid;
+      last_fetch_ready   = drive_fetch_ready;
+      last_fetch_request = fetch_request;
+      last_result_valid  = result_valid;
+      last_result_ready  = drive_result_ready;
+      last_result        = {result_row_id, result_payload};
+      last_bvalid        = axi_bvalid;
+      last_bready        = drive_axi_bready;
+      last_bresp         = axi_bresp;
+      last_rvalid        = axi_rvalid;
+      last_rready        = drive_axi_rready;
+      last_read          = {axi_rdata, axi_rresp};
+      last_axi_outputs   = axi_outputs();
+      monitors_armed     = (cycle - 1 >= 3);
+    endfunction
+
+    // ========================================================================
+    // Flash fabric
+    // ========================================================================
+
+    static fetch_t      outstanding[$];
+    static fetch_log_t  fetch_log[$];
+    static fill_log_t   fill_log[$];
+    static bit          fetch_ready_forced_low = 1'b0;
+    static int          fetch_ready_pct        = 100;
+    static int          fetch_stall_pct        = 0;
+    static int          fetch_stall_left       = 0;
+    static int          fabric_mode            = MODE_FIFO;
+    static int          beat_gap_pct           = 0;
+    static int          bad_beat_pct           = 0;
+    static bit          beats_paused           = 1'b0;
+    static int          beats_allowed          = -1;
+    static int          fabric_min_outstanding = 1;
+    static int          round_robin            = 0;
+    static bit          beat_pending           = 1'b0;
+    static int          beat_index             = -1;
+    static bit          beat_is_bad            = 1'b0;
+    static bit          fetch_strict           = 1'b0;
+    static bit          strict_allowed[logic [26:0]];
+    static int          bad_beats_sent         = 0;
+    static logic [31:0] model_table_base       = '0;
+    static logic [31:0] previous_table_base    = '0;
+    static bit          base_either            = 1'b0;
+    static int          table_bits_zero_at     = NEVER;
+    static int          last_completed_bank    = 0;
+    static int          last_completed_slot    = 0;
+
+    static function int stale_beats();
+      int total;
+      total = 0;
+      foreach (outstanding[i]) begin
+        if (outstanding[i].stale) begin
+          total += BEATS - outstanding[i].next_beat;
+        end
+      end
+      return total;
+    endfunction
+
+    static function bit slot_outstanding(input logic [1:0] bank, input logic [2:0] slot);
+      foreach (outstanding[i]) begin
+        if (outstanding[i].bank == bank && outstanding[i].slot == slot) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    static function void fabric_reset();
+      outstanding.delete();
+      beat_pending       = 1'b0;
+      beat_index         = -1;
+      drive_bucket_valid = 1'b0;
+    endfunction
+
+    static function void accept_fetch();
+      fetch_t      fetch;
+      fetch_log_t  entry;
+      logic [26:0] bucket;
+      bit          in_reset;
+      bucket = fetch_request[58:32];
+
+      // request word
+      if (fetch_request[63:62] != bucket[1:0]) begin
+        fail($sformatf("fetch bank %0d for bucket %0d", fetch_request[63:62], bucket));
+      end
+      if (fetch_request[31:0] != model_table_base + 32'(bucket)
+          && !(base_either && fetch_request[31:0] == previous_table_base + 32'(bucket))) begin
+        fail($sformatf("fetch page %h for bucket %0d, expected %h", fetch_request[31:0], bucket,
+                       model_table_base + 32'(bucket)));
+      end
+      if (slot_outstanding(fetch_request[63:62], fetch_request[61:59])) begin
+        fail($sformatf("fetch for bank %0d slot %0d while a fetch for it is outstanding",
+                       fetch_request[63:62], fetch_request[61:59]));
+      end
+      // A fetch taken after the reset has cleared the core is still owed.
+      // Its beats must be dropped.
+      in_reset = (cycle >= core_clear_at) && core_resetting(cycle);
+      if (!in_reset && (!inflight_buckets.exists(bucket) || inflight_buckets[bucket] <= 0)) begin
+        fail($sformatf("fetch of bucket %0d, which no probe in flight needs", bucket));
+      end
+      if (fetch_strict && !strict_allowed.exists(bucket)) begin
+        fail($sformatf("fetch of bucket %0d, which must be resident", bucket));
+      end
+
+      fetch.bank             = fetch_request[63:62];
+      fetch.slot             = fetch_request[61:59];
+      fetch.bucket           = bucket;
+      fetch.build            = active_table;
+      fetch.next_beat        = 0;
+      fetch.stale            = in_reset;
+      fetch.accept_cycle     = cycle;
+      fetch.first_beat_cycle = -1;
+      fetch.last_beat_cycle  = -1;
+      outstanding.push_back(fetch);
+
+      entry.bucket = bucket;
+      entry.bank   = fetch.bank;
+      entry.slot   = fetch.slot;
+      entry.cycle  = cycle;
+      fetch_log.push_back(entry);
+      exp_fetches++;
+    endfunction
+
+    static function int pick_fetch();
+      int candidates[$];
+      foreach (outstanding[i]) begin
+        if (outstanding[i].accept_cycle + BUCKET_DELAY_MIN <= cycle) begin
+          candidates.push_back(i);
+        end
+      end
+      if (candidates.size() == 0) begin
+        return -1;
+      end
+      if (fabric_mode == MODE_FIFO) begin
+        return candidates[0];
+      end
+      if (fabric_mode == MODE_ROUND_ROBIN) begin
+        return candidates[round_robin % candidates.size()];
+      end
+      return candidates[$urandom_range(0, candidates.size() - 1)];
+    endfunction
+
+    static function void present_bad_beat();
+      logic [1:0] bank;
+      logic [2:0] slot;
+      bit         found;
+      found = 1'b0;
+      if (!slot_outstanding(2'(last_completed_bank), 3'(last_completed_slot)) && chance(50)) begin
+        bank  = 2'(last_completed_bank);
+        slot  = 3'(last_completed_slot);
+        found = 1'b1;
+      end
+      for (int tries = 0; tries < 16 && !found; tries++) begin
+        bank = 2'($urandom_range(0, BANKS - 1));
+        slot = 3'($urandom_range(0, SLOTS - 1));
+        if (!slot_outstanding(bank, slot)) begin
+          found = 1'b1;
+        end
+      end
+      if (!found) begin
+        return;
+      end
+      drive_bucket_valid = 1'b1;
+      drive_bucket_bank  = bank;
+      drive_bucket_slot  = slot;
+      drive_bucket_data  = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+      beat_pending = 1'b1;
+      beat_is_bad  = 1'b1;
+      beat_index   = -1;
+    endfunction
+
+    static function void fabric_step();
+      int index;
+
+      // fetch port
+      if (fetch_stall_left > 0) begin
+        fetch_stall_left--;
+      end else if (chance(fetch_stall_pct)) begin
+        fetch_stall_left = $urandom_range(1, 30);
+      end
+      drive_fetch_ready = !fetch_ready_forced_low && (fetch_stall_left == 0) && chance(fetch_ready_pct);
+      if (fetch_valid && drive_fetch_ready) begin
+        accept_fetch();
+      end
+
+      // bucket port
+      if (!beat_pending) begin
+        drive_bucket_valid = 1'b0;
+        if (!core_resetting(cycle) && stale_beats() == 0 && chance(bad_beat_pct)) begin
+          present_bad_beat();
+        end else if (!beats_paused && beats_allowed != 0 && outstanding.size() >= fabric_min_outstanding
+                     && !chance(beat_gap_pct)) begin
+          index = pick_fetch();
+          if (index >= 0) begin
+            drive_bucket_valid = 1'b1;
+            drive_bucket_bank  = outstanding[index].bank;
+            drive_bucket_slot  = outstanding[index].slot;
+            drive_bucket_data  = table_beat(outstanding[index].build, outstanding[index].bucket,
+                                            outstanding[index].next_beat);
+            beat_pending = 1'b1;
+            beat_is_bad  = 1'b0;
+            beat_index   = index;
+            fabric_min_outstanding = 1;
+          end
+        end
+      end
+      if (drive_bucket_valid && bucket_ready) begin
+        beat_transfer();
+      end
+    endfunction
+
+    static function void beat_transfer();
+      beat_pending = 1'b0;
+      if (beats_allowed > 0) begin
+        beats_allowed--;
+      end
+      if (beat_is_bad) begin
+        bad_beats_sent++;
+        exp_drops++;
+        return;
+      end
+      round_robin++;
+      if (outstanding[beat_index].first_beat_cycle < 0) begin
+        outstanding[beat_index].first_beat_cycle = cycle;
+      end
+      outstanding[beat_index].last_beat_cycle = cycle;
+      if (outstanding[beat_index].stale && cycle >= core_ready_from) begin
+        exp_drops++;
+      end
+      outstanding[beat_index].next_beat++;
+      if (outstanding[beat_index].next_beat == BEATS) begin
+        fill_log_t entry;
+        entry.bucket           = outstanding[beat_index].bucket;
+        entry.first_beat_cycle = outstanding[beat_index].first_beat_cycle;
+        entry.last_beat_cycle  = cycle;
+        if (!outstanding[beat_index].stale) begin
+          fill_log.push_back(entry);
+        end
+        last_completed_bank = int'(outstanding[beat_index].bank);
+        last_completed_slot = int'(outstanding[beat_index].slot);
+        outstanding.delete(beat_index);
+      end
+    endfunction
+
+    // ========================================================================
+    // Probe source
+    // ========================================================================
+
+    static probe_item_t probe_queue[$];
+    static bit          probe_pending    = 1'b0;
+    static bit          probe_pause      = 1'b0;
+    static bit          probe_qualify    = 1'b0;
+    static int          probe_gap_pct    = 0;
+    static bit          probe_taken_now  = 1'b0;
+    static bit          probe_taken_last = 1'b0;
+    static int          last_accept_cycle = 0;
+    static int          accepted_in_window = 0;
+    static int          window_start     = NEVER;
+    static int          window_end       = NEVER;
+
+    static function void accept_probe();
+      expect_t entry;
+      lookup_t lookup;
+      lookup = expected_lookup(active_table, drive_probe_key, model_table_bits);
+      entry.row_id       = int'(drive_probe_row_id);
+      entry.key          = drive_probe_key;
+      entry.hit          = lookup.hit;
+      entry.payload      = lookup.payload;
+      entry.bucket       = lookup.bucket;
+      entry.table_bits   = model_table_bits;
+      entry.accept_cycle = cycle;
+      entry.qualify      = probe_qualify;
+      scoreboard.push_back(entry);
+      if (lookup.hit) begin
+        hits_pending++;
+      end else begin
+        exp_misses++;
+      end
+      if (inflight_buckets.exists(lookup.bucket)) begin
+        inflight_buckets[lookup.bucket]++;
+      end else begin
+        inflight_buckets[lookup.bucket] = 1;
+      end
+      accept_cycle_of[entry.row_id] = cycle;
+      last_accept_cycle = cycle;
+      exp_probes++;
+      total_probes++;
+      if (cycle >= window_start && cycle < window_end) begin
+        accepted_in_window++;
+      end
+    endfunction
+
+    static function void probe_step();
+      probe_item_t item;
+      probe_taken_last = probe_taken_now;
+      probe_taken_now  = 1'b0;
+      if (!probe_pending) begin
+        drive_probe_valid = 1'b0;
+        if (probe_queue.size() > 0 && !probe_pause && !chance(probe_gap_pct)) begin
+          item               = probe_queue.pop_front();
+          drive_probe_valid  = 1'b1;
+          drive_probe_key    = item.key;
+          drive_probe_row_id = 32'(item.row_id);
+          probe_qualify      = item.qualify;
+          probe_pending      = 1'b1;
+        end
+      end
+      if (drive_probe_valid && probe_ready) begin
+        accept_probe();
+        probe_pending   = 1'b0;
+        probe_taken_now = 1'b1;
+      end
+    endfunction
+
+    // ========================================================================
+    // Result sink
+    // ========================================================================
+
+    static int sink_ready_pct     = 100;
+    static bit sink_forced_low    = 1'b0;
+    static bit result_taken_now   = 1'b0;
+    static bit result_taken_last  = 1'b0;
+    static int results_in_window  = 0;
+
+    static function void retire_entry();
+      expect_t entry;
+      entry = scoreboard.pop_front();
+      if (entry.hit) begin
+        hits_pending--;
+      end
+      if (inflight_buckets.exists(entry.bucket)) begin
+        inflight_buckets[entry.bucket]--;
+      end
+    endfunction
+
+    static function void check_result();
+      expect_t entry;
+      int      row_id;
+      int      latency;
+      int      position;
+      row_id = int'(result_row_id);
+
+      // misses ahead of the result retire silently
+      while (scoreboard.size() > 0 && !scoreboard[0].hit) begin
+        retire_entry();
+      end
+      if (scoreboard.size() == 0) begin
+        fail($sformatf("extra result row %0d payload %h with no hit expected", row_id, result_payload));
+        return;
+      end
+
+      // resynchronize on a later row
+      if (scoreboard[0].row_id != row_id) begin
+        position = -1;
+        foreach (scoreboard[i]) begin
+          if (position < 0 && scoreboard[i].row_id == row_id) begin
+            position = i;
+          end
+        end
+        if (position < 0) begin
+          fail($sformatf("result row %0d, expected row %0d (key %h, bucket %0d); no such probe in flight", row_id,
+                         scoreboard[0].row_id, scoreboard[0].key, scoreboard[0].bucket));
+          return;
+        end
+        fail($sformatf("result row %0d, expected row %0d first (key %h, bucket %0d, accepted in cycle %0d)", row_id,
+                       scoreboard[0].row_id, scoreboard[0].key, scoreboard[0].bucket, scoreboard[0].accept_cycle));
+        repeat (position) begin
+          retire_entry();
+        end
+      end
+      entry = scoreboard[0];
+      if (!entry.hit) begin
+        fail($sformatf("result row %0d payload %h for a probe that misses (key %h, bucket %0d)", row_id,
+                       result_payload, entry.key, entry.bucket));
+      end else if (entry.payload != result_payload) begin
+        fail($sformatf("result row %0d payload %h, expected %h (key %h, bucket %0d)", row_id, result_payload,
+                       entry.payload, entry.key, entry.bucket));
+      end
+      retire_entry();
+      result_cycle_of[row_id] = cycle;
+      exp_results++;
+      total_results++;
+      if (cycle >= window_start && cycle < window_end) begin
+        results_in_window++;
+      end
+
+      // end-to-end latency, less 10
+      if (entry.qualify) begin
+        latency = cycle - entry.accept_cycle - 10;
+        latency_of_bank[entry.bucket[1:0]].push_back(latency);
+      end
+    endfunction
+
+    static function void sink_step();
+      result_taken_last = result_taken_now;
+      result_taken_now  = 1'b0;
+      drive_result_ready = !sink_forced_low && chance(sink_ready_pct);
+      if (result_valid && drive_result_ready) begin
+        check_result();
+        result_taken_now = 1'b1;
+      end
+    endfunction
+
+    // ========================================================================
+    // AXI4-Lite master
+    // ========================================================================
+
+    typedef struct {
+      logic [11:0] addr;
+      logic [31:0] data;
+      logic [3:0]  strb;
+      int          address_delay;
+      int          data_delay;
+      int          response_delay;
+    } axi_request_t;
+
+    static axi_request_t write_queue[$];
+    static axi_request_t read_queue[$];
+    static axi_request_t write_now;
+    static axi_request_t read_now;
+    static bit           write_active   = 1'b0;
+    static bit           write_address_done;
+    static bit           write_data_done;
+    static int           write_edge     = -1;
+    static int           writes_done    = 0;
+    static int           writes_aborted = 0;
+    static int           last_write_edge = -1;
+    static int           last_write_reg_edge = -1;
+    static bit           read_active    = 1'b0;
+    static bit           read_address_done;
+    static int           read_edge      = -1;
+    static int           reads_done     = 0;
+    static int           reads_aborted  = 0;
+    static logic [31:0]  last_read_data = '0;
+    static int           last_read_edge = -1;
+    static int           last_read_reg_edge = -1;
+    static int           read_reg_edge  = -1;
+    static bit           axi_random_delays = 1;
+    static int           snapshot_probes;
+    static int           snapshot_results;
+
+    static function void register_write(input axi_request_t request);
+      logic [31:0] mask;
+      mask = {{8{request.strb[3]}}, {8{request.strb[2]}}, {8{request.strb[1]}}, {8{request.strb[0]}}};
+      case ({request.addr[11:2], 2'b00})
+        ADDR_CONTROL: begin
+          if (request.strb[0]) begin
+            if (model_enable != request.data[0]) begin
+              rule_reported.delete();
+            end
+            reg_enable   = request.data[0];
+            model_enable = request.data[0];
+            if (!request.data[0]) begin
+              enable_low_from = cycle + ENABLE_SETTLE;
+            end
+            if (request.data[2]) begin
+              exp_probes  = 0;
+              exp_results = 0;
+              exp_misses  = 0;
+              exp_fetches = 0;
+              exp_drops   = 0;
+            end
+          end
+        end
+        ADDR_TABLE_BITS: begin
+          if (request.strb[0]) begin
+            reg_table_bits = request.data[4:0];
+          end
+        end
+        ADDR_TABLE_BASE: begin
+          reg_table_base = (reg_table_base & ~mask) | (request.data & mask);
+        end
+        default: begin
+        end
+      endcase
+    endfunction
+
+    static function void axi_abort();
+      if (write_active) begin
+        writes_aborted++;
+      end
+      if (read_active) begin
+        reads_aborted++;
+      end
+      write_active = 1'b0;
+      read_active  = 1'b0;
+      write_queue.delete();
+      read_queue.delete();
+      drive_axi_awvalid  = 1'b0;
+      drive_axi_wvalid   = 1'b0;
+      drive_axi_bready   = 1'b0;
+      drive_axi_arvalid  = 1'b0;
+      drive_axi_rready   = 1'b0;
+    endfunction
+
+    static function void axi_write_step();
+      if (!write_active && write_queue.size() > 0) begin
+        write_now          = write_queue.pop_front();
+        write_active       = 1'b1;
+        write_address_done = 1'b0;
+        write_data_done    = 1'b0;
+        write_edge         = -1;
+      end
+      if (axi_bvalid && !(write_active && write_edge >= 0 && write_edge < cycle - 2)) begin
+        fail("axi_bvalid without a write taken at an earlier reg_clk edge");
+      end
+      if (!write_active) begin
+        drive_axi_awvalid = 1'b0;
+        drive_axi_wvalid  = 1'b0;
+        drive_axi_bready  = 1'b0;
+        return;
+      end
+
+      // address and data
+      drive_axi_awvalid = 1'b0;
+      drive_axi_wvalid  = 1'b0;
+      if (!write_address_done) begin
+        if (write_now.address_delay > 0) begin
+          write_now.address_delay--;
+        end else begin
+          drive_axi_awvalid = 1'b1;
+          drive_axi_awaddr  = write_now.addr;
+        end
+      end
+      if (!write_data_done) begin
+        if (write_now.data_delay > 0) begin
+          write_now.data_delay--;
+        end else begin
+          drive_axi_wvalid = 1'b1;
+          drive_axi_wdata  = write_now.data;
+          drive_axi_wstrb  = write_now.strb;
+        end
+      end
+      if (drive_axi_awvalid && axi_awready) begin
+        write_address_done = 1'b1;
+      end
+      if (drive_axi_wvalid && axi_wready) begin
+        write_data_done = 1'b1;
+      end
+      if (write_address_done && write_data_done && write_edge < 0) begin
+        write_edge          = cycle;
+        last_write_edge     = cycle;
+        last_write_reg_edge = reg_edges;
+        register_write(write_now);
+        return;
+      end
+
+      // response
+      drive_axi_bready = 1'b0;
+      if (write_edge >= 0) begin
+        if (write_now.response_delay > 0) begin
+          write_now.response_delay--;
+        end else begin
+          drive_axi_bready = 1'b1;
+        end
+        if (axi_bvalid && drive_axi_bready) begin
+          write_active = 1'b0;
+          writes_done++;
+        end
+      end
+    endfunction
+
+    static function void axi_read_step();
+      if (!read_active && read_queue.size() > 0) begin
+        read_now          = read_queue.pop_front();
+        read_active       = 1'b1;
+        read_address_done = 1'b0;
+        read_edge         = -1;
+      end
+      if (axi_rvalid && !(read_active && read_edge >= 0 && read_edge < cycle - 1)) begin
+        fail("axi_rvalid without a read taken");
+      end
+      if (!read_active) begin
+        drive_axi_arvalid = 1'b0;
+        drive_axi_rready  = 1'b0;
+        return;
+      end
+
+      // address
+      drive_axi_arvalid = 1'b0;
+      if (!read_address_done) begin
+        if (read_now.address_delay > 0) begin
+          read_now.address_delay--;
+        end else begin
+          drive_axi_arvalid = 1'b1;
+          drive_axi_araddr  = read_now.addr;
+        end
+      end
+      if (drive_axi_arvalid && axi_arready) begin
+        read_address_done = 1'b1;
+        read_edge         = cycle;
+        read_reg_edge     = reg_edges;
+        // events are counted one clk edge after their transfer
+        snapshot_probes   = exp_probes - (probe_taken_now ? 1 : 0) - (probe_taken_last ? 1 : 0);
+        snapshot_results  = exp_results - (result_taken_now ? 1 : 0) - (result_taken_last ? 1 : 0);
+          return;
+      end
+
+      // data
+      drive_axi_rready = 1'b0;
+      if (read_address_done) begin
+        if (read_now.response_delay > 0) begin
+          read_now.response_delay--;
+        end else begin
+          drive_axi_rready = 1'b1;
+        end
+        if (axi_rvalid && drive_axi_rready) begin
+          last_read_data = axi_rdata;
+          last_read_edge     = read_edge;
+          last_read_reg_edge = read_reg_edge;
+          read_active    = 1'b0;
+          reads_done++;
+        end
+      end
+    endfunction
+
+    static function void axi_step();
+      if (!drive_reg_rst_n) begin
+        axi_abort();
+        return;
+      end
+      axi_write_step();
+      axi_read_step();
+    endfunction
+
+    // ========================================================================
+    // Cycle step
+    // ========================================================================
+
+    static function void cycle_step();
+      cycle = edge_count + 1;
+      apply_resets();
+      apply_reg_phase();
+      if (cycle == table_bits_zero_at) begin
+        model_table_bits = '0;
+      end
+      check_ports();
+      fabric_step();
+      probe_step();
+      sink_step();
+      if (reg_edge_now) begin
+        axi_step();
+      end
+      remember_outputs();
+      if (cycle > watchdog) begin
+        fail($sformatf("watchdog: run exceeded %0d cycles", watchdog));
+        finish_run();
+      end
+    endfunction
+
+    // ========================================================================
+    // Sequencer primitives
+    // ========================================================================
+
+    static task tick(input int count = 1);
+      repeat (count) @(step_done);
+    endtask
+
+    static function axi_request_t make_request(input logic [11:0] addr, input logic [31:0] data,
+                                               input logic [3:0] strb);
+      axi_request_t request;
+      request.addr           = addr;
+      request.data           = data;
+      request.strb           = strb;
+      request.address_delay  = axi_random_delays ? $urandom_range(0, 2) : 0;
+      request.data_delay     = axi_random_delays ? $urandom_range(0, 2) : 0;
+      request.response_delay = axi_random_delays ? $urandom_range(0, 2) : 0;
+      return request;
+    endfunction
+
+    // completed is 0 when a register reset aborted the write
+    static task axi_write_try(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                              output bit completed);
+      int done_before;
+      int aborted_before;
+      int start;
+      done_before    = writes_done;
+      aborted_before = writes_aborted;
+      start          = cycle;
+      write_queue.push_back(make_request(addr, data, strb));
+      while (writes_done == done_before && writes_aborted == aborted_before) begin
+        if (!drive_reg_rst_n && write_queue.size() == 0 && !write_active) begin
+          break;
+        end
+        if (cycle - start > 400) begin
+          fail($sformatf("AXI write to %h not answered", addr));
+          break;
+        end
+        tick(1);
+      end
+      completed = (writes_done != done_before);
+    endtask
+
+    static task axi_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb = 4'hF);
+      bit completed;
+      axi_write_try(addr, data, strb, completed);
+      if (!completed) begin
+        fail($sformatf("AXI write to %h did not complete", addr));
+      end
+    endtask
+
+    static task axi_read_try(input logic [11:0] addr, output logic [31:0] data, output bit completed);
+      int done_before;
+      int aborted_before;
+      int start;
+      done_before    = reads_done;
+      aborted_before = reads_aborted;
+      start          = cycle;
+      read_queue.push_back(make_request(addr, 32'd0, 4'd0));
+      while (reads_done == done_before && reads_aborted == aborted_before) begin
+        if (!drive_reg_rst_n && read_queue.size() == 0 && !read_active) begin
+          break;
+        end
+        if (cycle - start > 400) begin
+          fail($sformatf("AXI read of %h not answered", addr));
+          break;
+        end
+        tick(1);
+      end
+      completed = (reads_done != done_before);
+      data      = last_read_data;
+    endtask
+
+    static task axi_read(input logic [11:0] addr, output logic [31:0] data);
+      bit completed;
+      axi_read_try(addr, data, completed);
+      if (!completed) begin
+        fail($sformatf("AXI read of %h did not complete", addr));
+      end
+    endtask
+
+    static task expect_register(input logic [11:0] addr, input logic [31:0] expected, input string name);
+      logic [31:0] data;
+      axi_read(addr, data);
+      if (data !== expected) begin
+        fail($sformatf("%s reads %h, expected %h", name, data, expected));
+      end
+    endtask
+
+    static task wait_core_ready();
+      while (core_rise == NEVER || cycle < core_rise + 2) begin
+        tick(1);
+      end
+    endtask
+
+    static task wait_reg_ready();
+      while (reg_rise == NEVER || reg_edges < reg_rise + 2) begin
+        tick(1);
+      end
+    endtask
+
+    static task full_reset(input int length = 10);
+      core_reset_request = 1'b1;
+      reg_reset_request  = 1'b1;
+      tick(length);
+      core_reset_request = 1'b0;
+      reg_reset_request  = 1'b0;
+      probe_queue.delete();
+      wait_core_ready();
+      wait_reg_ready();
+      fetch_log.delete();
+      fill_log.delete();
+    endtask
+
+    // Intake is paused from before the write until ENABLE_SETTLE cycles after
+    // it, so that no probe is taken while the new size is on its way.
+    static task set_table_bits(input int table_bits);
+      bit saved_pause;
+      saved_pause = probe_pause;
+      probe_pause = 1'b1;
+      while (probe_pending && model_enable) begin
+        tick(1);
+      end
+      axi_write(ADDR_TABLE_BITS, 32'(table_bits));
+      while (cycle < last_write_edge + ENABLE_SETTLE) begin
+        tick(1);
+      end
+      model_table_bits = 5'(table_bits);
+      probe_pause      = saved_pause;
+    endtask
+
+    static task set_enable(input bit enable);
+      axi_write(ADDR_CONTROL, {31'd0, enable});
+    endtask
+
+    static task set_table_base(input logic [31:0] base);
+      axi_write(ADDR_TABLE_BASE, base);
+      model_table_base = base;
+      base_either      = 1'b0;
+    endtask
+
+    static task configure(input int table_bits, input logic [31:0] base, input table_t build);
+      active_table = build;
+      set_table_base(base);
+      set_table_bits(table_bits);
+      set_enable(1'b1);
+      tick(4);
+    endtask
+
+    // ========================================================================
+    // Traffic helpers
+    // ========================================================================
+
+    static function logic [26:0] bucket_in_bank(input int bank, input int index);
+      return 27'(4 * index + bank);
+    endfunction
+
+    static function logic [63:0] hit_key(input table_t build, input logic [26:0] bucket);
+      tuple_t candidate;
+      for (int tries = 0; tries < 4096; tries++) begin
+        candidate = table_tuple(build, bucket, 5'($urandom_range(0, 31)), 3'($urandom_range(0, 7)));
+        if (candidate.present) begin
+          return candidate.key;
+        end
+      end
+      fail($sformatf("bucket %0d holds no tuple", bucket));
+      return '0;
+    endfunction
+
+    static function logic [63:0] miss_key(input table_t build, input logic [26:0] bucket);
+      logic [26:0] field;
+      logic [63:0] key;
+      field = field_for_bucket(build, bucket, 27'($urandom));
+      key   = key_for_hash({field, 5'($urandom_range(0, 31))}, $urandom);
+      return key;
+    endfunction
+
+    static function void push_probe(input logic [63:0] key, input bit qualify = 1'b0);
+      probe_item_t item;
+      item.key     = key;
+      item.row_id  = next_row_id;
+      item.qualify = qualify;
+      next_row_id++;
+      probe_queue.push_back(item);
+    endfunction
+
+    // every key of a bucket, empty tuples included
+    static function void push_bucket_keys(input table_t build, input logic [26:0] bucket);
+      tuple_t candidate;
+      for (int line = 0; line < LINES; line++) begin
+        for (int position = 0; position < TUPLES_PER_LINE; position++) begin
+          candidate = table_tuple(build, bucket, 5'(line), 3'(position));
+          push_probe(candidate.key);
+        end
+      end
+    endfunction
+
+    static task wait_queue_empty(input int timeout = 100000);
+      int start;
+      start = cycle;
+      while ((probe_queue.size() > 0 || probe_pending) && cycle - start < timeout) begin
+        tick(1);
+      end
+      if (probe_queue.size() > 0 || probe_pending) begin
+        fail($sformatf("intake stalled with %0d probes waiting", probe_queue.size() + probe_pending));
+      end
+    endtask
+
+    // Waits for every expected result and for STATUS.IDLE, then retires the
+    // remaining misses.
+    static task drain(input int timeout = 60000);
+      int          start;
+      logic [31:0] status;
+      start = cycle;
+      wait_queue_empty(timeout);
+      while ((hits_pending > 0 || outstanding.size() > 0 || beat_pending) && cycle - start < timeout) begin
+        tick(1);
+      end
+      if (hits_pending > 0) begin
+        foreach (scoreboard[i]) begin
+          if (scoreboard[i].hit) begin
+            fail($sformatf("missing result for row %0d (key %h, bucket %0d at TABLE_BITS %0d, accepted in cycle %0d), %0d missing",
+                           scoreboard[i].row_id, scoreboard[i].key, scoreboard[i].bucket, scoreboard[i].table_bits,
+                           scoreboard[i].accept_cycle, hits_pending));
+            break;
+          end
+        end
+      end
+      if (outstanding.size() > 0) begin
+        fail($sformatf("%0d fetches still owe beats", outstanding.size()));
+      end
+      // Trailing misses may still wait for fills that are not yet issued.
+      axi_read(ADDR_STATUS, status);
+      while (!status[STATUS_IDLE] && cycle - start < timeout) begin
+        tick(8);
+        axi_read(ADDR_STATUS, status);
+      end
+      if (!status[STATUS_IDLE]) begin
+        fail($sformatf("STATUS.IDLE stays 0 after every result (STATUS %h)", status));
+      end
+      while (scoreboard.size() > 0) begin
+        retire_entry();
+      end
+      base_either = 1'b0;
+      tick(4);
+    endtask
+
+    // A flush waits for every probe in flight, which can take many fills.
+    static task wait_flush_done(input string when);
+      logic [31:0] status;
+      int          start;
+      start = cycle;
+      axi_read(ADDR_STATUS, status);
+      while (status[STATUS_FLUSH_BUSY] && cycle - start < 60000) begin
+        tick(50);
+        axi_read(ADDR_STATUS, status);
+      end
+      if (status[STATUS_FLUSH_BUSY]) begin
+        fail($sformatf("flush still pending %0d cycles %s", cycle - start, when));
+      end
+    endtask
+
+    static task check_counters();
+      expect_register(ADDR_PROBES, 32'(exp_probes), "PROBE_COUNT");
+      expect_register(ADDR_RESULTS, 32'(exp_results), "RESULT_COUNT");
+      expect_register(ADDR_MISSES, 32'(exp_misses), "MISS_COUNT");
+      expect_register(ADDR_FETCHES, 32'(exp_fetches), "FETCH_COUNT");
+      expect_register(ADDR_DROPS, 32'(exp_drops), "BEAT_DROP_COUNT");
+    endtask
+
+    static task clear_counters();
+      axi_write(ADDR_CONTROL, {29'd0, 1'b1, 1'b0, reg_enable});
+      tick(4);
+    endtask
+
+    // makes the buckets resident
+    static task warm(input logic [26:0] buckets[$]);
+      foreach (buckets[i]) begin
+        push_probe(hit_key(active_table, buckets[i]));
+      end
+      drain();
+    endtask
+
+    static function void set_back_pressure(input int probe_gap, input int sink_ready, input int fetch_ready_percent,
+                                           input int fetch_stall, input int beat_gap);
+      probe_gap_pct   = probe_gap;
+      sink_ready_pct  = sink_ready;
+      fetch_ready_pct = fetch_ready_percent;
+      fetch_stall_pct = fetch_stall;
+      beat_gap_pct    = beat_gap;
+    endfunction
+
+    static function void quiet_ports();
+      set_back_pressure(0, 100, 100, 0, 0);
+      fabric_mode  = MODE_FIFO;
+      bad_beat_pct = 0;
+    endfunction
+
+    // random hits and misses
+    static function void push_random_traffic(input int count, input int table_bits, input int miss_percent,
+                                             input int span = 0);
+      logic [26:0] bucket;
+      if (span == 0) begin
+        span = 1 << table_bits;
+      end
+      for (int i = 0; i < count; i++) begin
+        bucket = 27'($urandom_range(0, span - 1));
+        if (chance(miss_percent)) begin
+          push_probe(miss_key(active_table, bucket));
+        end else begin
+          push_probe(hit_key(active_table, bucket));
+        end
+      end
+    endfunction
+
+    // Buckets 0 to 15 and 32 to 47 fill every slot at TABLE_BITS 6. At 5
+    // the upper half folds onto the lower, where its keys miss.
+    static function void push_split_traffic(input int count);
+      logic [26:0] bucket;
+      for (int i = 0; i < count; i++) begin
+        bucket = 27'($urandom_range(0, 15) + (chance(50) ? 32 : 0));
+        if (chance(10)) begin
+          push_probe(miss_key(active_table, bucket));
+        end else begin
+          push_probe(hit_key(active_table, bucket));
+        end
+      end
+    endfunction
+
+    // ========================================================================
+    // Run: workload
+    // ========================================================================
+
+    static task run_workload();
+      logic [26:0] buckets[$];
+      int          count;
+      int          rate_probes;
+      int          rate_results;
+      int          window_cycles;
+      count = 6000;
+      void'($value$plusargs("probes=%d", count));
+
+      // every bucket resident
+      configure(5, 32'h0004_0000, make_table(seed, 5, 192, 1'b0));
+      for (int bucket = 0; bucket < 32; bucket++) begin
+        buckets.push_back(27'(bucket));
+      end
+      buckets.shuffle();
+      foreach (buckets[i]) begin
+        push_probe(hit_key(active_table, buckets[i]));
+      end
+      drain();
+      check_counters();
+      fetch_strict = 1'b1;
+
+      // sustained random hits
+      for (int i = 0; i < count; i++) begin
+        push_probe(hit_key(active_table, 27'($urandom_range(0, 31))));
+      end
+      begin
+        int first_probe;
+        first_probe = total_probes;
+        while (total_probes < first_probe + 300) begin
+          tick(1);
+        end
+        window_start = cycle + 1;
+        while (probe_queue.size() > 300) begin
+          tick(1);
+        end
+        window_end = cycle + 1;
+        tick(1);
+      end
+      drain();
+      check_counters();
+
+      window_cycles = window_end - window_start;
+      rate_probes   = (100 * accepted_in_window) / window_cycles;
+      rate_results  = (100 * results_in_window) / window_cycles;
+      note($sformatf("%0d probes and %0d results in %0d steady cycles", accepted_in_window, results_in_window,
+                     window_cycles));
+      $display("FIGURE probe_rate_pct %0d", rate_probes);
+      $display("FIGURE result_rate_pct %0d", rate_results);
+      $display("FIGURE steady_from_ns %0.1f", real'(window_start) * period_ns);
+      $display("FIGURE steady_to_ns %0.1f", real'(window_end) * period_ns);
+      if (rate_probes < 99 || rate_results < 99) begin
+        fail($sformatf("steady rate %0d%% in, %0d%% out, below one per cycle", rate_probes, rate_results));
+      end
+    endtask
+
+    // ========================================================================
+    // Run: latency
+    // ========================================================================
+
+    static int spare_index[4];
+
+    static task isolated_probe(input int bank, input logic [26:0] bucket, input bit with_fills);
+      push_probe(hit_key(active_table, bucket), 1'b1);
+
+      // fills in the other banks
+      if (with_fills) begin
+        for (int other = 0; other < BANKS; other++) begin
+          if (other != bank) begin
+            logic [26:0] spare;
+            spare = bucket_in_bank(other, spare_index[other]);
+            spare_index[other]++;
+            strict_allowed[spare] = 1'b1;
+            push_probe(hit_key(active_table, spare));
+          end
+        end
+      end
+      drain();
+    endtask
+
+    static task run_latency();
+      logic [26:0] buckets[$];
+      int          value;
+      int          bank0_latency;
+      configure(6, 32'h0010_0000, make_table(seed, 6, 192, 1'b0));
+
+      // Slots 0 to 3 of every bank are made resident. Evictions then take
+      // slot 0, so the probed buckets in slots 1 to 3 stay.
+      for (int index = 0; index < 4; index++) begin
+        buckets.delete();
+        for (int bank = 0; bank < BANKS; bank++) begin
+          buckets.push_back(bucket_in_bank(bank, index));
+        end
+        warm(buckets);
+      end
+      fetch_strict = 1'b1;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        spare_index[bank] = 4;
+      end
+
+      // isolated probes
+      for (int round = 0; round < 4; round++) begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+          isolated_probe(bank, bucket_in_bank(bank, 1 + (round % 3)), 1'b0);
+        end
+      end
+
+      // with fills in other banks
+      fabric_mode = MODE_RANDOM;
+      for (int round = 0; round < 3; round++) begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+          isolated_probe(bank, bucket_in_bank(bank, 1 + (round % 3)), 1'b1);
+        end
+      end
+      check_counters();
+
+      // one latency per bank
+      bank0_latency = -1;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (latency_of_bank[bank].size() == 0) begin
+          fail($sformatf("no qualifying probe reached bank %0d", bank));
+          continue;
+        end
+        value = latency_of_bank[bank][0];
+        foreach (latency_of_bank[bank][i]) begin
+          if (latency_of_bank[bank][i] != value) begin
+            fail($sformatf("bank %0d lookup latency %0d in probe %0d, %0d in the first", bank,
+                           latency_of_bank[bank][i], i, value));
+          end
+        end
+        $display("FIGURE lookup_latency_bank%0d %0d", bank, value);
+        note($sformatf("bank %0d: %0d qualifying probes, lookup latency %0d", bank, latency_of_bank[bank].size(),
+                       value));
+        if (value > 10) begin
+          fail($sformatf("bank %0d lookup latency %0d exceeds 10", bank, value));
+        end
+        if (bank0_latency < 0) begin
+          bank0_latency = value;
+        end else if (value != bank0_latency) begin
+          fail($sformatf("bank %0d lookup latency %0d differs from bank 0 (%0d)", bank, value, bank0_latency));
+        end
+      end
+    endtask
+
+    // ========================================================================
+    // Run: fills
+    // ========================================================================
+
+    static task run_fills();
+      int          count;
+      int          base_bucket;
+      logic [26:0] bucket;
+      count = 1000;
+      void'($value$plusargs("probes=%d", count));
+      configure(8, $urandom, make_table(seed, 8, 176, 1'b0));
+      set_back_pressure(20, 70, 90, 3, 15);
+      fabric_mode  = MODE_RANDOM;
+      bad_beat_pct = 1;
+
+      // drifting working set
+      base_bucket = 0;
+      for (int i = 0; i < count; i++) begin
+        if (i % 40 == 39) begin
+          base_bucket++;
+        end
+        bucket = 27'((base_bucket + $urandom_range(0, 39)) % 256);
+        if (chance(5)) begin
+          bucket = 27'($urandom_range(0, 255));
+        end
+        if (chance(20)) begin
+          push_probe(miss_key(active_table, bucket));
+        end else begin
+          push_probe(hit_key(active_table, bucket));
+        end
+      end
+      drain();
+      bad_beat_pct = 0;
+      tick(8);
+      check_counters();
+      note($sformatf("%0d fetches, %0d bad beats dropped", exp_fetches, bad_beats_sent));
+      if (bad_beats_sent == 0) begin
+        fail("no bad beat was sent");
+      end
+    endtask
+
+    // ========================================================================
+    // Run: interleave
+    // ========================================================================
+
+    static task run_interleave();
+      logic [26:0] buckets[$];
+      configure(7, 32'h0200_0000, make_table(seed, 7, 192, 1'b0));
+
+      // two buckets of bank 0, beat by beat
+      fabric_mode            = MODE_ROUND_ROBIN;
+      fabric_min_outstanding = 2;
+      push_probe(hit_key(active_table, 27'd8));
+      push_probe(hit_key(active_table, 27'd12));
+      drain();
+      if (fill_log.size() != 2) begin
+        fail($sformatf("%0d fills for two buckets", fill_log.size()));
+      end else begin
+        foreach (fill_log[i]) begin
+          if (fill_log[i].last_beat_cycle - fill_log[i].first_beat_cycle < 2 * BEATS - 3) begin
+            fail($sformatf("fill of bucket %0d did not alternate beat by beat", fill_log[i].bucket));
+          end
+        end
+      end
+      if (fetch_log.size() == 2 && fetch_log[0].slot == fetch_log[1].slot) begin
+        fail("two buckets of bank 0 fetched into one slot");
+      end
+      push_bucket_keys(active_table, 27'd8);
+      push_bucket_keys(active_table, 27'd12);
+      probe_queue.shuffle();
+      drain();
+
+      // sixteen buckets of every bank at random
+      fabric_mode = MODE_RANDOM;
+      set_back_pressure(5, 80, 80, 2, 10);
+      for (int bucket = 32; bucket < 48; bucket++) begin
+        buckets.push_back(27'(bucket));
+      end
+      foreach (buckets[i]) begin
+        push_probe(hit_key(active_table, buckets[i]));
+      end
+      fabric_min_outstanding = 8;
+      drain();
+      foreach (buckets[i]) begin
+        push_bucket_keys(active_table, buckets[i]);
+      end
+      probe_queue.shuffle();
+      drain();
+      quiet_ports();
+      check_counters();
+    endtask
+
+    // ========================================================================
+    // Run: backlog
+    // ========================================================================
+
+    static task backlog_case(input int bank);
+      logic [26:0] hot;
+      logic [26:0] first;
+      logic [26:0] second;
+      int          fills_before;
+      int          fetches_before;
+      hot    = bucket_in_bank(bank, 1);
+      first  = bucket_in_bank(bank, 2);
+      second = bucket_in_bank(bank, 3);
+
+      // hot bucket resident
+      push_probe(hit_key(active_table, hot));
+      drain();
+      fills_before   = fill_log.size();
+      fetches_before = fetch_log.size();
+
+      // two fills among hot probes
+      beats_paused = 1'b1;
+      push_probe(hit_key(active_table, first));
+      for (int i = 0; i < 60; i++) begin
+        push_probe(hit_key(active_table, hot));
+      end
+      push_probe(hit_key(active_table, second));
+      for (int i = 0; i < 60; i++) begin
+        push_probe(hit_key(active_table, hot));
+      end
+      while (fetch_log.size() < fetches_before + 2) begin
+        tick(1);
+        if (cycle > watchdog - 10) break;
+      end
+      tick(100);
+      beats_paused = 1'b0;
+      drain();
+
+      // 128 beats in 128 cycles
+      for (int i = fills_before; i < fill_log.size(); i++) begin
+        if (fill_log[i].last_beat_cycle - fill_log[i].first_beat_cycle + 1 != BEATS) begin
+          fail($sformatf("fill of bucket %0d took %0d cycles for 128 beats", fill_log[i].bucket,
+                         fill_log[i].last_beat_cycle - fill_log[i].first_beat_cycle + 1));
+        end
+      end
+      if (fill_log.size() != fills_before + 2) begin
+        fail($sformatf("%0d fills, expected 2", fill_log.size() - fills_before));
+      end
+    endtask
+
+    static task run_backlog();
+      configure(6, 32'h0300_0000, make_table(seed, 6, 192, 1'b0));
+      backlog_case(0);
+      backlog_case(3);
+      check_counters();
+    endtask
+
+    // ========================================================================
+    // Run: core reset
+    // ========================================================================
+
+    // Releases rst_n and offers a probe from the cycle that ends with the
+    // fourth edge after the rise. The batcher takes it at the fifth.
+    static task core_reset_pulse(input int length, input bit probe_after);
+      int saved_gap;
+      core_reset_request = 1'b1;
+      tick(length);
+      core_reset_request = 1'b0;
+      tick(1);
+      while (cycle < core_rise + 2) begin
+        tick(1);
+      end
+      if (probe_after) begin
+        saved_gap     = probe_gap_pct;
+        probe_gap_pct = 0;
+        if (!probe_pending && probe_queue.size() == 0) begin
+          push_probe(hit_key(active_table, 27'($urandom_range(0, (1 << model_table_bits) - 1))));
+        end
+        tick(1);
+        probe_gap_pct = saved_gap;
+        if (!bucket_ready) begin
+          fail("bucket_ready low at the fourth edge after rst_n rose");
+        end
+        tick(1);
+        if (last_accept_cycle != core_rise + 4) begin
+          fail($sformatf("probe offered through the end of the reset was not taken at the fifth edge (cycle %0d)",
+                         core_rise + 4));
+        end
+      end
+    endtask
+
+    static task fill_reset_case(input int beat);
+      logic [26:0] interrupted;
+      logic [26:0] next_bucket;
+      logic [31:0] status;
+      int          fetches_before;
+      int          drops_expected;
+      full_reset();
+      configure(6, 32'h0500_0000, make_table(seed + beat, 6, 192, 1'b0));
+      interrupted = bucket_in_bank(1, 1);
+      next_bucket = bucket_in_bank(1, 2);
+
+      // first fill stops at the beat
+      beats_allowed = beat;
+      push_probe(hit_key(active_table, interrupted));
+      while (fetch_log.size() == 0 || (outstanding.size() > 0 && outstanding[0].next_beat < beat)) begin
+        tick(1);
+        if (cycle > watchdog - 10) break;
+      end
+      if (fetch_log.size() == 0 || fetch_log[0].slot != 3'd0) begin
+        fail("first fill of bank 1 after a full reset is not in slot 0");
+      end
+
+      // rst_n alone, other beats owed
+      beats_paused  = 1'b1;
+      beats_allowed = -1;
+      tick(2);
+      core_reset_request = 1'b1;
+      tick(4);
+      core_reset_request = 1'b0;
+      wait_core_ready();
+      tick(8);
+
+      // owed beats hold the next fetch back
+      drops_expected = stale_beats();
+      fetches_before = fetch_log.size();
+      push_probe(hit_key(active_table, next_bucket));
+      tick(40);
+      axi_read(ADDR_STATUS, status);
+      if (drops_expected > 0 && !status[STATUS_OWED]) begin
+        fail($sformatf("STATUS.OWED is 0 with %0d beats owed", drops_expected));
+      end
+      beats_paused = 1'b0;
+      drain();
+      if (fetch_log.size() != fetches_before + 1) begin
+        fail($sformatf("%0d fetches after the reset, expected 1", fetch_log.size() - fetches_before));
+      end else if (fetch_log[fetches_before].slot != 3'd0) begin
+        fail($sformatf("next bucket of bank 1 placed in slot %0d, expected 0", fetch_log[fetches_before].slot));
+      end
+      note($sformatf("reset at beat %0d: %0d owed beats dropped", beat, drops_expected));
+
+      // every key of the next bucket
+      push_bucket_keys(active_table, next_bucket);
+      drain();
+      check_counters();
+      axi_read(ADDR_STATUS, status);
+      if (status[STATUS_OWED]) begin
+        fail("STATUS.OWED still 1 after every owed beat");
+      end
+    endtask
+
+    static task run_core_reset();
+      logic [31:0] status;
+      bit          completed;
+      configure(6, 32'h0400_0000, make_table(seed, 6, 192, 1'b0));
+      set_back_pressure(10, 80, 90, 2, 10);
+      fabric_mode = MODE_RANDOM;
+
+      // rst_n alone in mid-traffic. The second trial holds a result and a
+      // fetch valid through the reset.
+      for (int trial = 0; trial < 3; trial++) begin
+        push_random_traffic(200, 6, 20, 24);
+        tick($urandom_range(100, 400));
+        if (trial == 1) begin
+          sink_forced_low        = 1'b1;
+          fetch_ready_forced_low = 1'b1;
+          push_probe(hit_key(active_table, bucket_in_bank(3, 12)));
+          while (!(result_valid && fetch_valid) && cycle < watchdog - 10) begin
+            tick(1);
+          end
+        end
+        core_reset_pulse(4 + trial, 1'b1);
+        sink_forced_low        = 1'b0;
+        fetch_ready_forced_low = 1'b0;
+        drain();
+        check_counters();
+      end
+
+      // rst_n alone during an AXI write
+      push_random_traffic(200, 6, 20, 24);
+      tick(50);
+      fork
+        begin
+          axi_write_try(ADDR_TABLE_BASE, 32'h0400_1000, 4'hF, completed);
+        end
+        begin
+          tick(1);
+          core_reset_pulse(4, 1'b0);
+        end
+      join
+      if (!completed) begin
+        fail("AXI write lost to a core reset alone");
+      end
+      model_table_base = 32'h0400_1000;
+      expect_register(ADDR_TABLE_BASE, 32'h0400_1000, "TABLE_BASE");
+      expect_register(ADDR_CONTROL, 32'h1, "CONTROL");
+      expect_register(ADDR_TABLE_BITS, 32'd6, "TABLE_BITS");
+
+      // STATUS during a long core reset
+      core_reset_request = 1'b1;
+      tick(12);
+      axi_read(ADDR_STATUS, status);
+      if (!status[STATUS_CORE_RESET]) begin
+        fail($sformatf("STATUS.CORE_RESET is 0 during a core reset (STATUS %h)", status));
+      end
+      core_reset_request = 1'b0;
+      wait_core_ready();
+      push_random_traffic(200, 6, 20, 24);
+      drain();
+      check_counters();
+      axi_read(ADDR_STATUS, status);
+      if (status[STATUS_CORE_RESET]) begin
+        fail("STATUS.CORE_RESET still 1 after the core reset");
+      end
+
+      // rst_n alone during a fill
+      quiet_ports();
+      fill_reset_case(0);
+      fill_reset_case(1);
+      fill_reset_case(50);
+      fill_reset_case(127);
+    endtask
+
+    // ========================================================================
+    // Run: register reset
+    // ========================================================================
+
+    static task run_reg_reset();
+      logic [31:0] data;
+      logic [31:0] status;
+      bit          completed;
+      int          start;
+      configure(6, 32'h0600_0000, make_table(seed, 6, 192, 1'b0));
+      set_back_pressure(0, 90, 100, 0, 5);
+      fabric_mode = MODE_RANDOM;
+
+      // TABLE_BITS in traffic
+      for (int change = 0; change < 6; change++) begin
+        push_split_traffic(120);
+        tick($urandom_range(60, 140));
+        set_table_bits((change % 2 == 0) ? 5 : 6);
+      end
+      drain();
+      check_counters();
+
+      // reg_rst_n alone in traffic, with a read response held valid. Every
+      // probe taken must keep TABLE_BITS 6.
+      set_table_bits(6);
+      push_split_traffic(400);
+      tick($urandom_range(100, 200));
+      read_queue.push_back(make_request(ADDR_TABLE_BASE, 32'd0, 4'd0));
+      read_queue[0].response_delay = 40;
+      while (!axi_rvalid && cycle < watchdog - 10) begin
+        tick(1);
+      end
+      reg_reset_request = 1'b1;
+      tick(8);
+      reg_reset_request = 1'b0;
+      while (reg_rise == NEVER || reg_edges < reg_rise + 2) begin
+        tick(1);
+      end
+
+      // access right after the reset
+      axi_random_delays = 0;
+      fork
+        axi_write_try(ADDR_TABLE_BASE, 32'h0600_2000, 4'hF, completed);
+        axi_read(ADDR_TABLE_BITS, data);
+      join
+      axi_random_delays = 1;
+      if (!completed) begin
+        fail("write after the register reset did not complete");
+      end
+      if (last_write_reg_edge != reg_rise + 3) begin
+        fail($sformatf("write offered at reg_clk edge %0d after the reset was taken at edge %0d", reg_rise + 3,
+                       last_write_reg_edge));
+      end
+      if (last_read_reg_edge != reg_rise + 3) begin
+        fail($sformatf("read offered at reg_clk edge %0d after the reset was taken at edge %0d", reg_rise + 3,
+                       last_read_reg_edge));
+      end
+      if (data != 32'd0) begin
+        fail($sformatf("TABLE_BITS reads %h after the register reset", data));
+      end
+      model_table_base = 32'h0600_2000;
+      expect_register(ADDR_CONTROL, 32'h0, "CONTROL after the register reset");
+
+      // accepted probes finish
+      start = cycle;
+      while (hits_pending > 0 && cycle - start < 20000) begin
+        tick(1);
+      end
+      foreach (scoreboard[i]) begin
+        if (scoreboard[i].hit) begin
+          fail($sformatf("row %0d (bucket %0d), accepted in cycle %0d, %0d cycles after the registers reset, returned no result%s",
+                         scoreboard[i].row_id, scoreboard[i].bucket, scoreboard[i].accept_cycle,
+                         scoreboard[i].accept_cycle - reg_clear_cycle,
+                         expected_lookup(active_table, scoreboard[i].key, 5'd0).hit ? "" :
+                         "; with TABLE_BITS 0 it misses, so it was taken after the reset reached intake"));
+        end
+      end
+      if (probe_queue.size() == 0) begin
+        fail("the register reset came after all traffic; no probe was held back");
+      end
+      probe_queue.delete();
+      axi_read(ADDR_PROBES, data);
+      if (data != 32'(exp_probes)) begin
+        fail($sformatf("PROBE_COUNT %0d after a register reset alone, expected %0d", data, exp_probes));
+      end
+      set_table_bits(6);
+      set_enable(1'b1);
+      drain();
+      check_counters();
+
+      // a pending flush against a register reset
+      fetch_ready_forced_low = 1'b1;
+      push_probe(hit_key(active_table, bucket_in_bank(2, 9)));
+      tick(40);
+      axi_write(ADDR_CONTROL, 32'h3);
+      tick(10);
+      reg_reset_request = 1'b1;
+      tick(8);
+      reg_reset_request = 1'b0;
+      wait_reg_ready();
+      fetch_ready_forced_low = 1'b0;
+      drain();
+      wait_flush_done("after a register reset");
+
+      // traffic after reconfiguration
+      configure(6, 32'h0600_3000, make_table(seed + 1, 6, 192, 1'b0));
+      push_random_traffic(300, 6, 10, 32);
+      drain();
+      check_counters();
+
+      // ENABLE cleared with probes queued
+      sink_forced_low = 1'b1;
+      push_random_traffic(200, 6, 10, 32);
+      tick(100);
+      set_enable(1'b0);
+      tick(10);
+      sink_forced_low = 1'b0;
+      tick(300);
+      if (probe_queue.size() == 0) begin
+        fail("all probes were taken although ENABLE was cleared");
+      end
+      set_enable(1'b1);
+      drain();
+      check_counters();
+    endtask
+
+    // ========================================================================
+    // Run: minimum resets
+    // ========================================================================
+
+    static task reset_trial(input int kind, input int offset, input int extra, input int transfer);
+      bit          completed;
+      logic [31:0] data;
+      int          length;
+      int          target;
+
+      // random state
+      set_back_pressure($urandom_range(0, 30), $urandom_range(50, 100), $urandom_range(60, 100), 2,
+                        $urandom_range(0, 20));
+      fabric_mode = MODE_RANDOM;
+      push_random_traffic($urandom_range(50, 200), 6, 20, 16);
+      tick($urandom_range(20, 300));
+
+      note($sformatf("%s reset of %0d cycles, %0d cycles into a %s", kind == 0 ? "core" : (kind == 1 ? "register" : "full"),
+                     (kind == 0 ? 4 : 8) + extra, offset, transfer == 0 ? "TABLE_BITS write" :
+                     (transfer == 1 ? "FLUSH write" : "counter read")));
+
+      // reset within a clock crossing
+      axi_random_delays = 0;
+      fork
+        begin
+          case (transfer)
+            0:       axi_write_try(ADDR_TABLE_BITS, 32'd6, 4'hF, completed);
+            1:       axi_write_try(ADDR_CONTROL, 32'h3, 4'hF, completed);
+            default: axi_read_try(ADDR_PROBES, data, completed);
+          endcase
+        end
+        begin
+          target = cycle + offset + 1;
+          while (cycle < target) begin
+            tick(1);
+          end
+          length = (kind == 0) ? 4 + extra : 8 + extra;
+          if (kind != 1) core_reset_request = 1'b1;
+          if (kind != 0) reg_reset_request = 1'b1;
+          tick(length);
+          core_reset_request = 1'b0;
+          reg_reset_request  = 1'b0;
+        end
+      join
+      axi_random_delays = 1;
+      if (kind != 1) wait_core_ready();
+      if (kind != 0) wait_reg_ready();
+      tick(4);
+
+      // registers after the reset
+      if (kind == 0) begin
+        expect_register(ADDR_TABLE_BITS, 32'd6, "TABLE_BITS after rst_n alone");
+      end else begin
+        expect_register(ADDR_TABLE_BITS, 32'd0, "TABLE_BITS after reg_rst_n");
+        // FLUSH may still read 1 when the flush had reached the batcher
+        axi_read(ADDR_CONTROL, data);
+        if ((data & ~32'h2) != 32'd0 || (data[1] && transfer != 1)) begin
+          fail($sformatf("CONTROL reads %h after reg_rst_n", data));
+        end
+        expect_register(ADDR_TABLE_BASE, 32'd0, "TABLE_BASE after reg_rst_n");
+      end
+
+      // recover and check traffic
+      probe_queue.delete();
+      set_table_base(model_table_base);
+      set_table_bits(6);
+      set_enable(1'b1);
+      wait_flush_done("after a reset");
+      drain();
+      quiet_ports();
+      push_random_traffic(60, 6, 20, 16);
+      drain();
+      check_counters();
+    endtask
+
+    static task run_reset_min();
+      configure(6, 32'h0, make_table(seed, 6, 192, 1'b0));
+      for (int kind = 0; kind < 3; kind++) begin
+        for (int offset = 0; offset < 4; offset++) begin
+          reset_trial(kind, offset, offset % 2, (kind + offset) % 3);
+        end
+      end
+    endtask
+
+    // ========================================================================
+    // Run: sort window
+    // ========================================================================
+
+    static function int fetch_cycle_of(input logic [26:0] bucket, input int after_index);
+      for (int i = after_index; i < fetch_log.size(); i++) begin
+        if (fetch_log[i].bucket == bucket) begin
+          return fetch_log[i].cycle;
+        end
+      end
+      return -1;
+    endfunction
+
+    static task window_hot_stream();
+      logic [26:0] hot;
+      logic [26:0] old_buckets[$];
+      int          release_cycle;
+      int          fetch_base;
+      int          last_old_row;
+      int          bound;
+      int          wait_cycles;
+      int          worst;
+      configure(7, 32'h0700_0000, make_table(seed, 7, 192, 1'b0));
+      hot = 27'd4;
+
+      // resident buckets
+      push_probe(hit_key(active_table, hot));
+      for (int bank = 1; bank < BANKS; bank++) begin
+        push_probe(hit_key(active_table, bucket_in_bank(bank, 16)));
+      end
+      drain();
+
+      // fetch queue full, window filled behind it
+      fetch_ready_forced_low = 1'b1;
+      for (int i = 0; i < 9; i++) begin
+        push_probe(hit_key(active_table, bucket_in_bank(1 + i % 3, 24 + i / 3)));
+      end
+      tick(60);
+      fetch_base = fetch_log.size();
+      for (int i = 0; i < 12; i++) begin
+        logic [26:0] bucket;
+        bucket = bucket_in_bank(1 + i % 3, 8 + i / 3);
+        old_buckets.push_back(bucket);
+        push_probe(hit_key(active_table, bucket));
+      end
+      for (int i = 0; i < 19; i++) begin
+        push_probe(hit_key(active_table, bucket_in_bank(1 + i % 3, 16)));
+      end
+      last_old_row = next_row_id - 1;
+      for (int i = 0; i < 300; i++) begin
+        push_probe(hit_key(active_table, hot));
+      end
+      tick(200);
+
+      // release the fabric
+      fetch_ready_forced_low = 1'b0;
+      release_cycle = cycle + 1;
+      while (!result_cycle_of.exists(last_old_row)) begin
+        tick(1);
+        if (cycle > watchdog - 10) break;
+      end
+
+      // wait bound of old entries
+      bound = 3 * WINDOW_DEPTH + 16;
+      worst = 0;
+      foreach (old_buckets[i]) begin
+        wait_cycles = fetch_cycle_of(old_buckets[i], 0) - release_cycle;
+        if (fetch_cycle_of(old_buckets[i], 0) < 0) begin
+          fail($sformatf("bucket %0d never fetched", old_buckets[i]));
+        end else if (wait_cycles > bound) begin
+          fail($sformatf("bucket %0d fetched %0d cycles after the window restarted, bound %0d", old_buckets[i],
+                         wait_cycles, bound));
+        end
+        if (wait_cycles > worst) worst = wait_cycles;
+      end
+      note($sformatf("hot stream: worst old entry fetched %0d cycles after release", worst));
+
+      // intake keeps up
+      tick(16);
+      begin
+        int offered;
+        int taken;
+        int start;
+        start   = cycle;
+        offered = 0;
+        taken   = total_probes;
+        while (probe_queue.size() > 0) begin
+          tick(1);
+          offered++;
+        end
+        taken = total_probes - taken;
+        if (offered > 0 && taken + 1 < offered) begin
+          fail($sformatf("intake took %0d hot probes in %0d cycles after the backlog cleared", taken, offered));
+        end
+        note($sformatf("hot stream tail: %0d probes in %0d cycles", taken, offered));
+        if (offered < 50) begin
+          fail($sformatf("only %0d cycles of hot stream left to check intake", offered));
+        end
+      end
+      drain();
+    endtask
+
+    static task window_ascending();
+      logic [26:0] low;
+      int          low_row;
+      int          low_accept;
+      int          low_fetch;
+      int          drains_before;
+      int          stream;
+      axi_write(ADDR_CONTROL, 32'h3);
+      wait_flush_done("before the ascending stream");
+      configure(8, 32'h0800_0000, make_table(seed, 8, 192, 1'b0));
+      fetch_log.delete();
+      low = 27'd3;
+
+      // Ascending stream of new buckets, so that every drain issues a fetch.
+      // The first 48 use up the slots and fill the window before the low
+      // bucket arrives behind the sweep.
+      stream = 160;
+      for (int i = 0; i < 48; i++) begin
+        push_probe(hit_key(active_table, 27'(16 + i)));
+      end
+      push_probe(hit_key(active_table, low));
+      low_row = next_row_id - 1;
+      for (int i = 48; i < stream; i++) begin
+        push_probe(hit_key(active_table, 27'(16 + i)));
+      end
+      while (!accept_cycle_of.exists(low_row)) begin
+        tick(1);
+        if (cycle > watchdog - 10) break;
+      end
+      low_accept = accept_cycle_of[low_row];
+      while (fetch_cycle_of(low, 0) < 0) begin
+        tick(1);
+        if (cycle > watchdog - 10) break;
+      end
+      low_fetch = fetch_cycle_of(low, 0);
+
+      // drains counted by the fetches between the two
+      drains_before = 0;
+      foreach (fetch_log[i]) begin
+        if (fetch_log[i].cycle > low_accept + 6 && fetch_log[i].cycle < low_fetch) begin
+          drains_before++;
+        end
+      end
+      note($sformatf("low bucket fetched after %0d other drains", drains_before));
+      if (drains_before > 3 * WINDOW_DEPTH + 8) begin
+        fail($sformatf("low bucket waited %0d drains, bound %0d", drains_before, 3 * WINDOW_DEPTH));
+      end
+      if (drains_before < WINDOW_DEPTH) begin
+        fail($sformatf("low bucket waited only %0d drains; the window was not full behind the sweep",
+                       drains_before));
+      end
+      drain(200000);
+    endtask
+
+    static task run_window();
+      window_hot_stream();
+      window_ascending();
+      check_counters();
+    endtask
+
+    // ========================================================================
+    // Run: registers
+    // ========================================================================
+
+    static task run_registers();
+      logic [31:0] data;
+      logic [31:0] expected;
+      logic [31:0] value;
+      logic [3:0]  strobes;
+      logic [31:0] status;
+      bit          completed;
+      table_t      first_table;
+      table_t      second_table;
+
+      // reset values
+      expect_register(ADDR_CONTROL, 32'h0, "CONTROL");
+      expect_register(ADDR_TABLE_BITS, 32'h0, "TABLE_BITS");
+      expect_register(ADDR_TABLE_BASE, 32'h0, "TABLE_BASE");
+      expect_register(ADDR_STATUS, 32'h1, "STATUS");
+      check_counters();
+      expect_register(12'h024, 32'h0, "unmapped 0x024");
+      expect_register(12'hFFC, 32'h0, "unmapped 0xFFC");
+
+      // read-write registers under strobes
+      for (int i = 0; i < 16; i++) begin
+        value   = $urandom;
+        strobes = 4'($urandom_range(0, 15));
+        axi_write(ADDR_TABLE_BASE, value, strobes);
+        expect_register(ADDR_TABLE_BASE, reg_table_base, "TABLE_BASE");
+        axi_write(ADDR_TABLE_BITS, value, strobes);
+        expect_register(ADDR_TABLE_BITS, {27'd0, reg_table_bits}, "TABLE_BITS");
+      end
+      expect_register(ADDR_TABLE_BASE | 12'h3, reg_table_base, "TABLE_BASE at offset 0x00B");
+      axi_write(ADDR_CONTROL, 32'hFFFF_FFF9, 4'hE);
+      expect_register(ADDR_CONTROL, 32'h0, "CONTROL after a write without strobe 0");
+
+      // writes that are ignored
+      axi_write(ADDR_STATUS, 32'hFFFF_FFFF);
+      axi_write(ADDR_PROBES, 32'h1234_5678);
+      axi_write(ADDR_DROPS, 32'h1234_5678);
+      axi_write(12'h800, 32'hFFFF_FFFF);
+      expect_register(ADDR_STATUS, 32'h1, "STATUS after a write");
+      check_counters();
+      expect_register(12'h800, 32'h0, "unmapped 0x800 after a write");
+
+      // read in the cycle of a write
+      axi_random_delays = 0;
+      for (int i = 0; i < 4; i++) begin
+        expected = reg_table_base;
+        value    = $urandom;
+        fork
+          axi_write_try(ADDR_TABLE_BASE, value, 4'hF, completed);
+          axi_read(ADDR_TABLE_BASE, data);
+        join
+        if (last_read_edge == last_write_edge && data != expected) begin
+          fail($sformatf("read in the cycle of the write returned %h, old value %h", data, expected));
+        end else if (last_read_edge > last_write_edge && data != value) begin
+          fail($sformatf("read after the write returned %h, expected %h", data, value));
+        end else if (last_read_edge < last_write_edge && data != expected) begin
+          fail($sformatf("read before the write returned %h, expected %h", data, expected));
+        end
+        if (i == 0 && last_read_edge != last_write_edge) begin
+          note("read and write were not taken at one edge");
+        end
+      end
+      axi_random_delays = 1;
+
+      // first table resident
+      first_table = make_table(seed, 6, 192, 1'b0);
+      configure(5, 32'h0900_0000, first_table);
+      for (int bucket = 0; bucket < 32; bucket++) begin
+        push_probe(hit_key(active_table, 27'(bucket)));
+      end
+      push_random_traffic(200, 5, 20);
+      drain();
+      check_counters();
+
+      // counters during traffic
+      push_random_traffic(300, 5, 20);
+      tick(60);
+      begin
+        int probe_misses;
+        int result_misses;
+        int probe_offset;
+        int result_offset;
+        probe_misses  = 0;
+        result_misses = 0;
+        for (int i = 0; i < 4; i++) begin
+          axi_read(ADDR_PROBES, data);
+          if (data != 32'(snapshot_probes)) begin
+            probe_misses++;
+            probe_offset = int'(data) - snapshot_probes;
+          end
+          axi_read(ADDR_RESULTS, data);
+          if (data != 32'(snapshot_results)) begin
+            result_misses++;
+            result_offset = int'(data) - snapshot_results;
+          end
+        end
+        if (probe_misses > 0) begin
+          fail($sformatf("PROBE_COUNT differs by %0d from the count at its read edge in %0d of 4 reads",
+                         probe_offset, probe_misses));
+        end
+        if (result_misses > 0) begin
+          fail($sformatf("RESULT_COUNT differs by %0d from the count at its read edge in %0d of 4 reads",
+                         result_offset, result_misses));
+        end
+      end
+      drain();
+
+      // STATUS.IDLE while a probe waits
+      sink_forced_low = 1'b1;
+      push_random_traffic(10, 5, 0);
+      tick(40);
+      axi_read(ADDR_STATUS, status);
+      if (status[STATUS_IDLE]) begin
+        fail("STATUS.IDLE is 1 with results waiting");
+      end
+      sink_forced_low = 1'b0;
+      drain();
+
+      // CLEAR
+      clear_counters();
+      check_counters();
+      expect_register(ADDR_CONTROL, 32'h1, "CONTROL after CLEAR");
+
+      // flush held by a fill
+      set_table_bits(6);
+      fetch_ready_forced_low = 1'b1;
+      push_probe(hit_key(active_table, 27'd45));
+      tick(40);
+      axi_write(ADDR_CONTROL, 32'h3);
+      tick(10);
+      expect_register(ADDR_CONTROL, 32'h3, "CONTROL with a flush pending");
+      axi_read(ADDR_STATUS, status);
+      if (!status[STATUS_FLUSH_BUSY] || status[STATUS_IDLE]) begin
+        fail($sformatf("STATUS %h with a flush pending behind a fill", status));
+      end
+      expect_probe_ready_low = 1'b1;
+      axi_write(ADDR_CONTROL, 32'h3);
+      push_probe(hit_key(active_table, 27'd3));
+      tick(40);
+      expect_probe_ready_low = 1'b0;
+      fetch_ready_forced_low = 1'b0;
+      drain();
+      for (int poll = 0; poll < 50; poll++) begin
+        axi_read(ADDR_CONTROL, data);
+        if (!data[1]) break;
+      end
+      if (data[1]) begin
+        fail("FLUSH still reads 1 after the engine went idle");
+      end
+
+      // new table after FLUSH
+      set_table_bits(5);
+      for (int bucket = 0; bucket < 32; bucket++) begin
+        push_probe(hit_key(active_table, 27'(bucket)));
+      end
+      drain();
+      axi_write(ADDR_CONTROL, 32'h3);
+      wait_flush_done("before the new table");
+      second_table = make_table(seed + 7, 6, 192, 1'b0);
+      active_table = second_table;
+      set_table_base(32'h0A00_0000);
+      begin
+        int fetch_base;
+        fetch_base = fetch_log.size();
+        for (int bucket = 0; bucket < 32; bucket++) begin
+          push_probe(hit_key(active_table, 27'(bucket)));
+        end
+        push_random_traffic(300, 5, 10);
+        drain();
+        for (int bucket = 0; bucket < 32; bucket++) begin
+          if (fetch_cycle_of(27'(bucket), fetch_base) < 0) begin
+            fail($sformatf("bucket %0d of the new table was not fetched after FLUSH", bucket));
+          end
+        end
+      end
+      check_counters();
+
+      // hash examples, TABLE_BASE wrapping
+      axi_write(ADDR_CONTROL, 32'h3);
+      tick(20);
+      active_table = make_table(seed + 9, 10, 192, 1'b1);
+      set_table_base(32'hFFFF_FF00);
+      set_table_bits(10);
+      begin
+        int fetch_base;
+        fetch_base = fetch_log.size();
+        for (int index = 0; index < 3; index++) begin
+          push_probe(example_key(index));
+        end
+        drain();
+        for (int index = 0; index < 3; index++) begin
+          logic [26:0] bucket;
+          bucket = example_hash(index)[31:5] & 27'h3FF;
+          if (fetch_cycle_of(bucket, fetch_base) < 0) begin
+            fail($sformatf("example key %0d did not fetch bucket %0d", index, bucket));
+          end
+        end
+        if (fetch_log.size() != fetch_base + 3) begin
+          fail($sformatf("%0d fetches for the three example keys", fetch_log.size() - fetch_base));
+        end
+      end
+
+      // TABLE_BITS 31, full bucket number
+      axi_write(ADDR_CONTROL, 32'h3);
+      tick(20);
+      active_table = make_table(seed + 11, 27, 192, 1'b1);
+      set_table_base(32'h0);
+      set_table_bits(31);
+      begin
+        int fetch_base;
+        fetch_base = fetch_log.size();
+        for (int index = 0; index < 3; index++) begin
+          push_probe(example_key(index));
+        end
+        drain();
+        for (int index = 0; index < 3; index++) begin
+          if (fetch_cycle_of(example_hash(index)[31:5], fetch_base) < 0) begin
+            fail($sformatf("example key %0d did not fetch bucket %h", index, example_hash(index)[31:5]));
+          end
+        end
+      end
+      expect_register(ADDR_TABLE_BITS, 32'd31, "TABLE_BITS");
+      check_counters();
+    endtask
+
+    // ========================================================================
+    // Main
+    // ========================================================================
+
+    static function void finish_run();
+      $display("FIGURE cycles %0d", cycle);
+      note($sformatf("%0d probes, %0d results, %0d failures", total_probes, total_results, failures));
+      if (failures == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL %s: %0d failures", test_name, failures);
+      end
+      $finish;
+    endfunction
+
+    // The model must reproduce the worked values of the hash section.
+    static function void check_model();
+      byte unsigned digits[];
+      logic [26:0]  example_bucket[3];
+      logic [1:0]   example_bank[3];
+      example_bucket = '{27'd705, 27'd404, 27'd606};
+      example_bank   = '{2'd1, 2'd0, 2'd2};
+      digits = new[9];
+      foreach (digits[i]) begin
+        digits[i] = 8'(8'h31 + i);
+      end
+      if (crc32c_bytes(digits) != 32'hE3069283) begin
+        fail($sformatf("model check value %h, expected E3069283", crc32c_bytes(digits)));
+      end
+      for (int index = 0; index < 3; index++) begin
+        if (crc32c(example_key(index)) != example_hash(index)
+            || bucket_of_key(example_key(index), 5'd10) != example_bucket[index]
+            || line_of_key(example_key(index)) != example_hash(index)[4:0]
+            || bank_of_bucket(example_bucket[index]) != example_bank[index]
+            || tag_of_bucket(example_hash(index)[31:5]) != example_hash(index)[31:7]) begin
+          fail($sformatf("model disagrees with the hash example of key %h", example_key(index)));
+        end
+      end
+    endfunction
+
+    static task main();
+      void'($value$plusargs("test=%s", test_name));
+      void'($value$plusargs("seed=%d", seed));
+      void'($value$plusargs("watchdog=%d", watchdog));
+      void'($urandom(seed));
+      reg_phase_parity = $urandom_range(0, 1);
+      active_table     = make_table(seed, 5, 192, 1'b0);
+      check_model();
+      quiet_ports();
+      full_reset();
+      case (test_name)
+        "workload":    run_workload();
+        "latency":     run_latency();
+        "fills":       run_fills();
+        "interleave":  run_interleave();
+        "backlog":     run_backlog();
+        "core_reset":  run_core_reset();
+        "reg_reset":   run_reg_reset();
+        "reset_min":   run_reset_min();
+        "window":      run_window();
+        "registers":   run_registers();
+        default:       fail($sformatf("unknown test %s", test_name));
+      endcase
+      finish_run();
+    endtask
+
+  endclass
+
+  always @(negedge clk) begin
+    bench::cycle_step();
+    rst_n         = bench::drive_rst_n;
+    reg_rst_n     = bench::drive_reg_rst_n;
+    reg_phase     = bench::drive_reg_phase;
+    probe_valid   = bench::drive_probe_valid;
+    probe_key     = bench::drive_probe_key;
+    probe_row_id  = bench::drive_probe_row_id;
+    fetch_ready   = bench::drive_fetch_ready;
+    bucket_valid  = bench::drive_bucket_valid;
+    bucket_data   = bench::drive_bucket_data;
+    bucket_bank   = bench::drive_bucket_bank;
+    bucket_slot   = bench::drive_bucket_slot;
+    result_ready  = bench::drive_result_ready;
+    axi_awvalid   = bench::drive_axi_awvalid;
+    axi_awaddr    = bench::drive_axi_awaddr;
+    axi_wvalid    = bench::drive_axi_wvalid;
+    axi_wdata     = bench::drive_axi_wdata;
+    axi_wstrb     = bench::drive_axi_wstrb;
+    axi_bready    = bench::drive_axi_bready;
+    axi_arvalid   = bench::drive_axi_arvalid;
+    axi_araddr    = bench::drive_axi_araddr;
+    axi_rready    = bench::drive_axi_rready;
+    -> step_done;
+  end
+
+  initial begin
+    bench::main();
+  end
+
+endmodule
