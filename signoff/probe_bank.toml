@@ -10,6 +10,36 @@ synth = "build/probe_bank/synth.v"
 odb   = "build/probe_bank/final.odb"
 gds   = "build/probe_bank/final.gds"
 
+
+# -----------------------------------------------------------------------------
+# Modes and partition port budgets
+# -----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["flow/probe_bank/func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc  = ["flow/probe_bank/scan_shift.sdc"]
+
+# Registered on both sides of the boundary: 500 ps outside, 382 ps inside.
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5
+
+[[timing.port]]
+name      = "*"
+modes     = ["scan_shift"]
+input_ns  = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5
+
 [[macro]]
 name  = "fakeram_256x128"
 model = ["model/macros/fakeram_256x128.sv"]

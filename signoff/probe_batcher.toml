@@ -10,6 +10,54 @@ synth = "build/probe_batcher/synth.v"
 odb   = "build/probe_batcher/final.odb"
 gds   = "build/probe_batcher/final.gds"
 
+
+# -----------------------------------------------------------------------------
+# Modes and partition port budgets
+# -----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["flow/probe_batcher/func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc  = ["flow/probe_batcher/scan_shift.sdc"]
+
+# Probe and fetch ports face the top-level ports through a buffer and the
+# west channel, so their budget is the top's 380 ps plus 30 ps.
+[[timing.port]]
+name      = "probe_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.41]
+output_ns = [0.0, 0.41]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5
+
+[[timing.port]]
+name      = "fetch_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.41]
+output_ns = [0.0, 0.41]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5
+
+# Registered on both sides of the boundary: 500 ps outside, 382 ps inside.
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5
+
+[[timing.port]]
+name      = "*"
+modes     = ["scan_shift"]
+input_ns  = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5
+
 [[macro]]
 name  = "fakeregfile_64x64"
 model = ["model/macros/fakeregfile_64x64.sv"]

@@ -1,0 +1,63 @@
+# ============================================================================
+# settings.tcl : bank floorplan, pin, power and placement settings
+# ============================================================================
+
+set macro_masters {fakeram_256x128 fakeregfile_128x64}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Core height over width, from the 200 x 135 um plan
+set core_utilization 0.53
+set core_aspect      0.675
+set core_margin      1.08
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+set line_macro       fakeram_256x128
+set queue_macro      fakeregfile_128x64
+set line_orients     {MY R0}
+set queue_orients    {MY R0}
+set queue_channel    6.0
+set macro_halo       2.0
+
+# Narrowest channel between a mirrored pair of line macros
+set min_pair_channel 10.0
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# Edge, span along the edge from its west or south end, and ports in order.
+# The queue macros stand over the middle of the south edge, from 0.44 to
+# 0.56 of its length, so no pin faces them.
+set pin_groups {
+  {south 0.02 0.42 {disp_valid disp_slot* disp_gen disp_line* disp_rob_addr* disp_row_id* disp_key*
+                    fill_valid fill_slot* fill_data*}}
+  {south 0.58 0.62 {clk rst_n scan_en test_mode scan_in* scan_out*}}
+  {south 0.62 0.98 {result_valid result_hit result_rob_addr* result_row_id* result_payload*
+                    release_valid release_slot*}}
+}
+set pin_layer_horizontal M4
+set pin_layer_vertical   M5
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+set rail_width       0.018
+set m5_strap_width   0.12
+set m5_strap_pitch   5.4
+set m6_strap_width   0.288
+set m6_strap_pitch   10.8
+set tap_distance     25
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density    0.60
+set top_routing      M6

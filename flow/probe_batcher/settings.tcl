@@ -1,0 +1,57 @@
+# ============================================================================
+# settings.tcl : batcher floorplan, pin, power and placement settings
+# ============================================================================
+
+set macro_masters {fakeregfile_64x64}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Core height over width, for the west column beside the two bank rows
+set core_utilization 0.55
+set core_aspect      2.5
+set core_margin      1.08
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+set buffer_macro     fakeregfile_64x64
+set buffer_orient    MY
+set west_channel     10.0
+set macro_halo       2.0
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# Edge, span along the edge from its west or south end, and ports in order
+set pin_groups {
+  {west  0.30 0.70 {probe_valid probe_ready probe_row_id* probe_key*}}
+  {west  0.72 0.95 {fetch_valid fetch_ready fetch_request*}}
+  {east  0.25 0.75 {order_valid order_bank* disp_valid disp_bank* disp_slot* disp_gen disp_line*
+                    disp_rob_addr* disp_row_id* disp_key* release_valid* release_slot* rob_credit*}}
+  {north 0.05 0.95 {clk rst_n cfg_enable cfg_flush cfg_table_bits* cfg_table_base* flush_busy idle
+                    fetch_hold scan_en test_mode scan_in* scan_out*}}
+}
+set pin_layer_horizontal M4
+set pin_layer_vertical   M5
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+set rail_width       0.018
+set m5_strap_width   0.12
+set m5_strap_pitch   5.4
+set m6_strap_width   0.288
+set m6_strap_pitch   10.8
+set tap_distance     25
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density    0.60
+set top_routing      M6

@@ -1,0 +1,9 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+probe_bank_place_1,probe_bank,synthesis,,,,,,484.5
+probe_bank_place_1,probe_bank,floorplan,187.2,0.0,,,,484.5
+probe_bank_place_1,probe_bank,global_place,130.7,0.0,,0.0986,,655.2
+probe_bank_place_1,probe_bank,place,129.6,0.0,11.3,,,655.2
+probe_batcher_place_1,probe_batcher,synthesis,,,,,,3242.4
+probe_batcher_place_1,probe_batcher,floorplan,134.8,0.0,,,,3242.4
+probe_batcher_place_1,probe_batcher,global_place,-196.6,-13626.9,,0.0988,,3567.2
+probe_batcher_place_1,probe_batcher,place,1.0,0.0,10.9,,,3567.4
