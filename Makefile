@@ -31,3 +31,4 @@ clean:
 -include flow/probe_engine/top.mk
 -include tb/tb.mk
 -include model/model.mk
+-include tests/xcheck/xcheck.mk

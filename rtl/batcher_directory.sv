@@ -57,6 +57,7 @@ module batcher_directory (
   logic [3:0][7:0]        free_resident;
   logic [3:0][7:0]        pick;
   logic [3:0]             any_free;
+  logic [7:0]             drain_pick;
   logic                   hit;
   logic                   go;
   logic [7:0]             chosen;
@@ -115,7 +116,7 @@ module batcher_directory (
   assign pop      = head_valid && (!drain_valid || go);
   assign busy     = drain_valid || disp_valid;
 
-  assign chosen = hit ? drain_match : pick[drain_bank];
+  assign chosen = hit ? drain_match : drain_pick;
 
   always_comb begin
     chosen_slot = '0;
@@ -138,23 +139,26 @@ module batcher_directory (
   // The head is looked up while it is still in the window. A slot that the
   // drain register takes in the same cycle is judged by the two buckets, so
   // a run of one bucket hits the slot that its first probe allocated.
+  // Whole bank rows are selected, because Icarus takes a variable index
+  // only in the last dimension of a packed array.
   always_comb begin
+    head_slot_valid = '0;
+    head_slot_tag   = '0;
+    for (int bank = 0; bank < 4; bank++) begin
+      head_slot_valid = head_slot_valid | ({8{head_bank_select[bank]}} & slot_valid[bank]);
+      head_slot_tag   = head_slot_tag | ({200{head_bank_select[bank]}} & slot_tag[bank]);
+    end
     for (int slot = 0; slot < 8; slot++) begin
-      head_slot_valid[slot] = 1'b0;
-      head_slot_tag[slot]   = '0;
-      for (int bank = 0; bank < 4; bank++) begin
-        head_slot_valid[slot] = head_slot_valid[slot] || (head_bank_select[bank] && slot_valid[bank][slot]);
-        head_slot_tag[slot]   = head_slot_tag[slot] | ({25{head_bank_select[bank]}} & slot_tag[bank][slot]);
-      end
       head_resident[slot] = head_slot_valid[slot] && head_slot_tag[slot] == head_tag;
     end
   end
 
-  assign head_same = head_bucket == drain_bucket;
+  assign head_same  = head_bucket == drain_bucket;
+  assign drain_pick = pick[drain_bank];
 
   always_comb begin
     for (int slot = 0; slot < 8; slot++) begin
-      if (allocate && drain_bank == head_bank && pick[drain_bank][slot]) begin
+      if (allocate && drain_bank == head_bank && drain_pick[slot]) begin
         head_match[slot] = head_same;
       end else begin
         head_match[slot] = head_resident[slot];
@@ -192,22 +196,19 @@ module batcher_directory (
   // A release arrives late from the top, so it is only decoded into a flop
   // here and subtracted in the next cycle. The zero test of that cycle reads
   // the count as one lower, which keeps the slot free from the cycle after
-  // the release.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      released <= '0;
-    end else begin
-      for (int bank = 0; bank < 4; bank++) begin
-        for (int slot = 0; slot < 8; slot++) begin
+  // the release. Each slot has processes of its own, because Icarus takes a
+  // variable index only in the last dimension of a packed array.
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    for (genvar slot = 0; slot < 8; slot++) begin : g_slot
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          released[bank][slot] <= 1'b0;
+        end else begin
           released[bank][slot] <= release_valid[bank] && release_slot[3*bank +: 3] == 3'(slot);
         end
       end
-    end
-  end
 
-  always_comb begin
-    for (int bank = 0; bank < 4; bank++) begin
-      for (int slot = 0; slot < 8; slot++) begin
+      always_comb begin
         slot_free[bank][slot] = released[bank][slot] ? slot_one[bank][slot] : slot_zero[bank][slot];
         increment[bank][slot] = go && drain_bank == 2'(bank) && chosen[slot];
         taken[bank][slot]     = allocate && drain_bank == 2'(bank) && pick[bank][slot];
@@ -219,19 +220,15 @@ module batcher_directory (
           count_next[bank][slot] = slot_count[bank][slot] - 8'd1;
         end
       end
-    end
-  end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      slot_valid <= '0;
-      slot_gen   <= '0;
-      slot_count <= '0;
-      slot_zero  <= '1;
-      slot_one   <= '0;
-    end else begin
-      for (int bank = 0; bank < 4; bank++) begin
-        for (int slot = 0; slot < 8; slot++) begin
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          slot_valid[bank][slot] <= 1'b0;
+          slot_gen[bank][slot]   <= 1'b0;
+          slot_count[bank][slot] <= '0;
+          slot_zero[bank][slot]  <= 1'b1;
+          slot_one[bank][slot]   <= 1'b0;
+        end else begin
           slot_count[bank][slot] <= count_next[bank][slot];
           slot_zero[bank][slot]  <= count_next[bank][slot] == 8'd0;
           slot_one[bank][slot]   <= count_next[bank][slot] == 8'd1;
@@ -244,12 +241,8 @@ module batcher_directory (
           end
         end
       end
-    end
-  end
 
-  always_ff @(posedge clk) begin
-    for (int bank = 0; bank < 4; bank++) begin
-      for (int slot = 0; slot < 8; slot++) begin
+      always_ff @(posedge clk) begin
         if (taken[bank][slot]) begin
           slot_tag[bank][slot] <= drain_tag;
         end

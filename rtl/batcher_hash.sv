@@ -54,13 +54,15 @@ module batcher_hash (
 
   // Row r holds the word bits that feed remainder bit r. Each remainder bit
   // is then one balanced XOR tree, because a stepwise loop maps to a chain.
-  function automatic logic [31:0][31:0] crc_rows(input int zero_steps);
-    logic [31:0][31:0] rows;
-    logic [31:0]       column;
+  // The 32 rows are kept in one flat vector (row r in bits 32r+31 to 32r),
+  // because Icarus takes no packed array parameter.
+  function automatic logic [1023:0] crc_rows(input int zero_steps);
+    logic [1023:0] rows;
+    logic [31:0]   column;
     for (int word_bit = 0; word_bit < 32; word_bit++) begin
       column = crc_steps(32'd0, 32'd1 << word_bit, zero_steps);
       for (int row = 0; row < 32; row++) begin
-        rows[row][word_bit] = column[row];
+        rows[32*row + word_bit] = column[row];
       end
     end
     return rows;
@@ -69,14 +71,14 @@ module batcher_hash (
   // The high word is the last four bytes in the stream, so it starts from a
   // zero register. The initial value and the low word are carried on through
   // the 32 bit positions of the high word.
-  localparam logic [31:0][31:0] HIGH_ROWS    = crc_rows(0);
-  localparam logic [31:0][31:0] LOW_ROWS     = crc_rows(32);
-  localparam logic [31:0]       LOW_CONSTANT = crc_steps(32'hFFFFFFFF, 32'd0, 32);
+  localparam logic [1023:0] HIGH_ROWS    = crc_rows(0);
+  localparam logic [1023:0] LOW_ROWS     = crc_rows(32);
+  localparam logic [31:0]   LOW_CONSTANT = crc_steps(32'hFFFFFFFF, 32'd0, 32);
 
-  function automatic logic [31:0] fold(input logic [31:0][31:0] rows, input logic [31:0] word);
+  function automatic logic [31:0] fold(input logic [1023:0] rows, input logic [31:0] word);
     logic [31:0] remainder;
     for (int row = 0; row < 32; row++) begin
-      remainder[row] = ^(rows[row] & word);
+      remainder[row] = ^(rows[32*row +: 32] & word);
     end
     return remainder;
   endfunction

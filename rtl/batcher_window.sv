@@ -104,8 +104,10 @@ module batcher_window #(
   assign sweep_hold = closed || (record_valid && !sweep_end && !record_less);
   assign sweep_pop  = closed || !entry_less[0];
 
-  always_comb begin
-    for (int position = 0; position < WINDOW_DEPTH; position++) begin
+  // Each position has a process of its own, because Icarus cannot write a
+  // struct field through a variable index.
+  for (genvar position = 0; position < WINDOW_DEPTH; position++) begin : g_kept
+    always_comb begin
       kept[position]       = entry[position];
       kept[position].sweep = entry[position].sweep && !sweep_end;
       aged[position]       = kept[position];
