@@ -134,7 +134,7 @@ high. The drain stalls while the fetch queue is full.
 2.4 Sort window
 ---------------
 
-The window holds up to ``WINDOW_DEPTH`` entries (parameter, default 32, range
+The window holds up to ``WINDOW_DEPTH`` entries (parameter, default 17, range
 16 to 64) of {sweep bit, bucket number, probe-buffer index, age}. Entries are
 kept sorted by {sweep bit, bucket number}, oldest first among equal keys. In
 one cycle the window can take one new entry and give up its head.
@@ -318,7 +318,9 @@ synchronizer, one the distribution register, and one cycle of asserted
 synchronous reset clears every core flop, including every pipeline and
 handshake register. ``reg_rst_n`` must be low for at least 4 ``reg_clk``
 cycles (8 ``clk`` cycles) for the same reason on the register clock. A full
-reset needs both low together for at least 8 ``clk`` cycles.
+reset needs both low together for at least 8 ``clk`` cycles. Power-on must
+be a full reset, because the core and register flops start unknown and each
+reset alone assumes the other domain is already defined.
 
 The first transfer after a reset can take place at the fourth edge of the
 domain's clock after the pin rises for ports driven by the top, and at the
@@ -380,5 +382,39 @@ top-level testbench checks every result against it. The Murphi models in
 9 Sizes
 =======
 
-Measured cell counts are entered here after the first synthesis of each
-level.
+Cells were counted after ORFS synthesis at the slow corner (buffers and ties
+included, macros excluded). The table below compares each level with its
+planned size.
+
+================= ======== ========== ========== ====================
+Level             Plan     Synthesis  Placed     Run
+================= ======== ========== ========== ====================
+``probe_bank``    19,000   3,341      4,844      probe_bank_place_1
+``probe_batcher`` 19,000   19,018     18,675     probe_batcher_place_2
+Top own logic     13,000   16,415     TBD        probe_engine_place_1
+================= ======== ========== ========== ====================
+
+The bank is far below its estimate. Its function is eight 64-bit compares,
+a queue pointer pair and eight beat counters beside ten macros, and the
+estimate is corrected to 3,500 cells. Nothing was added to reach a size.
+
+``WINDOW_DEPTH`` moves the batcher most. It was set to 17, the depth whose
+synthesized count lies nearest the batcher's 19,000, from these counts of
+the same RTL:
+
+======= ========
+Depth   Cells
+======= ========
+16      18,795
+17      19,018
+18      19,466
+20      19,756
+24      20,622
+32      24,119
+======= ========
+
+The top's own logic is 26% over its estimate, mostly the 512-entry order
+queue in flip-flops (about 4,700 cells) and one inverter for each flip-flop,
+since the only flip-flop allowed for scan has an inverted output. The plan
+is corrected to 16,500 cells for the top and about 50,000 placed cells for
+the whole engine (four banks, the batcher and the top).

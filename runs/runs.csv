@@ -7,3 +7,6 @@ probe_batcher_place_1,probe_batcher,synthesis,,,,,,3242.4
 probe_batcher_place_1,probe_batcher,floorplan,134.8,0.0,,,,3242.4
 probe_batcher_place_1,probe_batcher,global_place,-196.6,-13626.9,,0.0988,,3567.2
 probe_batcher_place_1,probe_batcher,place,1.0,0.0,10.9,,,3567.4
+probe_batcher_place_2,probe_batcher,floorplan,153.8,0.0,,,,2581.1
+probe_batcher_place_2,probe_batcher,global_place,6.6,0.0,,0.0,,2836.0
+probe_batcher_place_2,probe_batcher,place,15.7,0.0,10.9,,,2836.0

@@ -27,13 +27,13 @@ model = ["model/macros/fakeregfile_64x64.sv"]
 name = "probe_batcher"
 lef  = "build/probe_batcher/views/probe_batcher.lef"
 gds  = "build/probe_batcher/final.gds"
-lib  = { slow = "build/probe_batcher/views/probe_batcher_ss.lib", typical = "build/probe_batcher/views/probe_batcher_tt.lib", fast = "build/probe_batcher/views/probe_batcher_ff.lib" }
+lib  = { slow = "build/probe_batcher/views/probe_batcher_SS.lib", typical = "build/probe_batcher/views/probe_batcher_TT.lib", fast = "build/probe_batcher/views/probe_batcher_FF.lib" }
 
 [[macro]]
 name = "probe_bank"
 lef  = "build/probe_bank/views/probe_bank.lef"
 gds  = "build/probe_bank/final.gds"
-lib  = { slow = "build/probe_bank/views/probe_bank_ss.lib", typical = "build/probe_bank/views/probe_bank_tt.lib", fast = "build/probe_bank/views/probe_bank_ff.lib" }
+lib  = { slow = "build/probe_bank/views/probe_bank_SS.lib", typical = "build/probe_bank/views/probe_bank_TT.lib", fast = "build/probe_bank/views/probe_bank_FF.lib" }
 
 [power]
 workload = "test=workload"
