@@ -129,7 +129,9 @@ of the slot. A count can rise and fall in one cycle.
 Fetch issue. A fetch enters an eight-entry fetch queue in the cycle in which
 its allocating probe leaves on ``disp_valid``, never before. The queue drives
 ``fetch_request`` from a register. No fetch is offered while ``fetch_hold`` is
-high. The drain stalls while the fetch queue is full.
+high. A probe in the directory stage, hit or miss, is held while the fetch queue
+is full at the start of the cycle, and the drain stalls behind it, so a miss
+never finds the queue without room.
 
 2.4 Sort window
 ---------------
@@ -147,8 +149,8 @@ groups. Entries behind the insertion point move one place toward the tail.
 
 Sweeps. The window records the bucket of the last drained entry of the
 current sweep. A new entry gets its sweep bit set when its bucket is at or
-below that bucket, or when the sweep is closed. The head therefore rises
-strictly in bucket order within a sweep. The sweep is closed once any entry
+below that bucket, or when the sweep is closed. The head therefore never falls in
+bucket order within a sweep; probes of one bucket drain one after another. The sweep is closed once any entry
 has waited ``WINDOW_DEPTH`` drains (its age field saturates). When the head
 has its sweep bit set, or the window holds only such entries, the sweep ends:
 every sweep bit clears, the last-drained record is emptied and the sweep
@@ -177,6 +179,10 @@ pending ``probe_ready`` is low. Once the batcher is idle and every reference
 count is zero, all valid bits clear in one cycle and the flush ends.
 Generations are kept. Bucket numbers of the old table can never match again,
 so the new table's buckets are fetched.
+
+A core reset returns every slot's generation to 0, in the batcher and in
+every bank, so the two copies agree again. The beats still owed for fills
+begun before the reset are dropped (section 4).
 
 2.6 Bank
 --------
