@@ -20,6 +20,7 @@ FUNCTION_CORES  := 3
 function: $(LEVELS:%=function-%)
 
 $(LEVELS:%=function-%): function-%:
+	@mkdir -p build/signoff
 	signoff run signoff/$*.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_CORES) \
 	  --out build/signoff/$*.function > build/signoff-$*.function.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL|ERROR)|survivor|SIGNOFF" build/signoff-$*.function.log; exit $$status
