@@ -188,19 +188,19 @@ outputs are low while the register domain is in reset.
 
 The registers are listed below with their byte offsets and reset values.
 
-======= ================= ==== ========== ====================================
-Offset  Name              Type Reset      Content
-======= ================= ==== ========== ====================================
-0x000   ``CONTROL``       RW   0          [0] ENABLE, [1] FLUSH, [2] CLEAR
-0x004   ``TABLE_BITS``    RW   0          [4:0] log2 of the bucket count
-0x008   ``TABLE_BASE``    RW   0          [31:0] flash page of bucket 0
-0x00C   ``STATUS``        RO   --         [0] IDLE, [1] FLUSH_BUSY, [2] OWED, [3] CORE_RESET
-0x010   ``PROBE_COUNT``   RO   0          Probes accepted
-0x014   ``RESULT_COUNT``  RO   0          Results transferred
-0x018   ``MISS_COUNT``    RO   0          Probes retired without a match
-0x01C   ``FETCH_COUNT``   RO   0          Fetch requests transferred
-0x020   ``BEAT_DROP_COUNT`` RO 0          Beats dropped
-======= ================= ==== ========== ====================================
+====== =================== ==== ===== ==================================================
+Offset Name                Type Reset Content
+====== =================== ==== ===== ==================================================
+0x000  ``CONTROL``         RW   0     [0] ENABLE, [1] FLUSH, [2] CLEAR
+0x004  ``TABLE_BITS``      RW   0     [4:0] log2 of the bucket count
+0x008  ``TABLE_BASE``      RW   0     [31:0] flash page of bucket 0
+0x00C  ``STATUS``          RO   --    [0] IDLE, [1] FLUSH_BUSY, [2] OWED, [3] CORE_RESET
+0x010  ``PROBE_COUNT``     RO   0     Probes accepted
+0x014  ``RESULT_COUNT``    RO   0     Results transferred
+0x018  ``MISS_COUNT``      RO   0     Probes retired without a match
+0x01C  ``FETCH_COUNT``     RO   0     Fetch requests transferred
+0x020  ``BEAT_DROP_COUNT`` RO   0     Beats dropped
+====== =================== ==== ===== ==================================================
 
 ``CONTROL``
    ENABLE lets the engine accept probes. Writing 1 to FLUSH asks for a
@@ -249,7 +249,10 @@ Allocation against release        A slot released in cycle n is free for
                                   allocation from cycle n+1. A slot whose
                                   count is still above zero is never taken.
 Two allocations in one bank       One per cycle, in window order.
-AXI write against counter update  CLEAR wins; the event in that cycle is lost.
+AXI write against counter update  Events before the edge that completes the
+                                  CLEAR write are zeroed; events from the edge
+                                  at which its response becomes valid are
+                                  counted; events between may go either way.
 AXI write against flush           A second FLUSH written while one is pending
                                   is ignored.
 ENABLE cleared with probes queued Probes already accepted complete and return
@@ -309,6 +312,9 @@ Port                 Dir   Width Function
 ``scan_in``          in    2     Scan chain inputs
 ``scan_out``         out   2     Scan chain outputs
 ==================== ===== ===== ===============================================
+
+The dispatch, order and fetch payloads are undefined while their valid is
+low.
 
 ``cfg_enable`` and ``cfg_table_bits`` pass through the same number of
 registers from the register block, so a change reaches the batcher's input

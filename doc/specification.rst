@@ -120,7 +120,10 @@ A probe accepted in cycle n that finds the window empty, its bank with a
 credit and its bucket resident leaves on ``disp_valid`` in cycle n+7.
 
 Reorder-buffer credits start at 128 per bank and return one by one on
-``rob_credit``. A probe in a bank therefore always has a queue entry, so the
+``rob_credit``. With the result port held, the engine therefore takes
+between 128 and 136 probes of one bank: 128 with credits, and up to eight
+more that wait ahead of allocation in the input register, the skid buffer
+and the hash stages. A probe in a bank therefore always has a queue entry, so the
 banks need no flow control.
 
 Reference counts are eight bits and fall by one for each ``release_valid``

@@ -25,7 +25,9 @@ those left by the previous rising edge. Transfers, checks and counts are
 therefore exact to the cycle. The bench contains these agents:
 
 * a probe source, which offers probes from a queue with optional gaps and
-  holds each one until it is taken.
+  holds each one until it is taken. Row IDs are a fixed bijection of the
+  probe number (multiplied by 0x9E3779B1, then XORed with 0x6A09E667), so
+  they are unique and use all 32 bits.
 * a flash fabric model, which accepts fetch requests with random or held
   ``fetch_ready`` and returns exactly 128 beats for every accepted fetch, in
   order per bucket, with the request's bank and slot. Beats of different
@@ -35,6 +37,10 @@ therefore exact to the cycle. The bench contains these agents:
 * an AXI4-Lite master that acts once per ``reg_clk`` cycle, with random
   delays on address, data and response, and one write and one read at a
   time.
+
+Every agent drives random address, data, key, row ID, bank, slot and strobe
+values on a channel while its valid is low, so a value taken at the wrong
+edge shows as a wrong result or register.
 
 A run is chosen by ``+test=NAME`` and seeded by ``+seed=N``. It ends with
 ``BENCH PASS`` as its last line, or with ``BENCH FAIL`` lines that give the
@@ -89,6 +95,7 @@ Responses OKAY, none unrequested    Interface 2.6
 Write response after the write      Interface 2.6
 Intake stopped while ENABLE is 0    Interface 2.2
 Counters exact when idle            Interface 3
+Counters after a CLEAR in traffic   Interface 3 and 4, section 5 below
 =================================== ==========================================
 
 4 Runs
@@ -113,9 +120,9 @@ first two.
    * - latency
      - Isolated probes in every bank (window empty, bucket resident, queue
        empty, sink ready, every earlier probe retired), then the same with
-       fills started in the other three banks. Every probe of a bank must
-       give the same latency, all banks the same, at most 10. Prints
-       ``lookup_latency_bank0`` to ``bank3``.
+       fills started in the other three banks. Every probe of every bank
+       must give the lookup latency of specification section 3, 8 cycles.
+       Prints ``lookup_latency_bank0`` to ``bank3``.
      - R2, latency goal
    * - fills
      - TABLE_BITS 8 with a drifting set of 40 buckets, hits and misses, gaps
@@ -128,15 +135,22 @@ first two.
      - R1
    * - backlog
      - In banks 0 and 3, two fills behind and among 120 probes of a resident
-       bucket. Each fill must take its 128 beats in 128 cycles.
-     - R2, D2
+       bucket. Each fill must take its 128 beats in 128 cycles. Then, in
+       each bank, 300 probes with the sink ready 40% of the time, and 144
+       probes with the sink held off, of which the engine must take 128 to
+       136 (section 5).
+     - R2, D2, credits
    * - core_reset
      - ``rst_n`` alone in mid-traffic with a probe offered through its end,
        once with a result and a fetch held valid. ``rst_n`` alone during an
        AXI write, which must complete, and STATUS read during a core reset.
        ``rst_n`` alone with 0, 1, 50 and 127 beats of a bucket written, the
        fabric then completing the bucket, and every key of the next bucket
-       placed in that slot.
+       placed in that slot. Beats for slots with no fetch while nothing is
+       owed, then ``rst_n`` alone, after which STATUS.OWED must read 0.
+       Last, all 32 slots part-filled (1 to 127 beats each) when ``rst_n``
+       falls, then a new bucket fetched into every slot, which must cover
+       all 32.
      - R3, R4
    * - reg_reset
      - TABLE_BITS written between 5 and 6 while probes are in the hash
@@ -152,19 +166,61 @@ first two.
      - resets
    * - window
      - Fetch queue held full, window filled behind it, then 300 probes of one
-       resident key. Every old entry must leave within 3 x 32 drains, and
-       intake must keep up once the backlog has cleared. Then an ascending
-       stream of new buckets with one low bucket behind the sweep, counting
-       its wait in fetches.
-     - R5, D1
+       resident key. Every old entry must leave within 3 x ``WINDOW_DEPTH``
+       drains, and intake must keep up once the backlog has cleared. Then an
+       ascending stream of new buckets with one low bucket behind the sweep,
+       counting its wait in fetches. Then the sort cases of section 4.1.
+     - R5, D1, comparator
    * - registers
      - Reset values, every register under random strobes, offsets 0x00B and
        unmapped addresses, writes to read-only registers, a read in the
        ``reg_clk`` cycle of a write, counters at the read edge in traffic,
        STATUS.IDLE, CLEAR, a pending flush, FLUSH then a new table in the
        same bucket numbers, the three worked keys with TABLE_BASE wrapping,
-       and TABLE_BITS 31.
+       and TABLE_BITS 31. Six CLEAR writes in full-rate traffic, each
+       followed by a counter check.
      - S1, S2, S4
+
+4.1 Sort cases
+--------------
+
+The sort cases run at TABLE_BITS 27 and check the order of the window
+through the order of fetches, which leave the fetch queue in drain order.
+Every case starts from a flush and a random TABLE_BASE, so the page sum
+also meets many operands. Eight new buckets of bank 0 are fetched while the
+fabric holds their beats back, so every slot of bank 0 is in use, and a
+ninth new bucket of bank 0 (bucket 40) then waits in the drain register.
+The window takes every later probe without a drain. The case first sends p
+probes of bucket 41, which take window positions 0 to p-1, then its own new
+buckets. Once the fabric is released, the fetches must come exactly in the
+order that section 2.4 of the specification gives: bucket 40, then the
+buckets above 40 in ascending order, then those at or below it in
+ascending order. An entry at or below 40 waits for the next sweep only
+while the head belongs to the current one.
+
+A new entry is compared with every entry already in the window, so the k-th
+bucket of a case after the first is judged at positions p to p+k-1. The
+cases are listed below. The first three kinds are started at every
+position from 0 to ``WINDOW_DEPTH`` - 2, with as many buckets as the window
+holds, so that every bit and bit group is judged at every position that
+decides an insertion. The last position never does, because a full window
+takes no entry.
+
+=================== =========================================================
+Kind                Buckets after the first
+=================== =========================================================
+Descending chain    Start at all ones and clear bits 0, 1, 2 and so on, one
+                    bit per bucket; further chains from position 0 clear the
+                    16 bits that end at each of bits 16 to 26
+Ascending groups    Start at 0x1555555 (or 0x2AAAAAA) and raise one two-bit
+                    group per bucket, clearing every group below it; bucket
+                    45 follows where it fits and must be fetched first
+Sparse groups       As ascending groups, but clear only one lower group, k
+                    groups down, and keep the groups between equal
+Two sweeps          Buckets above and at or below 40 in turn, starting above,
+                    at positions 0, 3 and 6, so that entries of the next
+                    sweep are moved up by later entries of the current one
+=================== =========================================================
 
 5 Rules the bench fixes
 =======================
@@ -200,6 +256,15 @@ the reading below.
 * Unused register bits read 0.
 * A probe qualifies for the latency figure only when every earlier probe has
   retired, besides the conditions of section 3 of the specification.
+* A CLEAR written in traffic zeroes every event transferred before the edge
+  that completes its write, and no event transferred after the edge at
+  which its write response turns valid. Events between may fall either
+  way, and so may a miss of a probe still in flight, because a miss is
+  counted when it retires, which no port shows.
+* With the result port held off, a bank takes its 128 credits of probes. It
+  may take eight more: the result waiting at the port has already returned
+  its credit, and seven probes wait ahead of allocation (input register,
+  four-entry skid buffer and two hash stages).
 
 6 Running
 =========
@@ -207,7 +272,9 @@ the reading below.
 ``make -f tb/tb.mk sim`` builds the bench with Verilator under
 ``build/tb/`` and runs all ten runs, and ``sim-NAME`` runs one (``SEED=N``
 picks another seed). The model of the clock gate cell is read from the
-installed ASAP7 platform of the flow. All ten runs take about 2 s of
-simulation. A run stops after 30 failures, and port rules are reported once
-between resets, so one fault does not hide the rest of a run. Runs that fail
-on the current RTL are listed in ``tb/pending`` with their cause.
+installed ASAP7 platform of the flow. All ten runs take about 3.5 s of
+simulation, more than half of it in the window run. A run stops after 30 failures,
+and port rules are reported once between resets, so one fault does not
+hide the rest of a run. The watchdog ends the window run after 400,000
+cycles and every other run after 150,000. Runs that fail on the current
+RTL are listed in ``tb/pending`` with their cause.

@@ -12,10 +12,24 @@ module probe_engine_tb;
   // Constants
   // ==========================================================================
 
-  localparam int          WINDOW_DEPTH     = 32;
+  localparam int          WINDOW_DEPTH     = 17;
   localparam int          MAX_FAILURES     = 30;
   localparam int          NEVER            = 32'h3FFFFFFF;
   localparam int          BUCKET_DELAY_MIN = 1;
+  localparam int          LOOKUP_LATENCY   = 8;
+  localparam int          CREDITS          = 128;
+
+  // Probes taken beyond the credits of a bank while its results are held:
+  // one result waiting at the port has returned its credit, and seven wait
+  // ahead of allocation (input register, four-entry skid buffer, two hash
+  // stages).
+  localparam int          CREDIT_EXCESS    = 8;
+
+  // Sort cases. Bank 0 is blocked by fills held back, so the drain register
+  // keeps SORT_STALL and the window takes later probes without a drain.
+  localparam logic [26:0] SORT_STALL       = 27'd40;
+  localparam logic [26:0] SORT_FILLER      = 27'd41;
+  localparam logic [26:0] SORT_GUARD       = 27'd45;
 
   // The interface gives no cycle at which a written ENABLE stops intake.
   // Intake must be stopped this many cycles after the register changes.
@@ -266,6 +280,7 @@ module probe_engine_tb;
       logic [26:0] bucket;
       table_t      build;
       int          next_beat;
+      int          limit;
       bit          stale;
       int          accept_cycle;
       int          first_beat_cycle;
@@ -285,6 +300,8 @@ module probe_engine_tb;
       int          last_beat_cycle;
     } fill_log_t;
 
+    typedef logic [26:0] bucket_list_t[$];
+
     static table_t      active_table;
     static logic [4:0]  model_table_bits  = '0;
     static bit          model_enable      = 1'b0;
@@ -300,12 +317,18 @@ module probe_engine_tb;
     static int          accept_cycle_of[int];
     static int          result_cycle_of[int];
     static int          next_row_id       = 1;
+    static int          last_row_id       = 0;
 
     static int          exp_probes        = 0;
     static int          exp_results       = 0;
     static int          exp_misses        = 0;
     static int          exp_fetches       = 0;
     static int          exp_drops         = 0;
+
+    // Events that a CLEAR in traffic may or may not have zeroed
+    static int          clear_slack[5]    = '{0, 0, 0, 0, 0};
+    static int          count_at_step[5]  = '{0, 0, 0, 0, 0};
+    static bit          clear_response_wait = 1'b0;
 
     static int          latency_of_bank[4][$];
     static int          total_probes      = 0;
@@ -416,6 +439,7 @@ module probe_engine_tb;
       exp_misses  = 0;
       exp_fetches = 0;
       exp_drops   = 0;
+      clear_slack = '{0, 0, 0, 0, 0};
       foreach (outstanding[i]) begin
         outstanding[i].stale = 1'b1;
       end
@@ -574,6 +598,7 @@ module probe_engine_tb;
     static bit          beats_paused           = 1'b0;
     static int          beats_allowed          = -1;
     static int          fabric_min_outstanding = 1;
+    static bit          partial_fill           = 1'b0;
     static int          round_robin            = 0;
     static bit          beat_pending           = 1'b0;
     static int          beat_index             = -1;
@@ -608,11 +633,20 @@ module probe_engine_tb;
       return 1'b0;
     endfunction
 
+    // Payloads are random while valid is low, so that nothing is taken
+    // from them then.
+    static function void idle_bucket_port();
+      drive_bucket_bank = 2'($urandom);
+      drive_bucket_slot = 3'($urandom);
+      drive_bucket_data = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+    endfunction
+
     static function void fabric_reset();
       outstanding.delete();
       beat_pending       = 1'b0;
       beat_index         = -1;
       drive_bucket_valid = 1'b0;
+      idle_bucket_port();
     endfunction
 
     static function void accept_fetch();
@@ -650,6 +684,7 @@ module probe_engine_tb;
       fetch.bucket           = bucket;
       fetch.build            = active_table;
       fetch.next_beat        = 0;
+      fetch.limit            = partial_fill ? $urandom_range(1, BEATS - 1) : -1;
       fetch.stale            = in_reset;
       fetch.accept_cycle     = cycle;
       fetch.first_beat_cycle = -1;
@@ -667,7 +702,8 @@ module probe_engine_tb;
     static function int pick_fetch();
       int candidates[$];
       foreach (outstanding[i]) begin
-        if (outstanding[i].accept_cycle + BUCKET_DELAY_MIN <= cycle) begin
+        if (outstanding[i].accept_cycle + BUCKET_DELAY_MIN <= cycle
+            && (outstanding[i].limit < 0 || outstanding[i].next_beat < outstanding[i].limit)) begin
           candidates.push_back(i);
         end
       end
@@ -746,6 +782,9 @@ module probe_engine_tb;
             fabric_min_outstanding = 1;
           end
         end
+      end
+      if (!drive_bucket_valid) begin
+        idle_bucket_port();
       end
       if (drive_bucket_valid && bucket_ready) begin
         beat_transfer();
@@ -838,7 +877,9 @@ module probe_engine_tb;
       probe_taken_last = probe_taken_now;
       probe_taken_now  = 1'b0;
       if (!probe_pending) begin
-        drive_probe_valid = 1'b0;
+        drive_probe_valid  = 1'b0;
+        drive_probe_key    = {$urandom, $urandom};
+        drive_probe_row_id = $urandom;
         if (probe_queue.size() > 0 && !probe_pause && !chance(probe_gap_pct)) begin
           item               = probe_queue.pop_front();
           drive_probe_valid  = 1'b1;
@@ -982,6 +1023,57 @@ module probe_engine_tb;
     static int           snapshot_probes;
     static int           snapshot_results;
 
+    static function int expected_count(input int index);
+      case (index)
+        0:       return exp_probes;
+        1:       return exp_results;
+        2:       return exp_misses;
+        3:       return exp_fetches;
+        default: return exp_drops;
+      endcase
+    endfunction
+
+    static function void set_expected_count(input int index, input int value);
+      case (index)
+        0:       exp_probes  = value;
+        1:       exp_results = value;
+        2:       exp_misses  = value;
+        3:       exp_fetches = value;
+        default: exp_drops   = value;
+      endcase
+    endfunction
+
+    // Events before the edge that completes the CLEAR write are zeroed, and
+    // events after the edge at which its response turns valid are counted.
+    // Events between may fall either way. A miss is counted when it retires,
+    // which no port shows, so every miss still in flight may fall either way.
+    static function void clear_written();
+      for (int index = 0; index < 5; index++) begin
+        clear_slack[index] = expected_count(index) - count_at_step[index];
+        set_expected_count(index, 0);
+      end
+      foreach (scoreboard[i]) begin
+        if (!scoreboard[i].hit && scoreboard[i].accept_cycle < cycle) begin
+          clear_slack[2]++;
+        end
+      end
+      clear_response_wait = 1'b1;
+    endfunction
+
+    static function void clear_monitor();
+      for (int index = 0; index < 5; index++) begin
+        count_at_step[index] = expected_count(index);
+      end
+      if (clear_response_wait && axi_bvalid) begin
+        for (int index = 0; index < 5; index++) begin
+          clear_slack[index] += expected_count(index);
+          set_expected_count(index, 0);
+          count_at_step[index] = 0;
+        end
+        clear_response_wait = 1'b0;
+      end
+    endfunction
+
     static function void register_write(input axi_request_t request);
       logic [31:0] mask;
       mask = {{8{request.strb[3]}}, {8{request.strb[2]}}, {8{request.strb[1]}}, {8{request.strb[0]}}};
@@ -997,11 +1089,7 @@ module probe_engine_tb;
               enable_low_from = cycle + ENABLE_SETTLE;
             end
             if (request.data[2]) begin
-              exp_probes  = 0;
-              exp_results = 0;
-              exp_misses  = 0;
-              exp_fetches = 0;
-              exp_drops   = 0;
+              clear_written();
             end
           end
         end
@@ -1034,6 +1122,18 @@ module probe_engine_tb;
       drive_axi_bready   = 1'b0;
       drive_axi_arvalid  = 1'b0;
       drive_axi_rready   = 1'b0;
+      idle_axi_payloads();
+    endfunction
+
+    // Address, data and strobes are random on every channel whose valid is
+    // low, so a write whose data comes first must use the data it took.
+    static function void idle_axi_payloads();
+      if (!drive_axi_awvalid) drive_axi_awaddr = 12'($urandom);
+      if (!drive_axi_wvalid) begin
+        drive_axi_wdata = $urandom;
+        drive_axi_wstrb = 4'($urandom);
+      end
+      if (!drive_axi_arvalid) drive_axi_araddr = 12'($urandom);
     endfunction
 
     static function void axi_write_step();
@@ -1164,6 +1264,7 @@ module probe_engine_tb;
       end
       axi_write_step();
       axi_read_step();
+      idle_axi_payloads();
     endfunction
 
     // ========================================================================
@@ -1178,6 +1279,7 @@ module probe_engine_tb;
         model_table_bits = '0;
       end
       check_ports();
+      clear_monitor();
       fabric_step();
       probe_step();
       sink_step();
@@ -1368,11 +1470,18 @@ module probe_engine_tb;
       return key;
     endfunction
 
+    // Row IDs are a bijection of the probe number, so they stay unique and
+    // use every bit of the port.
+    static function int row_id_of(input int number);
+      return int'((32'(number) * 32'h9E37_79B1) ^ 32'h6A09_E667);
+    endfunction
+
     static function void push_probe(input logic [63:0] key, input bit qualify = 1'b0);
       probe_item_t item;
       item.key     = key;
-      item.row_id  = next_row_id;
+      item.row_id  = row_id_of(next_row_id);
       item.qualify = qualify;
+      last_row_id  = item.row_id;
       next_row_id++;
       probe_queue.push_back(item);
     endfunction
@@ -1453,12 +1562,30 @@ module probe_engine_tb;
       end
     endtask
 
+    // Called when idle, so a count read within its range settles it.
+    static task expect_counter(input logic [11:0] addr, input int index, input string name);
+      logic [31:0] data;
+      int          low;
+      int          high;
+      axi_read(addr, data);
+      low  = expected_count(index);
+      high = low + clear_slack[index];
+      if (low == high && int'(data) != low) begin
+        fail($sformatf("%s reads %h, expected %h", name, data, 32'(low)));
+      end else if (int'(data) < low || int'(data) > high) begin
+        fail($sformatf("%s reads %0d after a CLEAR in traffic, expected %0d to %0d", name, data, low, high));
+      end else begin
+        set_expected_count(index, int'(data));
+        clear_slack[index] = 0;
+      end
+    endtask
+
     static task check_counters();
-      expect_register(ADDR_PROBES, 32'(exp_probes), "PROBE_COUNT");
-      expect_register(ADDR_RESULTS, 32'(exp_results), "RESULT_COUNT");
-      expect_register(ADDR_MISSES, 32'(exp_misses), "MISS_COUNT");
-      expect_register(ADDR_FETCHES, 32'(exp_fetches), "FETCH_COUNT");
-      expect_register(ADDR_DROPS, 32'(exp_drops), "BEAT_DROP_COUNT");
+      expect_counter(ADDR_PROBES, 0, "PROBE_COUNT");
+      expect_counter(ADDR_RESULTS, 1, "RESULT_COUNT");
+      expect_counter(ADDR_MISSES, 2, "MISS_COUNT");
+      expect_counter(ADDR_FETCHES, 3, "FETCH_COUNT");
+      expect_counter(ADDR_DROPS, 4, "BEAT_DROP_COUNT");
     endtask
 
     static task clear_counters();
@@ -1657,8 +1784,8 @@ module probe_engine_tb;
         $display("FIGURE lookup_latency_bank%0d %0d", bank, value);
         note($sformatf("bank %0d: %0d qualifying probes, lookup latency %0d", bank, latency_of_bank[bank].size(),
                        value));
-        if (value > 10) begin
-          fail($sformatf("bank %0d lookup latency %0d exceeds 10", bank, value));
+        if (value != LOOKUP_LATENCY) begin
+          fail($sformatf("bank %0d lookup latency %0d, specified as %0d", bank, value, LOOKUP_LATENCY));
         end
         if (bank0_latency < 0) begin
           bank0_latency = value;
@@ -1810,10 +1937,45 @@ module probe_engine_tb;
       end
     endtask
 
+    // With the result port held, a bank takes exactly its credits of probes,
+    // and only the stages ahead of allocation hold more. Credits are first
+    // returned while others are taken, at random.
+    static task credit_case(input int bank);
+      logic [26:0] bucket;
+      int          taken;
+      bucket = bucket_in_bank(bank, 5);
+      sink_ready_pct = 40;
+      for (int i = 0; i < 300; i++) begin
+        push_probe(hit_key(active_table, bucket));
+      end
+      drain();
+      sink_ready_pct = 100;
+
+      // result port held
+      sink_forced_low = 1'b1;
+      taken = total_probes;
+      for (int i = 0; i < CREDITS + CREDIT_EXCESS + 8; i++) begin
+        push_probe(hit_key(active_table, bucket));
+      end
+      tick(3 * CREDITS);
+      taken = total_probes - taken;
+      note($sformatf("bank %0d took %0d probes with the result port held", bank, taken));
+      if (taken < CREDITS || taken > CREDITS + CREDIT_EXCESS) begin
+        fail($sformatf("bank %0d took %0d probes with the result port held, expected %0d to %0d", bank, taken,
+                       CREDITS, CREDITS + CREDIT_EXCESS));
+      end
+      sink_forced_low = 1'b0;
+      drain();
+    endtask
+
     static task run_backlog();
       configure(6, 32'h0300_0000, make_table(seed, 6, 192, 1'b0));
       backlog_case(0);
       backlog_case(3);
+      check_counters();
+      for (int bank = 0; bank < BANKS; bank++) begin
+        credit_case(bank);
+      end
       check_counters();
     endtask
 
@@ -1911,6 +2073,88 @@ module probe_engine_tb;
       end
     endtask
 
+    // Every slot of every bank is part-filled when rst_n falls, so each slot
+    // is fetched again after beats have already arrived for it.
+    static task refetch_reset_case();
+      int fetch_base;
+      int covered;
+      bit done;
+      bit seen[BANKS][SLOTS];
+      full_reset();
+      configure(6, 32'h0580_0000, make_table(seed + 3, 6, 192, 1'b0));
+
+      // 32 fetches, each stopped at its own beat
+      partial_fill = 1'b1;
+      fetch_base   = fetch_log.size();
+      for (int bucket = 0; bucket < BANKS * SLOTS; bucket++) begin
+        push_probe(hit_key(active_table, 27'(bucket)));
+      end
+      done = 1'b0;
+      while (!done && cycle < watchdog - 10) begin
+        tick(1);
+        done = (fetch_log.size() >= fetch_base + BANKS * SLOTS);
+        foreach (outstanding[i]) begin
+          if (outstanding[i].next_beat < outstanding[i].limit) begin
+            done = 1'b0;
+          end
+        end
+      end
+      partial_fill = 1'b0;
+
+      // rst_n alone
+      beats_paused = 1'b1;
+      tick(2);
+      core_reset_request = 1'b1;
+      tick(4);
+      core_reset_request = 1'b0;
+      wait_core_ready();
+      foreach (outstanding[i]) begin
+        outstanding[i].limit = -1;
+      end
+      beats_paused = 1'b0;
+      tick(8);
+
+      // new buckets in every slot
+      fetch_base = fetch_log.size();
+      for (int bucket = BANKS * SLOTS; bucket < 2 * BANKS * SLOTS; bucket++) begin
+        push_probe(hit_key(active_table, 27'(bucket)));
+      end
+      drain();
+      covered = 0;
+      for (int i = fetch_base; i < fetch_log.size(); i++) begin
+        if (!seen[fetch_log[i].bank][fetch_log[i].slot]) begin
+          covered++;
+        end
+        seen[fetch_log[i].bank][fetch_log[i].slot] = 1'b1;
+      end
+      if (covered != BANKS * SLOTS) begin
+        fail($sformatf("%0d slots fetched again after the reset, expected %0d", covered, BANKS * SLOTS));
+      end
+      check_counters();
+    endtask
+
+    // Beats for slots with no fetch, sent while nothing is owed, are dropped
+    // and must leave nothing owed for a later core reset.
+    static task idle_beats_reset_case();
+      logic [31:0] status;
+      bad_beat_pct = 100;
+      tick(20);
+      bad_beat_pct = 0;
+      tick(4);
+      core_reset_request = 1'b1;
+      tick(4);
+      core_reset_request = 1'b0;
+      wait_core_ready();
+      tick(8);
+      axi_read(ADDR_STATUS, status);
+      if (status[STATUS_OWED]) begin
+        fail("STATUS.OWED is 1 after a core reset with no beat owed");
+      end
+      push_random_traffic(60, 6, 20, 24);
+      drain();
+      check_counters();
+    endtask
+
     static task run_core_reset();
       logic [31:0] status;
       bit          completed;
@@ -1981,6 +2225,8 @@ module probe_engine_tb;
       fill_reset_case(1);
       fill_reset_case(50);
       fill_reset_case(127);
+      idle_beats_reset_case();
+      refetch_reset_case();
     endtask
 
     // ========================================================================
@@ -2241,7 +2487,7 @@ module probe_engine_tb;
       for (int i = 0; i < 19; i++) begin
         push_probe(hit_key(active_table, bucket_in_bank(1 + i % 3, 16)));
       end
-      last_old_row = next_row_id - 1;
+      last_old_row = last_row_id;
       for (int i = 0; i < 300; i++) begin
         push_probe(hit_key(active_table, hot));
       end
@@ -2316,7 +2562,7 @@ module probe_engine_tb;
         push_probe(hit_key(active_table, 27'(16 + i)));
       end
       push_probe(hit_key(active_table, low));
-      low_row = next_row_id - 1;
+      low_row = last_row_id;
       for (int i = 48; i < stream; i++) begin
         push_probe(hit_key(active_table, 27'(16 + i)));
       end
@@ -2349,9 +2595,231 @@ module probe_engine_tb;
       drain(200000);
     endtask
 
+    // Order of a window that took every entry without a drain. An entry at or
+    // below SORT_STALL, the last drained bucket, waits for the next sweep and
+    // is placed behind every entry of the current one. Once the head waits for
+    // the next sweep, the sweep ends, and later entries are not marked.
+    static function bucket_list_t drain_order(input bucket_list_t buckets);
+      bucket_list_t order;
+      bit           marked[$];
+      bit           record_valid;
+      bit           sweep;
+      int           place;
+      record_valid = 1'b1;
+      foreach (buckets[i]) begin
+        sweep = record_valid && buckets[i] <= SORT_STALL;
+        place = order.size();
+        foreach (order[j]) begin
+          if (place == order.size() && {marked[j], order[j]} > {sweep, buckets[i]}) begin
+            place = j;
+          end
+        end
+        order.insert(place, buckets[i]);
+        marked.insert(place, sweep);
+        if (marked[0]) begin
+          foreach (marked[j]) begin
+            marked[j] = 1'b0;
+          end
+          record_valid = 1'b0;
+        end
+      end
+      return order;
+    endfunction
+
+    // Fillers of SORT_FILLER take the window positions below the first case
+    // bucket, so the compares of that bucket happen at a chosen position.
+    // The fetches after the release must then come in drain order. Every
+    // case takes a random TABLE_BASE, so the page sum meets many operands.
+    static int sort_cases = 0;
+
+    static task sort_case(input string name, input int fillers, input bucket_list_t buckets);
+      int           fetch_base;
+      int           release_base;
+      bucket_list_t expected;
+
+      // empty directory
+      axi_write(ADDR_CONTROL, 32'h3);
+      wait_flush_done("before a sort case");
+      set_table_base($urandom);
+
+      // every bank-0 slot held by a fill that is kept back
+      beats_paused = 1'b1;
+      fetch_base   = fetch_log.size();
+      for (int index = 1; index <= SLOTS; index++) begin
+        push_probe(hit_key(active_table, bucket_in_bank(0, index)));
+      end
+      while (fetch_log.size() < fetch_base + SLOTS && cycle < watchdog - 10) begin
+        tick(1);
+      end
+      push_probe(hit_key(active_table, SORT_STALL));
+      tick(20);
+
+      // window filled without a drain
+      for (int i = 0; i < fillers; i++) begin
+        push_probe(hit_key(active_table, SORT_FILLER));
+      end
+      foreach (buckets[i]) begin
+        push_probe(hit_key(active_table, buckets[i]));
+      end
+      wait_queue_empty();
+      tick(16);
+
+      // drained in bucket order
+      release_base = fetch_log.size();
+      beats_paused = 1'b0;
+      drain(20000);
+      sort_cases++;
+      if (fillers > 0) begin
+        buckets.push_front(SORT_FILLER);
+      end
+      expected = drain_order(buckets);
+      expected.push_front(SORT_STALL);
+      if (fetch_log.size() - release_base != expected.size()) begin
+        fail($sformatf("sort case %s: %0d fetches, expected %0d", name, fetch_log.size() - release_base,
+                       expected.size()));
+      end
+      for (int i = 0; i < expected.size() && release_base + i < fetch_log.size(); i++) begin
+        if (fetch_log[release_base + i].bucket != expected[i]) begin
+          fail($sformatf("sort case %s: fetch %0d is bucket %h, expected %h", name, i,
+                         fetch_log[release_base + i].bucket, expected[i]));
+          break;
+        end
+      end
+    endtask
+
+    // Each bucket is the one before with one bit cleared, so every new entry
+    // is placed below the previous one, which differs from it in that bit
+    // alone.
+    static function bucket_list_t descending_chain(input int bits[$]);
+      bucket_list_t buckets;
+      logic [26:0]  value;
+      value = {27{1'b1}};
+      buckets.push_back(value);
+      foreach (bits[i]) begin
+        value[bits[i]] = 1'b0;
+        buckets.push_back(value);
+      end
+      return buckets;
+    endfunction
+
+    // Each later bucket is above the first in one bit group and has every
+    // lower bit clear, so it is below the first in the group under that one.
+    // Groups are taken from the lowest up, and group 13 holds only bit 26.
+    static function bucket_list_t ascending_groups(input logic [26:0] first, input bit odd, input int count);
+      bucket_list_t buckets;
+      logic [26:0]  value;
+      int           group;
+      buckets.push_back(first);
+      for (int index = 0; index < count; index++) begin
+        group = odd ? index : index + 1;
+        if (group == 13) begin
+          value = 27'd1 << 26;
+        end else if (odd) begin
+          value = (first & ~((27'd1 << (2 * group + 1)) - 27'd1)) | (27'd1 << (2 * group));
+        end else begin
+          value = (first & ~((27'd1 << (2 * group + 2)) - 27'd1)) | (27'd1 << (2 * group + 1));
+        end
+        buckets.push_back(value);
+      end
+      return buckets;
+    endfunction
+
+    // As above, but the lower group cleared is k groups down (k from 1 to
+    // the group itself, turned by the rotation) and the groups between are
+    // kept equal, so a prefix of equal groups must stop at the raised group.
+    static function bucket_list_t sparse_groups(input logic [26:0] first, input bit odd, input int count,
+                                                input int rotation);
+      bucket_list_t buckets;
+      logic [26:0]  value;
+      int           group;
+      int           lower;
+      buckets.push_back(first);
+      for (int index = 0; index < count; index++) begin
+        group = index + 1;
+        lower = group - 1 - ((rotation + 5 * index) % group);
+        value = first;
+        value[2 * lower +: 2] = 2'b00;
+        if (group == 13) begin
+          value[26] = 1'b1;
+        end else if (odd) begin
+          value[2 * group +: 2] = 2'b11;
+        end else begin
+          value[2 * group +: 2] = 2'b10;
+        end
+        buckets.push_back(value);
+      end
+      return buckets;
+    endfunction
+
+    // A new entry is compared with every entry already in the window, so the
+    // k-th bit of a chain, or the k-th group, is tested at the k positions
+    // from the first case bucket up. Started at every position, the cases
+    // reach every bit and group at every position that decides an insertion.
+    // The last position never does, because a full window takes no entry.
+    static task window_sort_cases();
+      int          room;
+      int          count;
+      int          chain[$];
+      bucket_list_t buckets;
+      room = WINDOW_DEPTH - 1;
+      configure(27, 32'h0C00_0000, make_table(seed + 5, 27, 192, 1'b0));
+
+      // descending chains
+      for (int position = 0; position < room; position++) begin
+        chain.delete();
+        for (int bit_index = 0; bit_index < room - position && bit_index < BUCKET_WIDTH; bit_index++) begin
+          chain.push_back(bit_index);
+        end
+        sort_case($sformatf("bits 0 to %0d at %0d", chain.size() - 1, position), position, descending_chain(chain));
+      end
+      for (int top = room; top < BUCKET_WIDTH; top++) begin
+        chain.delete();
+        for (int bit_index = top - room + 1; bit_index <= top; bit_index++) begin
+          chain.push_back(bit_index);
+        end
+        sort_case($sformatf("bits %0d to %0d at 0", top - room + 1, top), 0, descending_chain(chain));
+      end
+
+      // ascending groups, with SORT_GUARD last where it fits
+      for (int position = 0; position < room; position++) begin
+        for (int parity = 0; parity < 2; parity++) begin
+          count   = room - position;
+          count   = (count > 13 + parity) ? 13 + parity : count;
+          buckets = ascending_groups(parity == 1 ? 27'h2AA_AAAA : 27'h155_5555, parity == 1, count);
+          if (position + buckets.size() < WINDOW_DEPTH) begin
+            buckets.push_back(SORT_GUARD);
+          end
+          sort_case($sformatf("%s groups at %0d", parity == 1 ? "odd" : "even", position), position, buckets);
+        end
+      end
+
+      // ascending groups over equal groups
+      for (int position = 0; position < room; position++) begin
+        for (int parity = 0; parity < 2; parity++) begin
+          count = room - position;
+          count = (count > 13) ? 13 : count;
+          sort_case($sformatf("%s sparse groups at %0d", parity == 1 ? "odd" : "even", position), position,
+                    sparse_groups(parity == 1 ? 27'h2AA_AAAA : 27'h155_5555, parity == 1, count,
+                                  position + 7 * parity));
+        end
+      end
+
+      // Buckets at or below SORT_STALL wait for the next sweep, behind the
+      // head of the current one. Each later bucket of the current sweep moves
+      // them one place up, and they must keep their sweep bits there.
+      for (int fillers = 0; fillers <= 6; fillers += 3) begin
+        buckets = '{27'd1001, 27'd39, 27'd13, 27'd502, 27'd27, 27'd2003, 27'd22, 27'd700, 27'd34, 27'd3001,
+                    27'd17};
+        sort_case($sformatf("two sweeps at %0d", fillers), fillers, buckets);
+      end
+      note($sformatf("%0d sort cases", sort_cases));
+    endtask
+
     static task run_window();
       window_hot_stream();
       window_ascending();
+      check_counters();
+      window_sort_cases();
       check_counters();
     endtask
 
@@ -2464,6 +2932,15 @@ module probe_engine_tb;
         end
       end
       drain();
+
+      // CLEAR in traffic
+      for (int trial = 0; trial < 6; trial++) begin
+        push_random_traffic(200, 5, 20);
+        tick($urandom_range(40, 80));
+        clear_counters();
+        drain();
+        check_counters();
+      end
 
       // STATUS.IDLE while a probe waits
       sink_forced_low = 1'b1;
@@ -2626,6 +3103,9 @@ module probe_engine_tb;
     static task main();
       void'($value$plusargs("test=%s", test_name));
       void'($value$plusargs("seed=%d", seed));
+      if (test_name == "window") begin
+        watchdog = 400000;
+      end
       void'($value$plusargs("watchdog=%d", watchdog));
       void'($urandom(seed));
       reg_phase_parity = $urandom_range(0, 1);
