@@ -13,9 +13,10 @@ Probe Engine Testbench
 The testbench ``probe_engine_tb`` drives the top level ``probe_engine``
 (instance ``dut``) only through its ports and checks every result against the
 reference model ``pe_model_pkg``. It was written from the Probe Engine
-Specification, the Probe Engine Interface and the plan review, without the
-RTL. The partitions are tested where they stand, by the same bench with
-``dut.u_batcher`` or ``dut.u_bank0`` as the instance under test.
+Specification, the Probe Engine Interface, the plan review and the findings
+of the Probe Engine Protocol Models, without the RTL. The partitions are
+tested where they stand, by the same bench with ``dut.u_batcher`` or
+``dut.u_bank0`` as the instance under test.
 
 ``clk`` runs at the period given by ``+period_ns`` (0.909 ns in sign-off).
 ``reg_phase`` is high in every other cycle, with a phase chosen by the seed.
@@ -65,9 +66,13 @@ holds an empty tuple whose key selects another line of the same bucket. A
 table can also hold the three worked keys at positions 0 to 2 of their
 lines. The payload of each tuple is a hash of its position.
 
+A payload mask can be XORed into every payload of the table, which gives the
+same buckets with the same keys and other payloads. The fabric serves each
+fetch with the mask in force when the fetch was taken.
+
 The expected result of a probe is computed when the probe is taken, with the
-table size and table in force at that moment: a hit with the payload of the
-matching tuple, or a miss.
+table size, table and payload mask in force at that moment: a hit with the
+payload of the matching tuple, or a miss.
 
 3 Checks in every run
 =====================
@@ -148,10 +153,10 @@ first two.
        fabric then completing the bucket, and every key of the next bucket
        placed in that slot. Beats for slots with no fetch while nothing is
        owed, then ``rst_n`` alone, after which STATUS.OWED must read 0.
-       Last, all 32 slots part-filled (1 to 127 beats each) when ``rst_n``
+       Then all 32 slots part-filled (1 to 127 beats each) when ``rst_n``
        falls, then a new bucket fetched into every slot, which must cover
-       all 32.
-     - R3, R4
+       all 32. Last, the generation cases of section 4.2.
+     - R3, R4, models 6.1
    * - reg_reset
      - TABLE_BITS written between 5 and 6 while probes are in the hash
        stages. ``reg_rst_n`` alone in traffic with a read response held,
@@ -165,12 +170,13 @@ first two.
        and traffic are checked after each.
      - resets
    * - window
-     - Fetch queue held full, window filled behind it, then 300 probes of one
-       resident key. Every old entry must leave within 3 x ``WINDOW_DEPTH``
-       drains, and intake must keep up once the backlog has cleared. Then an
+     - The fetch-queue stall of section 4.3. Then the fetch queue held full,
+       the window filled behind it, and 300 probes of one resident key.
+       Every old entry must leave within 3 x ``WINDOW_DEPTH`` drains, and
+       intake must keep up once the backlog has cleared. Then an
        ascending stream of new buckets with one low bucket behind the sweep,
        counting its wait in fetches. Then the sort cases of section 4.1.
-     - R5, D1, comparator
+     - R5, D1, comparator, models 6.2
    * - registers
      - Reset values, every register under random strobes, offsets 0x00B and
        unmapped addresses, writes to read-only registers, a read in the
@@ -180,6 +186,9 @@ first two.
        and TABLE_BITS 31. Six CLEAR writes in full-rate traffic, each
        followed by a counter check.
      - S1, S2, S4
+
+The cases named "models" are the two findings of the Probe Engine Protocol
+Models (sections 6.1 and 6.2).
 
 4.1 Sort cases
 --------------
@@ -221,6 +230,39 @@ Two sweeps          Buckets above and at or below 40 in turn, starting above,
                     at positions 0, 3 and 6, so that entries of the next
                     sweep are moved up by later entries of the current one
 =================== =========================================================
+
+4.2 Generations across a core reset
+-----------------------------------
+
+Both cases start from a full reset at TABLE_BITS 6 and probe one key of
+bucket 22 (bank 2), which goes to slot 0 because no slot is resident.
+
+In case A the bucket is fetched and filled, and the result must carry the
+table's payload. ``rst_n`` alone is then held low for its minimum of 4
+cycles, with no beat owed. With ``fetch_ready`` held low, the same key is
+probed again under a new payload mask. For 300 cycles a fetch of bucket 22
+into slot 0 must be offered and ``result_valid`` must stay low. Then
+``fetch_ready`` rises, the fabric returns the bucket with the new payloads,
+and the result must carry the new payload.
+
+Case B is the same, except that ``fetch_ready`` is held low from the first
+probe, so the core reset comes while the first fetch waits in the fetch
+queue and none of its beats is ever owed. Case B follows case A, so slot 0
+still holds the second content of case A. A probe whose generation agreed
+before its fill would return that payload ahead of the fill.
+
+4.3 Fetch-queue stall
+---------------------
+
+After a full reset at TABLE_BITS 7 and with the window empty, nine probes of
+buckets 112 to 120 (three in bank 0, two in each other bank, none resident)
+are offered back to back with ``fetch_ready`` held low. They must be taken
+in nine consecutive cycles. Eight fetches fill the queue and the ninth probe
+waits in the directory stage, and no result may appear in the 200 cycles
+that follow. Once ``fetch_ready`` rises, exactly nine fetches must be taken,
+for the nine buckets in ascending order, each bank filling its slots from 0
+upward, and the nine results must retire in probe order with their
+payloads. A flush then empties the directory for the rest of the run.
 
 5 Rules the bench fixes
 =======================

@@ -279,6 +279,7 @@ module probe_engine_tb;
       logic [2:0]  slot;
       logic [26:0] bucket;
       table_t      build;
+      logic [63:0] payload_mask;
       int          next_beat;
       int          limit;
       bit          stale;
@@ -303,6 +304,10 @@ module probe_engine_tb;
     typedef logic [26:0] bucket_list_t[$];
 
     static table_t      active_table;
+
+    // XORed into every payload of the active table, so that one bucket can
+    // be served with the same keys and other payloads.
+    static logic [63:0] payload_mask      = '0;
     static logic [4:0]  model_table_bits  = '0;
     static bit          model_enable      = 1'b0;
     static int          enable_low_from   = NEVER;
@@ -475,6 +480,7 @@ module probe_engine_tb;
     // ========================================================================
 
     static bit          expect_probe_ready_low = 1'b0;
+    static bit          results_held           = 1'b0;
     static logic        last_fetch_valid       = 1'b0;
     static logic        last_fetch_ready       = 1'b0;
     static logic [63:0] last_fetch_request     = '0;
@@ -531,6 +537,11 @@ module probe_engine_tb;
       end
       if (!model_enable && cycle >= enable_low_from && probe_ready) begin
         rule_fail("probe_ready high while ENABLE is 0");
+      end
+
+      // every probe in flight waits for a fill that is held back
+      if (results_held && result_valid) begin
+        rule_fail("result_valid before the fill of its bucket was fetched");
       end
 
       // held outputs
@@ -683,6 +694,7 @@ module probe_engine_tb;
       fetch.slot             = fetch_request[61:59];
       fetch.bucket           = bucket;
       fetch.build            = active_table;
+      fetch.payload_mask     = payload_mask;
       fetch.next_beat        = 0;
       fetch.limit            = partial_fill ? $urandom_range(1, BEATS - 1) : -1;
       fetch.stale            = in_reset;
@@ -775,7 +787,8 @@ module probe_engine_tb;
             drive_bucket_bank  = outstanding[index].bank;
             drive_bucket_slot  = outstanding[index].slot;
             drive_bucket_data  = table_beat(outstanding[index].build, outstanding[index].bucket,
-                                            outstanding[index].next_beat);
+                                            outstanding[index].next_beat)
+                                 ^ {outstanding[index].payload_mask, 64'd0, outstanding[index].payload_mask, 64'd0};
             beat_pending = 1'b1;
             beat_is_bad  = 1'b0;
             beat_index   = index;
@@ -844,6 +857,9 @@ module probe_engine_tb;
       expect_t entry;
       lookup_t lookup;
       lookup = expected_lookup(active_table, drive_probe_key, model_table_bits);
+      if (lookup.hit) begin
+        lookup.payload ^= payload_mask;
+      end
       entry.row_id       = int'(drive_probe_row_id);
       entry.key          = drive_probe_key;
       entry.hit          = lookup.hit;
@@ -2155,6 +2171,82 @@ module probe_engine_tb;
       check_counters();
     endtask
 
+    // A core reset returns every generation to 0 in the batcher and in the
+    // banks. Slot 0 of the bank keeps the bucket's earlier content through
+    // the reset, so a probe whose generation agrees too early reads it and
+    // returns a result before its new fill is fetched. With queued set, the
+    // first fetch is still in the fetch queue when rst_n falls, so no beat
+    // is owed and only the batcher's generation has flipped.
+    static task generation_reset_case(input bit queued, input logic [63:0] first_mask,
+                                      input logic [63:0] second_mask);
+      logic [26:0] bucket;
+      logic [63:0] key;
+      int          fetch_base;
+      int          results_before;
+      full_reset();
+      configure(6, 32'h0540_0000, make_table(seed + 20, 6, 192, 1'b0));
+      bucket = bucket_in_bank(2, 5);
+      key    = hit_key(active_table, bucket);
+
+      // first fetch, filled or left queued
+      payload_mask           = first_mask;
+      fetch_ready_forced_low = queued;
+      results_before         = total_results;
+      push_probe(key);
+      if (queued) begin
+        wait_queue_empty();
+        while (!fetch_valid && cycle < watchdog - 10) begin
+          tick(1);
+        end
+        tick(20);
+        if (fetch_request[58:32] != bucket || fetch_request[61:59] != 3'd0) begin
+          fail($sformatf("queued fetch is bucket %0d slot %0d, expected bucket %0d slot 0", fetch_request[58:32],
+                         fetch_request[61:59], bucket));
+        end
+      end else begin
+        fetch_base = fetch_log.size();
+        drain();
+        if (total_results != results_before + 1) begin
+          fail($sformatf("%0d results before the core reset, expected 1", total_results - results_before));
+        end
+        if (fetch_log.size() != fetch_base + 1 || fetch_log[fetch_base].slot != 3'd0) begin
+          fail("first fill of bank 2 after a full reset is not one fetch into slot 0");
+        end
+      end
+
+      // rst_n alone at its minimum length
+      core_reset_request = 1'b1;
+      tick(4);
+      core_reset_request = 1'b0;
+      wait_core_ready();
+
+      // same key, new content, fetch held
+      payload_mask           = second_mask;
+      fetch_ready_forced_low = 1'b1;
+      results_held           = 1'b1;
+      results_before         = total_results;
+      push_probe(key);
+      wait_queue_empty();
+      tick(300);
+      if (!fetch_valid) begin
+        fail($sformatf("no fetch offered for bucket %0d after the core reset", bucket));
+      end else if (fetch_request[58:32] != bucket || fetch_request[61:59] != 3'd0) begin
+        fail($sformatf("fetch after the core reset is bucket %0d slot %0d, expected bucket %0d slot 0",
+                       fetch_request[58:32], fetch_request[61:59], bucket));
+      end
+
+      // fabric serves the new content
+      results_held           = 1'b0;
+      fetch_ready_forced_low = 1'b0;
+      drain();
+      if (total_results != results_before + 1) begin
+        fail($sformatf("%0d results after the core reset, expected 1", total_results - results_before));
+      end
+      check_counters();
+      note($sformatf("generation case %s: bucket %0d refetched after rst_n", queued ? "B" : "A", bucket));
+      payload_mask = '0;
+    endtask
+
     static task run_core_reset();
       logic [31:0] status;
       bit          completed;
@@ -2227,6 +2319,10 @@ module probe_engine_tb;
       fill_reset_case(127);
       idle_beats_reset_case();
       refetch_reset_case();
+
+      // generations across rst_n
+      generation_reset_case(1'b0, 64'd0, 64'h1111_1111_1111_1111);
+      generation_reset_case(1'b1, 64'h2222_2222_2222_2222, 64'h3333_3333_3333_3333);
     endtask
 
     // ========================================================================
@@ -2451,6 +2547,81 @@ module probe_engine_tb;
       end
       return -1;
     endfunction
+
+    // Nine new buckets drain into an eight-entry fetch queue that the fabric
+    // does not serve. The ninth waits in the directory stage until a fetch
+    // leaves, so every one is fetched once, into its own slot.
+    static task window_fetch_stall();
+      logic [26:0] buckets[$];
+      int          rows[$];
+      int          fetch_base;
+      int          results_before;
+      int          first_accept;
+      int          bank_fetches[BANKS];
+      bit          pair_seen[int];
+      bank_fetches = '{0, 0, 0, 0};
+      configure(7, 32'h0700_0000, make_table(seed, 7, 192, 1'b0));
+      for (int i = 0; i < 9; i++) begin
+        buckets.push_back(bucket_in_bank(i % BANKS, 28 + i / BANKS));
+      end
+
+      // nine misses back to back, fetches held
+      fetch_ready_forced_low = 1'b1;
+      results_held           = 1'b1;
+      fetch_base             = fetch_log.size();
+      results_before         = total_results;
+      foreach (buckets[i]) begin
+        push_probe(hit_key(active_table, buckets[i]));
+        rows.push_back(last_row_id);
+      end
+      wait_queue_empty();
+      tick(200);
+      first_accept = accept_cycle_of[rows[0]];
+      foreach (rows[i]) begin
+        if (accept_cycle_of[rows[i]] != first_accept + i) begin
+          fail($sformatf("probe %0d of the fetch stall taken in cycle %0d, expected %0d", i,
+                         accept_cycle_of[rows[i]], first_accept + i));
+        end
+      end
+      if (!fetch_valid) begin
+        fail("no fetch offered with nine buckets waiting");
+      end
+
+      // fabric released
+      results_held           = 1'b0;
+      fetch_ready_forced_low = 1'b0;
+      drain();
+      if (total_results != results_before + 9) begin
+        fail($sformatf("%0d results for the nine probes of the fetch stall", total_results - results_before));
+      end
+      if (fetch_log.size() != fetch_base + 9) begin
+        fail($sformatf("%0d fetches for the nine buckets of the fetch stall", fetch_log.size() - fetch_base));
+      end
+
+      // Buckets rise with probe order, so they drain and are fetched in that
+      // order, and each bank takes its free slots from the lowest.
+      for (int i = 0; i < 9 && fetch_base + i < fetch_log.size(); i++) begin
+        fetch_log_t entry;
+        entry = fetch_log[fetch_base + i];
+        if (entry.bucket != buckets[i]) begin
+          fail($sformatf("fetch %0d of the fetch stall is bucket %0d, expected %0d", i, entry.bucket, buckets[i]));
+        end
+        if (pair_seen.exists(int'({entry.bank, entry.slot}))) begin
+          fail($sformatf("bank %0d slot %0d fetched twice in the fetch stall", entry.bank, entry.slot));
+        end
+        pair_seen[int'({entry.bank, entry.slot})] = 1'b1;
+        if (entry.slot != 3'(bank_fetches[entry.bank])) begin
+          fail($sformatf("bucket %0d placed in slot %0d of bank %0d, expected slot %0d", entry.bucket, entry.slot,
+                         entry.bank, bank_fetches[entry.bank]));
+        end
+        bank_fetches[entry.bank]++;
+      end
+      check_counters();
+
+      // empty directory for the next case
+      axi_write(ADDR_CONTROL, 32'h3);
+      wait_flush_done("after the fetch stall");
+    endtask
 
     static task window_hot_stream();
       logic [26:0] hot;
@@ -2816,6 +2987,7 @@ module probe_engine_tb;
     endtask
 
     static task run_window();
+      window_fetch_stall();
       window_hot_stream();
       window_ascending();
       check_counters();
