@@ -224,10 +224,10 @@ Offset Name                Type Reset Content
 
 Counters
    Each is 32 bits, counts events of the core on ``clk``, wraps, and is
-   cleared by the core reset and by CONTROL.CLEAR. Events are registered
-   before they are counted, so a read returns the count of the events
-   transferred at least two ``clk`` edges before the ``reg_clk`` edge at
-   which the read address is taken. An event counted in the same cycle as
+   cleared by the core reset and by CONTROL.CLEAR. Each event passes
+   two registers before it is counted, so a read returns the count of the
+   events transferred at least three ``clk`` edges before the ``reg_clk``
+   edge at which the read address is taken. An event counted in the same cycle as
    the clear is lost.
 
 4 Requests that meet
@@ -316,9 +316,9 @@ Port                 Dir   Width Function
 The dispatch, order and fetch payloads are undefined while their valid is
 low.
 
-``cfg_enable`` and ``cfg_table_bits`` pass through the same number of
+``cfg_enable`` and ``cfg_table_bits`` pass through the same two ``clk``
 registers from the register block, so a change reaches the batcher's input
-register in one cycle for both.
+register in the same cycle for both.
 
 5.2 ``probe_bank``
 ------------------

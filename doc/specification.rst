@@ -250,8 +250,10 @@ queue and at that slice's head entry; when the entry is valid it retires it
 in one cycle, emits a result on a hit, drops a miss, and returns one credit
 for the slice. Retirement sustains one result a cycle.
 
-Register block. An AXI4-Lite slave on ``reg_clk``. ENABLE and TABLE_BITS pass
-one ``clk`` register at the top on their way to the batcher. Event counters
+Register block. An AXI4-Lite slave on ``reg_clk``. ENABLE, TABLE_BITS and TABLE_BASE
+pass two ``clk`` registers at the top on their way to the batcher, the first
+by the register block and the second by the batcher. The batcher's status
+outputs are registered by the batcher before they cross the die. Event counters
 count on ``clk`` in the core.
 
 3 Lookup latency

@@ -13,20 +13,33 @@ module engine_config (
   input  logic        flush_busy,
 
   output logic        cfg_enable,
+  output logic        cfg_enable_next,
   output logic [4:0]  cfg_table_bits,
   output logic [31:0] cfg_table_base,
   output logic        cfg_flush,
   output logic        flush_core_pending
 );
 
-  logic flush_request_seen;
+  logic        flush_request_seen;
+  logic        flush_pulse_seen;
+  logic        flush_busy_seen;
+  logic        enable_crossing;
+  logic [4:0]  table_bits_crossing;
+  logic [31:0] table_base_crossing;
 
   // configuration to the batcher
+  // The first stage stays by the register block and the second by the
+  // batcher; ENABLE and TABLE_BITS take the same two stages.
   always_ff @(posedge clk) begin
-    cfg_enable     <= control_enable;
-    cfg_table_bits <= control_table_bits;
-    cfg_table_base <= control_table_base;
+    enable_crossing     <= control_enable;
+    table_bits_crossing <= control_table_bits;
+    table_base_crossing <= control_table_base;
+    cfg_enable          <= enable_crossing;
+    cfg_table_bits      <= table_bits_crossing;
+    cfg_table_base      <= table_base_crossing;
   end
+
+  assign cfg_enable_next = enable_crossing;
 
   // The request lasts one reg_clk cycle, which is two clk cycles, so its
   // first clk cycle alone makes the pulse.
@@ -34,13 +47,19 @@ module engine_config (
     if (!core_reset_n) begin
       flush_request_seen <= 1'b0;
       cfg_flush          <= 1'b0;
+      flush_pulse_seen   <= 1'b0;
+      flush_busy_seen    <= 1'b0;
     end else begin
       flush_request_seen <= flush_request;
       cfg_flush          <= flush_request && !flush_request_seen;
+      flush_pulse_seen   <= cfg_flush;
+      flush_busy_seen    <= flush_busy;
     end
   end
 
-  // pending until the batcher reports its own flush
-  assign flush_core_pending = flush_request_seen || cfg_flush || flush_busy;
+  // Pending until the batcher reports its own flush. Its flush_busy is
+  // registered here, beside the batcher, and the delayed pulse covers the
+  // cycle that register adds.
+  assign flush_core_pending = flush_request_seen || cfg_flush || flush_pulse_seen || flush_busy_seen;
 
 endmodule

@@ -23,6 +23,7 @@ module engine_counters (
   logic        clear_request_seen;
   logic        clear_pulse;
   logic [4:0]  event_captured;
+  logic [4:0]  event_delayed;
   logic [31:0] count [5];
 
   // clear once per reg_clk request
@@ -37,11 +38,15 @@ module engine_counters (
   assign clear_pulse = clear_request && !clear_request_seen;
 
   // events
+  // Two registers carry each event, because the probe, fetch and beat
+  // events start at the west edge and the counters sit by the register block.
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
       event_captured <= 5'd0;
+      event_delayed  <= 5'd0;
     end else begin
       event_captured <= {beat_drop_event, fetch_event, miss_event, result_event, probe_event};
+      event_delayed  <= event_captured;
     end
   end
 
@@ -50,7 +55,7 @@ module engine_counters (
     for (int index = 0; index < 5; index++) begin
       if (!core_reset_n || clear_pulse) begin
         count[index] <= 32'd0;
-      end else if (event_captured[index]) begin
+      end else if (event_delayed[index]) begin
         count[index] <= count[index] + 32'd1;
       end
     end

@@ -74,6 +74,9 @@ module probe_engine (
   logic             flush_busy;
   logic             batcher_idle;
   logic             core_open;
+  logic             intake_open;
+  logic             cfg_enable_next;
+  logic             batcher_idle_seen;
   logic             batcher_probe_valid;
   logic             batcher_probe_ready;
   logic             batcher_fetch_valid;
@@ -193,7 +196,7 @@ module probe_engine (
     .flush_request         (flush_request),
     .clear_request         (clear_request),
     .flush_core_pending    (flush_core_pending),
-    .status_idle           (batcher_idle && rob_empty),
+    .status_idle           (batcher_idle_seen && rob_empty),
     .status_owed           (owed_active),
     .status_core_reset     (!core_reset_n),
     .probe_count           (probe_count),
@@ -212,6 +215,7 @@ module probe_engine (
     .flush_request      (flush_request),
     .flush_busy         (flush_busy),
     .cfg_enable         (cfg_enable),
+    .cfg_enable_next    (cfg_enable_next),
     .cfg_table_bits     (cfg_table_bits),
     .cfg_table_base     (cfg_table_base),
     .cfg_flush          (cfg_flush),
@@ -240,17 +244,24 @@ module probe_engine (
 
   // The batcher's registered ready and valid fall one edge after the top's
   // port registers at a core reset, and its ready lags ENABLE by one cycle.
-  // Both handshakes are gated here by the top's port reset register and the
-  // registered ENABLE, so no probe or fetch moves while the core is in reset
-  // or the engine is disabled.
+  // Both handshakes are gated here by two registers beside the west pins:
+  // core_open follows the port reset, and intake_open also follows ENABLE in
+  // step with cfg_enable, so no probe or fetch moves while the core is in
+  // reset and no probe is taken in the cycle in which ENABLE falls.
   always_ff @(posedge clk) begin
-    core_open <= core_port_reset_n;
+    core_open   <= core_port_reset_n;
+    intake_open <= core_port_reset_n && cfg_enable_next;
   end
 
-  assign batcher_probe_valid = probe_valid && core_open && cfg_enable;
-  assign probe_ready         = batcher_probe_ready && core_open && cfg_enable;
+  assign batcher_probe_valid = probe_valid && intake_open;
+  assign probe_ready         = batcher_probe_ready && intake_open;
   assign fetch_valid         = batcher_fetch_valid && core_open;
   assign batcher_fetch_ready = fetch_ready && core_open;
+
+  // batcher status, registered beside the batcher
+  always_ff @(posedge clk) begin
+    batcher_idle_seen <= batcher_idle;
+  end
 
   probe_batcher u_batcher (
     .clk            (clk),

@@ -848,6 +848,7 @@ module probe_engine_tb;
     static int          probe_gap_pct    = 0;
     static bit          probe_taken_now  = 1'b0;
     static bit          probe_taken_last = 1'b0;
+    static bit          probe_taken_before = 1'b0;
     static int          last_accept_cycle = 0;
     static int          accepted_in_window = 0;
     static int          window_start     = NEVER;
@@ -890,6 +891,7 @@ module probe_engine_tb;
 
     static function void probe_step();
       probe_item_t item;
+      probe_taken_before = probe_taken_last;
       probe_taken_last = probe_taken_now;
       probe_taken_now  = 1'b0;
       if (!probe_pending) begin
@@ -920,6 +922,7 @@ module probe_engine_tb;
     static bit sink_forced_low    = 1'b0;
     static bit result_taken_now   = 1'b0;
     static bit result_taken_last  = 1'b0;
+    static bit result_taken_before = 1'b0;
     static int results_in_window  = 0;
 
     static function void retire_entry();
@@ -992,6 +995,7 @@ module probe_engine_tb;
     endfunction
 
     static function void sink_step();
+      result_taken_before = result_taken_last;
       result_taken_last = result_taken_now;
       result_taken_now  = 1'b0;
       drive_result_ready = !sink_forced_low && chance(sink_ready_pct);
@@ -1249,9 +1253,9 @@ module probe_engine_tb;
         read_address_done = 1'b1;
         read_edge         = cycle;
         read_reg_edge     = reg_edges;
-        // events are counted one clk edge after their transfer
-        snapshot_probes   = exp_probes - (probe_taken_now ? 1 : 0) - (probe_taken_last ? 1 : 0);
-        snapshot_results  = exp_results - (result_taken_now ? 1 : 0) - (result_taken_last ? 1 : 0);
+        // events are counted two clk edges after their transfer
+        snapshot_probes   = exp_probes - (probe_taken_now ? 1 : 0) - (probe_taken_last ? 1 : 0) - (probe_taken_before ? 1 : 0);
+        snapshot_results  = exp_results - (result_taken_now ? 1 : 0) - (result_taken_last ? 1 : 0) - (result_taken_before ? 1 : 0);
           return;
       end
 
