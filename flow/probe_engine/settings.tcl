@@ -1,0 +1,85 @@
+# =============================================================================
+# settings.tcl : top floorplan, pin, power and placement settings
+# =============================================================================
+
+set macro_masters {fakeregfile_128x64}
+
+# -----------------------------------------------------------------------------
+# Partition views
+# -----------------------------------------------------------------------------
+
+# The partitions' placed views replace the floorplan placeholders as soon as
+# the partition flows have written them.
+set partition_views {}
+foreach partition {probe_bank probe_batcher} {
+  set view build/$partition/views/$partition
+  set slow [glob -nocomplain ${view}_ss.lib ${view}_SS.lib]
+  if {[file exists $view.lef] && [llength $slow]} {
+    dict set partition_views $partition [list $view.lef [lindex $slow 0]]
+  } else {
+    dict set partition_views $partition [list build/probe_engine/placeholder/$partition.lef \
+                                              build/probe_engine/placeholder/$partition.lib]
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+# Spine between the bank rows, plain channels beside the bank columns, and
+# margins in um. The east column holds the reorder-buffer pairs and a band
+# of retirement and register logic west of them.
+set core_margin     1.08
+set spine_height    35.1
+set channel_width   10.8
+set edge_margin     5.4
+set west_margin     5.4
+set east_logic      16.2
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+
+# Each reorder-buffer slice is a mirrored pair that shares a pin channel.
+set rob_macro       fakeregfile_128x64
+set rob_orients     {MY R0}
+set rob_channel     10.8
+set rob_gap         1.08
+set rob_east_margin 2.16
+set macro_halo      2.16
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+
+set pin_layer_horizontal M4
+set pin_layer_vertical   M5
+set pin_track            0.048
+set pin_pitch            0.192
+set pin_depth            0.204
+
+# -----------------------------------------------------------------------------
+# Power
+# -----------------------------------------------------------------------------
+
+# M1 and M2 rails, M5 and M6 straps over the top's own rows, and the mesh on
+# M7 to M9. M7 crosses the partitions and meets their M6 supply pins.
+set rail_width      0.018
+set m5_strap_width  0.12
+set m5_strap_pitch  5.4
+set m6_strap_width  0.288
+set m6_strap_pitch  5.4
+set m7_strap_width  0.544
+set m7_strap_pitch  10.8
+set m8_strap_width  1.6
+set m8_strap_pitch  21.6
+set m9_strap_width  1.6
+set m9_strap_pitch  21.6
+set tap_distance    25
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+set place_density   0.60
+set top_routing     M7
