@@ -11,6 +11,35 @@ synth = "build/probe_engine/synth.v"
 odb   = "build/probe_engine/final.odb"
 gds   = "build/probe_engine/final.gds"
 
+
+# -----------------------------------------------------------------------------
+# Modes and the ports that the specification leaves to the project
+# -----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["flow/probe_engine/func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc  = ["flow/probe_engine/scan_shift.sdc"]
+
+# reg_phase comes from the chip's clock controller beside the north edge.
+[[timing.port]]
+name      = "reg_phase"
+modes     = ["func"]
+input_ns  = [0.0, 0.45]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 4
+
+# Scan and test ports, and every port in shift mode
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 4
+
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["model/macros/fakeregfile_128x64.sv"]
