@@ -354,7 +354,12 @@ equal to ``clk``).
 6 Floorplan
 ===========
 
-The top outline is about 520 x 320 um, 1.6:1 with the long axis west to east.
+The top outline is 499.338 x 302.940 um (1.65:1, long axis west to east),
+derived from the partitions' outlines. The core height is two bank heights
+(127.44 um each), the 35.1 um spine and two 5.4 um margins. The core width is
+the batcher (49.302 um), the two banks of a row (187.488 um each), the
+reorder-buffer column (45.88 um: two 8.36 um macros, a 10.8 um channel and a
+logic band), a 5.4 um margin and two 10.8 um channels between partitions.
 The banks stand in two rows of two, with the crossbar spine, about 35 um
 wide, between the rows. Banks 0 and 1 are placed R0 in the north row with
 their pins on their south edge; banks 2 and 3 are placed MX in the south row,
@@ -372,6 +377,11 @@ edge on M4) stand in one row along the edge away from the spine, in mirrored
 pairs so that each pair shares a vertical channel for two key compares
 beside the read-data pins. The queue macros and the fill, input and result
 logic are in a band along the spine edge.
+
+The bank outline is 187.488 x 127.440 um, from its ten macros (11,798 um2)
+and its cells at the starting utilization of 53%. The batcher outline is
+49.302 x 120.150 um at 55%, tall and narrow to fit the west column beside
+the two bank rows.
 
 7 Power
 =======
@@ -402,7 +412,7 @@ Level             Plan     Synthesis  Placed     Run
 ================= ======== ========== ========== ====================
 ``probe_bank``    19,000   3,341      4,844      probe_bank_place_1
 ``probe_batcher`` 19,000   19,018     18,675     probe_batcher_place_2
-Top own logic     13,000   16,415     TBD        probe_engine_place_1
+Top own logic     13,000   19,806     21,569     probe_engine_placement
 ================= ======== ========== ========== ====================
 
 The bank is far below its estimate. Its function is eight 64-bit compares,
@@ -424,8 +434,10 @@ Depth   Cells
 32      24,119
 ======= ========
 
-The top's own logic is 26% over its estimate, mostly the 512-entry order
-queue in flip-flops (about 4,700 cells) and one inverter for each flip-flop,
-since the only flip-flop allowed for scan has an inverted output. The plan
-is corrected to 16,500 cells for the top and about 50,000 placed cells for
-the whole engine (four banks, the batcher and the top).
+The top's own logic is 52% over its estimate (19,806 cells with buffers),
+mostly the 512-entry order queue in flip-flops (about 4,700 cells) and one
+inverter for each flip-flop, since the only flip-flop allowed for scan has
+an inverted output. The plan is corrected to 20,000 cells for the top. The
+whole engine places about 60,000 cells (four banks of 4,844, the batcher's
+18,675 and the top's 21,569), against the requirements' estimate of about
+108,000. The shortfall is the banks, whose work is done by their macros.

@@ -92,3 +92,39 @@ the same flops made global placement diverge (GPL-0304).
 
 No clock tree, hold repair, fast corner, detailed route, DRC or IR-drop
 analysis was run on the top. The scan flops are swapped but not stitched.
+
+6 Run E
+=======
+
+The top RTL was changed for the paths of run C: each counter event passes two
+registers, the configuration passes two ``clk`` registers (the second beside
+the batcher), the probe and fetch handshakes are gated by two registers of
+their own beside the west pins, and the batcher's status outputs are
+registered beside it. The flow was rerun unchanged with ``make top-place``.
+
+=================================== ============ ============
+Figure                              Run C        Run E
+=================================== ============ ============
+Cells after synthesis               19,666       19,806
+Cells placed                        21,607       21,569
+Setup WNS, placement parasitics     -55.2 ps     +43.5 ps
+Setup TNS, placement parasitics     -55.2 ps     0 ps
+Setup WNS, global-route parasitics  -289.4 ps    -18.3 ps
+Setup TNS, global-route parasitics  -893.8 ps    -62.8 ps
+Hold WNS (ideal clocks)             +10.6 ps     +10.6 ps
+SLVT share                          not measured 0.0%
+=================================== ============ ============
+
+The worst path left with global-route parasitics is the core reset from its
+single distribution register into the batcher's ``rst_n`` pin:
+
+.. code-block:: text
+
+   Startpoint: u_clock_reset.core_reset_n$_DFF_P_
+   Endpoint: u_batcher (rising edge-triggered flip-flop clocked by clk)
+                             -18.3   slack (VIOLATED)
+
+A copy of the distribution register beside each partition would remove it;
+Yosys merges equal registers, so the copies need to be kept by attribute.
+The global route wrote no congestion report. The picture of this run is
+committed as the layout picture of the README.

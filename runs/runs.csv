@@ -10,3 +10,8 @@ probe_batcher_place_1,probe_batcher,place,1.0,0.0,10.9,,,3567.4
 probe_batcher_place_2,probe_batcher,floorplan,153.8,0.0,,,,2581.1
 probe_batcher_place_2,probe_batcher,global_place,6.6,0.0,,0.0,,2836.0
 probe_batcher_place_2,probe_batcher,place,15.7,0.0,10.9,,,2836.0
+probe_engine_placement_E,probe_engine,floorplan,72.1,0.0,,,,2660.0
+probe_engine_placement_E,probe_engine,place,43.5,0.0,10.6,,,3218.0
+probe_engine_placement_E,probe_engine,place_global_route,-18.3,-62.8,10.7,,,3218.0
+probe_engine_placement_C,probe_engine,place,-55.2,-55.2,10.6,,,3217.0
+probe_engine_placement_C,probe_engine,place_global_route,-289.4,-893.8,10.7,0,,3217.0
