@@ -63,6 +63,7 @@ test:
 	$(MAKE) --no-print-directory -j3 function
 	$(MAKE) --no-print-directory -j3 physical
 	$(MAKE) --no-print-directory xcheck xcheck-fails
+	@echo "make test: function, placement, early sign-off and four-state checks all passed"
 
 clean:
 	rm -rf build/*

@@ -319,4 +319,50 @@ simulation, more than half of it in the window run. A run stops after 30 failure
 and port rules are reported once between resets, so one fault does not
 hide the rest of a run. The watchdog ends the window run after 400,000
 cycles and every other run after 150,000. Runs that fail on the current
-RTL are listed in ``tb/pending`` with their cause.
+RTL are listed in ``signoff/pending`` with their cause; none fails now.
+
+7 Surviving mutants
+===================
+
+The sign-off mutation runs of commit 50167db (default draw) leave the
+mutants below alive. Each changes nothing that a port shows, for the reason
+given; none is covered by any run, and each stays listed here until a test
+or a proof settles it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Level
+     - Mutant
+     - Why no port shows it
+   * - top
+     - ``batcher_probe_buffer.sv:100``, ``free_map_kept[17]`` inverted in
+       the free-entry OR
+     - The OR changes only with 63 or 64 probe-buffer entries in use. With a
+       window of 17, at most about 20 entries are ever in use.
+   * - top, bank
+     - ``bank_line_store.sv:32``, a line-store enable stuck at 1
+     - The extra reads change the macro output only in cycles with no
+       lookup; the compare and result registers then hold undefined data
+       with their valid low.
+   * - top
+     - ``engine_beat_tracker.sv:103``, the clear of a slot's beat count on
+       a new fetch stuck at 0
+     - It shows only if a beat of a slot is accepted in the cycle in which a
+       new fetch of the same slot is captured, which needs two fetches of
+       one slot outstanding. The batcher never fetches such a slot.
+   * - batcher
+     - ``batcher_probe_buffer.sv:86``, ``returned_map[19]`` stuck at 1
+     - Entries 19 to 63 are never allocated at a window depth of 17, so the
+       bit is already 1.
+   * - batcher
+     - ``batcher_directory.sv:268``, the dispatch register load enable
+       stuck at 1
+     - The dispatch payload changes only while ``disp_valid`` is low, where
+       the interface leaves it undefined and nothing stores it.
+
+The first and fourth rows also show that the probe buffer's 64 entries, set
+by its two 64x64 macros, are not all reachable at a window depth of 17, and
+that window position 16 never decides an insertion, because a full window
+takes no new entry.

@@ -20,7 +20,7 @@ and the reorder buffer's eight register files in the east column.
 
 The RTL, the testbench and the trial netlist of every level are in. Clock
 trees, routing, GDS and a full sign-off run are not done yet, so the design
-is not signed off. The figures below come from commit FIGCOMMIT and the runs
+is not signed off. The figures below come from commit 50167db and the runs
 named in `runs/`.
 
 | Target | Requirement | Measured | Source |
@@ -49,7 +49,7 @@ specification (section 9) gives the measured counts and the corrected plan.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | Reference model, macro models and the Murphi protocol models |
-| `tb/` | Top-level testbench and its pending list |
+| `tb/` | Top-level testbench |
 | `tests/` | Own checks (four-state reset simulation) |
 | `flow/` | Synthesis settings, SDC by level and mode, OpenROAD stage scripts |
 | `scripts/` | SLVT share and floorplan-target checks |
@@ -76,3 +76,15 @@ Debian's `rumur`.
 | `make model` | The Murphi models (outside CI) |
 
 `build/` holds every generated file and is not committed.
+
+## Open items
+
+Every check that the first full sign-off run would fail is listed in
+`signoff/pending` with its reason: the clock trees, routing, GDS, extraction,
+gate-level simulation, equivalence, the crossings list, IR drop, DRC and LVS
+of every level, and the project's own flat-timing, scan-shift, clock-slew and
+channel-width scripts. The surviving mutants and why no port shows them are
+in the test plan (`doc/testbench.rst`, section 7). The placed top still
+misses by 18.3 ps once global-route parasitics are used (core reset into the
+batcher), which is within the trial target but needs the fix given in its
+run record before routing.
