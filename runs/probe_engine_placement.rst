@@ -124,7 +124,9 @@ single distribution register into the batcher's ``rst_n`` pin:
    Endpoint: u_batcher (rising edge-triggered flip-flop clocked by clk)
                              -18.3   slack (VIOLATED)
 
-A copy of the distribution register beside each partition would remove it;
-Yosys merges equal registers, so the copies need to be kept by attribute.
+A copy of the distribution register beside each partition would remove it.
+A trial with ``(* keep *)`` on the copies' nets was synthesized (not placed):
+Yosys still merged the five copies with ``bucket_ready``, which has the same
+input, so the copies need kept cells or cloning by the flow's repair.
 The global route wrote no congestion report. The picture of this run is
 committed as the layout picture of the README.
