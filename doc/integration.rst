@@ -72,5 +72,7 @@ Results arrive in probe order, hits only. The number of misses is
 ======
 
 ``test_mode`` holds the register clock gate open, so ``reg_clk`` equals
-``clk`` during scan. ``scan_en`` selects shift. The scan chains and their
-lengths are given in the specification.
+``clk`` during scan. ``scan_en`` selects shift. The twelve chains and the
+level each one passes are given in the interface (section 5.3). The flip-flops
+are scan flip-flops at every level, but the chains are not stitched yet, so
+their lengths are not fixed.
