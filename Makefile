@@ -73,3 +73,4 @@ clean:
 -include tb/tb.mk
 -include model/model.mk
 -include tests/xcheck/xcheck.mk
+-include scripts/checks.mk

@@ -68,3 +68,21 @@ lib  = { slow = "build/probe_bank/views/probe_bank_SS.lib", typical = "build/pro
 workload = "test=workload"
 from_ns  = "steady_from_ns"
 to_ns    = "steady_to_ns"
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_clock_reset.u_core_sync.first_stage"]
+modes  = ["func"]
+reason = "core reset, asynchronous at the pin, enters the two-flop core synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["reg_rst_n"]
+to     = ["u_clock_reset.u_register_sync.first_stage"]
+modes  = ["func"]
+reason = "register reset, asynchronous at the pin, enters the two-flop register synchronizer on reg_clk"

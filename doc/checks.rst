@@ -1,0 +1,150 @@
+..
+   ==========================================================================
+   checks.rst : own sign-off scripts beside the signoff command
+   ==========================================================================
+
+==========================================
+Probe Engine Own Sign-off Checks
+==========================================
+
+1 Scope
+=======
+
+The signoff command judges each level alone. Four targets of the
+requirements lie outside it: flat timing across both levels, the width of
+the plain channels between partitions with the partitions' starting
+utilization, the clock tree across both levels, and a scan shift through
+every chain. Each has a script of its own, run from the project root by a
+target in ``scripts/checks.mk``. Each target fails on any miss, on a missing
+input and on a crash, and each has a ``-fails`` twin that passes only when
+its script rejects a deliberately bad input made under ``build/checks/``.
+
+The inputs follow ``CHECKS_SOURCE``. A flow stage (``8_place`` by default,
+``10_cts`` once the trees exist) gives each level's netlist and parasitics
+estimated from placement, written by openroad under
+``build/checks/STAGE/``. The value ``routed`` reads each level's
+``layout/final.v`` and ``parasitics/CORNER.spef`` from its signoff run
+under ``CHECKS_SIGNOFF`` (default ``build/signoff``). Figures from a flow
+stage are estimates, because no routed parasitics exist there.
+
+The targets are listed below.
+
+======================= ======================== ================================
+Target                  Script                   Pass line
+======================= ======================== ================================
+``flat-timing``         ``flat_timing.tcl``      ``flat-timing: PASS``
+``channels``            ``channels.tcl``         ``channels: PASS``
+``clock-tree``          ``clock_tree.tcl``       ``clock-tree: PASS``
+``scan-shift``          ``tests/scan/scan.mk``   ``scan-shift: PASS``
+======================= ======================== ================================
+
+``make -j 3 checks`` runs all four and ``make checks-fails`` all the
+failure demonstrations.
+
+2 Flat timing
+=============
+
+``flat_timing.tcl`` runs in sta, one session for each mode (``func``,
+``scan_shift``) and corner (SS, TT, FF), because a generated clock mixes
+the latencies of corners loaded together. The top is linked with the
+partitions' netlists in place of their Liberty models, so every path inside
+a partition is timed with the real clock arrival at its registers. Each
+instance gets its own parasitics (``read_spef -path u_bank0`` and so on),
+the top's SDC of the mode is read unchanged, and the kit's NLDM Liberty of
+the corner is read with the macros' typical views.
+
+The macros of the partitions carry the 10% derate of their own constraints,
+because the top's SDC derates only its register file. Clocks are ideal on a
+placed netlist and propagated on any later one.
+
+The ICG cell's clock arc has a ``when`` condition that OpenSTA drops under
+the case analysis of ``test_mode``, which leaves every ``reg_clk`` register
+untimed in shift mode. The run therefore reads a copy of the sequential
+Liberty without that condition, made under ``build/checks/liberty``.
+
+A session fails on negative setup or hold slack, and on any unconstrained
+endpoint other than the first stages of the two reset synchronizers, whose
+hold is a false path. Its log and ``MODE_CORNER.rpt`` hold the worst paths
+and the parasitic annotation. ``flat-timing-fails`` runs the functional
+mode at SS with a copy of the SDC at a 600 ps clock.
+
+3 Channels and starting utilization
+===================================
+
+``channels.tcl`` runs in openroad on the top's placed database. Every pair
+of blocks (partitions and macros of the top) that face each other along a
+common stretch of their edges, with no third block between them, forms a
+channel when at least one of the two is a partition. Such a channel must be
+at most 12 um wide. The gap between two banks stacked one above the other is
+the crossbar spine, the designed area of the crossbar. It is recognized by
+the two banks and reported without a limit. Gaps between macros of the top
+alone are the pin channels of the reorder-buffer pairs and are not judged.
+
+Starting utilization is the area of the synthesized cells and macros over
+the core, read from each partition's floorplan database, which is how the
+outline is derived. It must lie within one point of its target.
+
+================= ======== =========
+Partition         Target   Tolerance
+================= ======== =========
+``probe_bank``    0.53     0.01
+``probe_batcher`` 0.55     0.01
+================= ======== =========
+
+``channels-fails`` moves ``u_bank1`` 3 um east in a copy of the database,
+which widens the channel from bank 0 to 13.8 um.
+
+4 Clock tree
+============
+
+``clock_tree.tcl`` links the same flat netlist as the timing script, with
+propagated clocks, in one session for each mode and corner. The sinks are
+the clock pins of every flop and macro at both levels. A sink that still
+hangs on its level's ``clk`` port net shows that no tree is built there,
+and fails the run before anything is measured.
+
+With a tree, the late arrival at every sink is its insertion delay, printed
+per level instance as minimum, mean and maximum. The clock network is then
+walked from ``clk`` through buffers, inverters and the clock gate. The
+limits below hold at every corner and mode.
+
+=============================== ========= =========================================
+Quantity                        Limit     Over
+=============================== ========= =========================================
+Slew at any clock network pin   60 ps     Every pin of the network
+Skew                            45 ps     Late arrivals at all sinks of both levels
+=============================== ========= =========================================
+
+The slew limit is the sign-off bar at the typical corner, applied at every
+corner because the tree is built to meet it at the slow one. The skew limit
+is 5% of the ``clk`` period. ``clock-tree-fails`` moves every clock pin of a
+copy of the top netlist back onto ``clk``.
+
+5 Scan shift
+============
+
+``tests/scan/scan_tb.sv`` drives ``clk`` at 200 MHz with ``scan_en`` and
+``test_mode`` high and every other input floating, in Icarus Verilog. The
+logic cells are built from the kit's typical Liberty by Yosys. The scan flop,
+clock gate and tap have models in ``tests/scan``, and the flop's ``QN``
+changes 1 ps after the edge, because the clock tree has no delay in
+simulation. The macros use their models in ``model/macros``.
+
+Each level is run with its own chain count (2 for a partition, 12 for the
+top, whose run includes the partitions' netlists). The testbench shifts
+zeros until every ``scan_out`` is known, then one 1, and takes the cycles to
+its arrival as the chain's length. A chain of odd length inverts, because
+every SDFH has only ``QN``, so a flushed chain must rest at its parity.
+Then 512 pseudo-random bits must each arrive one length later, inverted for
+an odd length. The lengths must add up to the scan flops of the netlist.
+The last line of the log is ``SCAN PASS`` or ``SCAN FAIL``.
+``scan-shift-fails`` ties every scan input of a copy of the bank netlist low.
+
+6 Clock-domain crossings
+========================
+
+``reg_clk`` is ``clk`` through the clock gate and ``reg_phase`` is timed
+against ``clk``, so the signoff command finds one domain, and the resets are
+the only asynchronous inputs. Each reset has a ``reset`` entry in the top's
+configuration for the functional mode, where it enters its synchronizer.
+Shift mode is not searched, since it only shifts the chains.
