@@ -38,7 +38,9 @@ named in `runs/`.
 | Cells, bank / batcher / top own | 19,000 / 19,000 / 13,000 planned | 3,341 / 19,018 / 19,806 | synthesis |
 | Setup and hold in every mode and corner, routed | met | not run | |
 | Static IR drop | 3% per rail | not run | |
-| DRC, LVS, flat timing | clean | not run | |
+| Flat timing across both levels (placed estimate) | met | setup +23.3 ps at SS; hold -10.5 ps at FF before hold repair | `make flat-timing` (scripts/flat_timing.tcl) |
+| Plain channels between partitions | at most 12 um | 10.8 to 10.842 um; 16.158 um from banks 1 and 3 to the reorder buffer | `make channels` |
+| DRC, LVS | clean | not run | |
 
 The bank is far smaller than its estimate and the top larger; the
 specification (section 9) gives the measured counts and the corrected plan.
@@ -74,6 +76,7 @@ Debian's `rumur`.
 | `make place` | Both partitions from RTL to placement |
 | `make top-place` | The top level to placement |
 | `make model` | The Murphi models (outside CI) |
+| `make checks` | The project's own sign-off scripts: flat timing, channels, clock tree, scan shift (each has a `-fails` target) |
 
 `build/` holds every generated file and is not committed.
 
