@@ -343,6 +343,10 @@ module probe_engine_tb;
     // Resets
     // ========================================================================
 
+    // first cycle in which outputs are defined after power-on: the third
+    // edge of the initial reset makes them low
+    localparam int POWER_ON_SETTLE = 4;
+
     static bit core_reset_request = 1'b1;
     static bit reg_reset_request  = 1'b1;
 
@@ -770,6 +774,11 @@ module probe_engine_tb;
         fetch_stall_left = $urandom_range(1, 30);
       end
       drive_fetch_ready = !fetch_ready_forced_low && (fetch_stall_left == 0) && chance(fetch_ready_pct);
+
+      // Outputs are undefined at power-on until the first reset has acted.
+      if (cycle < POWER_ON_SETTLE) begin
+        drive_fetch_ready = 1'b0;
+      end
       if (fetch_valid && drive_fetch_ready) begin
         accept_fetch();
       end
@@ -998,7 +1007,7 @@ module probe_engine_tb;
       result_taken_before = result_taken_last;
       result_taken_last = result_taken_now;
       result_taken_now  = 1'b0;
-      drive_result_ready = !sink_forced_low && chance(sink_ready_pct);
+      drive_result_ready = !sink_forced_low && chance(sink_ready_pct) && (cycle >= POWER_ON_SETTLE);
       if (result_valid && drive_result_ready) begin
         check_result();
         result_taken_now = 1'b1;
