@@ -1,5 +1,5 @@
 # ============================================================================
-# flow.mk : partition flow from RTL to placed views
+# flow.mk : partition flow from RTL to GDS and views
 # ============================================================================
 
 FLOW_LEVELS   := probe_bank probe_batcher
@@ -17,10 +17,11 @@ define flow_run
 	  || { tail -n 40 build/$(1)/logs/$(4).log; exit 1; }
 endef
 
-FLOW_STAGES := synth.v 2_floorplan.odb 3_macros.odb 4_pins.odb 5_pdn.odb 6_scan.odb 7_global.odb 8_place.odb
+FLOW_STAGES := synth.v 2_floorplan.odb 3_macros.odb 4_pins.odb 5_pdn.odb 6_scan.odb 7_global.odb 8_place.odb \
+               9_stitch.odb 10_cts.odb 11_grt.odb 12_route.odb
 .SECONDARY: $(foreach level,$(FLOW_LEVELS),$(FLOW_STAGES:%=build/$(level)/%))
 
-.PHONY: flow-synth flow-place flow-views flow-early flow-all ci-flow \
+.PHONY: flow-synth flow-place flow-route flow-gds flow-views flow-early flow-all ci-flow \
         check-floorplan check-floorplan-fails vt-share
 
 # ----------------------------------------------------------------------------
@@ -86,15 +87,62 @@ build/%/reports/8_place_timing.rpt: build/%/8_place.odb flow/common/report.tcl
 flow-place: $(FLOW_LEVELS:%=build/%/reports/8_place_timing.rpt)
 
 # ----------------------------------------------------------------------------
+# Scan stitching to GDS
+# ----------------------------------------------------------------------------
+
+FLOW_ROUTE_TCL := flow/common/procs.tcl flow/%/settings.tcl flow/%/func.sdc
+
+build/%/9_stitch.odb: build/%/8_place.odb flow/common/stitch.tcl
+	$(call flow_run,$*,flow/common/stitch.tcl,,9_stitch)
+
+build/%/10_cts.odb: build/%/9_stitch.odb flow/common/cts.tcl $(FLOW_ROUTE_TCL)
+	$(call flow_run,$*,flow/common/cts.tcl,,10_cts)
+
+build/%/11_grt.odb: build/%/10_cts.odb flow/common/grt.tcl $(FLOW_ROUTE_TCL)
+	$(call flow_run,$*,flow/common/grt.tcl,,11_grt)
+
+build/%/12_route.odb: build/%/11_grt.odb flow/common/route.tcl
+	$(call flow_run,$*,flow/common/route.tcl,,12_route)
+
+build/%/final.odb: build/%/12_route.odb flow/common/finish.tcl
+	$(call flow_run,$*,flow/common/finish.tcl,,13_finish)
+
+# KLayout streams the DEF with the platform's layer map and the cells'
+# layouts. The run-time technology file names its LEFs relative to the
+# DEF's folder, or the vias are lost. The macros have no layout.
+FLOW_KIT      = $(FLOW_HOME)/platforms/asap7
+FLOW_GDS_LEFS = $(FLOW_KIT)/lef/asap7_tech_1x_201209.lef \
+                $(foreach flavor,L R SL,$(FLOW_KIT)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+FLOW_GDS_CELLS = $(foreach flavor,L R SL,$(FLOW_KIT)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+
+build/%/final.gds: build/%/final.odb
+	@echo "$*: GDS"
+	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(FLOW_KIT)/KLayout/asap7.lyt --output build/$*/klayout.lyt \
+	  --lef-files $(FLOW_GDS_LEFS) $(shell sed -n 's/^set macro_masters {\(.*\)}/\1/p' flow/$*/settings.tcl \
+	    | tr ' ' '\n' | sed 's|^|$(FLOW_KIT)/lef/|; s|$$|.lef|') \
+	  --reference-dir build/$*
+	@GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$* -rd in_def=build/$*/final.def \
+	  -rd in_files="$(FLOW_GDS_CELLS)" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=build/$*/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > build/$*/logs/14_gds.log 2>&1 \
+	  || { tail -n 20 build/$*/logs/14_gds.log; exit 1; }
+	@grep -E "WARNING|ERROR" build/$*/logs/14_gds.log | sort | uniq -c | head -n 5
+
+flow-route: $(FLOW_LEVELS:%=build/%/final.odb)
+
+flow-gds: $(FLOW_LEVELS:%=build/%/final.gds)
+
+# ----------------------------------------------------------------------------
 # Views for the top
 # ----------------------------------------------------------------------------
 
 # One session a corner, so each model carries only its own corner.
 define flow_views
-build/$(1)/views/$(1).lef: build/$(1)/8_place.odb flow/common/abstract.tcl
+build/$(1)/views/$(1).lef: build/$(1)/final.odb flow/common/abstract.tcl
 	$$(call flow_run,$(1),flow/common/abstract.tcl,,views_lef)
 
-build/$(1)/views/$(1)_%.lib: build/$(1)/8_place.odb flow/common/timing_model.tcl flow/$(1)/func.sdc
+build/$(1)/views/$(1)_%.lib: build/$(1)/final.odb flow/common/timing_model.tcl flow/$(1)/func.sdc
 	$$(call flow_run,$(1),flow/common/timing_model.tcl,CORNER=$$*,views_$$*)
 
 flow-views: build/$(1)/views/$(1).lef $(FLOW_CORNERS:%=build/$(1)/views/$(1)_%.lib)
@@ -159,6 +207,6 @@ flow-early: $(FLOW_LEVELS:%=build/%/8_place.odb)
 	  signoff run signoff/$$level.toml --early build/$$level/8_place.odb --out build/$$level/early || exit 1; \
 	done
 
-flow-all: flow-place flow-views vt-share check-floorplan flow-early
+flow-all: flow-place flow-gds flow-views vt-share check-floorplan flow-early
 
 place: flow-place

@@ -15,3 +15,13 @@ probe_engine_placement_E,probe_engine,place,43.5,0.0,10.6,,,3218.0
 probe_engine_placement_E,probe_engine,place_global_route,-18.3,-62.8,10.7,,,3218.0
 probe_engine_placement_C,probe_engine,place,-55.2,-55.2,10.6,,,3217.0
 probe_engine_placement_C,probe_engine,place_global_route,-289.4,-893.8,10.7,0,,3217.0
+probe_bank_route_1,probe_bank,stitch,125.7,0.0,,,,655.3
+probe_bank_route_1,probe_bank,cts,56.1,0.0,5.5,,,822.7
+probe_bank_route_1,probe_bank,global_route,26.9,0.0,4.2,0,,903.2
+probe_bank_route_1,probe_bank,route,41.8,0.0,-10.8,,0,903.2
+probe_bank_route_1,probe_bank,signoff,36.9,0.0,-6.2,,0,903.2
+probe_batcher_route_1,probe_batcher,stitch,15.2,0.0,,,,2836.1
+probe_batcher_route_1,probe_batcher,cts,24.5,0.0,12.9,,,3007.4
+probe_batcher_route_1,probe_batcher,global_route,7.4,0.0,10.4,0,,3008.9
+probe_batcher_route_1,probe_batcher,route,11.1,0.0,9.5,,0,3008.9
+probe_batcher_route_1,probe_batcher,signoff,8.9,0.0,10.4,,0,3008.9

@@ -52,3 +52,22 @@ model = ["model/macros/fakeregfile_128x64.sv"]
 [[macro]]
 name  = "fakeregfile_64x64"
 model = ["model/macros/fakeregfile_64x64.sv"]
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+# The chains are stitched by location after placement, so the functional
+# comparison holds the shift enable low and leaves the scan outputs out.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched by location after placement"
+
+# The partition holds no clock gate, and the port stays so that every level
+# carries the same test pins.
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "no clock gate in the partition reads the test mode"

@@ -1,10 +1,10 @@
 # ============================================================================
-# abstract.tcl : LEF abstract of the placed partition
+# abstract.tcl : LEF abstract of the routed partition
 # ============================================================================
 
 source flow/common/procs.tcl
 
-read_db $build/8_place.odb
+read_db $build/final.odb
 file mkdir $build/views
 
 # The abstract blocks M1 to M6 over the whole core and keeps the M6

@@ -16,21 +16,42 @@ source flow/$level/settings.tcl
 set threshold_flavors {L R SL}
 set dont_use_cells    {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* ICG*}
 
-# Liberty of one corner (SS, TT or FF) for every flavor and macro
-proc read_corner {corner} {
+# Liberty files of one corner (SS, TT or FF) for every flavor and macro
+proc corner_libraries {corner} {
   global kit macro_masters
-  source $kit/liberty_suppressions.tcl
+  set files {}
   foreach flavor {LVT RVT SLVT} {
-    read_liberty $kit/lib/NLDM/asap7sc7p5t_AO_${flavor}_${corner}_nldm_211120.lib.gz
-    read_liberty $kit/lib/NLDM/asap7sc7p5t_INVBUF_${flavor}_${corner}_nldm_220122.lib.gz
-    read_liberty $kit/lib/NLDM/asap7sc7p5t_OA_${flavor}_${corner}_nldm_211120.lib.gz
-    read_liberty $kit/lib/NLDM/asap7sc7p5t_SIMPLE_${flavor}_${corner}_nldm_211120.lib.gz
-    read_liberty $kit/lib/NLDM/asap7sc7p5t_SEQ_${flavor}_${corner}_nldm_220123.lib
+    lappend files $kit/lib/NLDM/asap7sc7p5t_AO_${flavor}_${corner}_nldm_211120.lib.gz
+    lappend files $kit/lib/NLDM/asap7sc7p5t_INVBUF_${flavor}_${corner}_nldm_220122.lib.gz
+    lappend files $kit/lib/NLDM/asap7sc7p5t_OA_${flavor}_${corner}_nldm_211120.lib.gz
+    lappend files $kit/lib/NLDM/asap7sc7p5t_SIMPLE_${flavor}_${corner}_nldm_211120.lib.gz
+    lappend files $kit/lib/NLDM/asap7sc7p5t_SEQ_${flavor}_${corner}_nldm_220123.lib
   }
 
   # The macros ship one typical view, which the SDC derates by 10%.
   foreach master $macro_masters {
-    read_liberty $kit/lib/NLDM/$master.lib
+    lappend files $kit/lib/NLDM/$master.lib
+  }
+  return $files
+}
+
+proc read_corner {corner} {
+  global kit
+  source $kit/liberty_suppressions.tcl
+  foreach file [corner_libraries $corner] {
+    read_liberty $file
+  }
+}
+
+# Several corners in one session, for repair at the slow and fast corner
+proc read_corners {corners} {
+  global kit
+  source $kit/liberty_suppressions.tcl
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach file [corner_libraries $corner] {
+      read_liberty -corner $corner $file
+    }
   }
 }
 
@@ -56,6 +77,19 @@ proc open_stage {name} {
   read_corner SS
   read_sdc flow/$level/func.sdc
   source $kit/setRC.tcl
+  set_dont_use $dont_use_cells
+}
+
+# Database after the clock tree, timed at the slow and fast corners with
+# propagated clocks. The SDC then takes its port budgets from the built tree.
+proc open_clocked_stage {name} {
+  global build level kit dont_use_cells
+  read_db $build/$name.odb
+  read_corners {SS FF}
+  set ::clock_tree_built 1
+  read_sdc flow/$level/func.sdc
+  source $kit/setRC.tcl
+  set_wire_rc -clock -layer M5
   set_dont_use $dont_use_cells
 }
 
@@ -92,6 +126,16 @@ proc report_stage {name} {
     $name $cells $cell_area $macro_area $utilization]
   puts [format "stage %-12s setup WNS %8.1f ps  TNS %10.1f ps" \
     $name [sta::worst_slack -max] [sta::total_negative_slack -max]]
+}
+
+# Setup and hold at the slow and fast corner, one line each for the run log
+proc report_corners {name} {
+  foreach corner {SS FF} {
+    puts [format "stage %-12s %s setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps  TNS %10.1f ps" \
+      $name $corner \
+      [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+      [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+  }
 }
 
 # ----------------------------------------------------------------------------

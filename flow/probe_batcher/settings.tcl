@@ -42,9 +42,12 @@ set pin_layer_vertical   M5
 # Power
 # ----------------------------------------------------------------------------
 
+# The probe-buffer macros reach the grid only where M5 straps cross their
+# M4 rails, and at a 5.4 um pitch their VDD dropped 2.1%, over the 1% share
+# of a partition. Three straps of each net now cross every 8.36 um macro.
 set rail_width       0.018
 set m5_strap_width   0.12
-set m5_strap_pitch   5.4
+set m5_strap_pitch   2.7
 set m6_strap_width   0.288
 set m6_strap_pitch   10.8
 set tap_distance     25

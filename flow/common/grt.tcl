@@ -1,0 +1,71 @@
+# ============================================================================
+# grt.tcl : global route, repair on routed parasitics
+# ============================================================================
+
+source flow/common/procs.tcl
+
+open_clocked_stage 10_cts
+
+# Clock nets keep to M4 and above, close to the M5 wire that the tree was
+# built for. On M2 and M3 the fast corner's hold read 57 ps worse.
+set_routing_layers -signal M2-$top_routing -clock M4-$top_routing
+
+# ----------------------------------------------------------------------------
+# Route
+# ----------------------------------------------------------------------------
+
+# Overflow stops the stage, so detailed routing never starts from a
+# congested guide.
+file mkdir $build/reports
+pin_access
+global_route -congestion_iterations 50 \
+  -congestion_report_file $build/reports/11_grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corners routed
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Legalizing the repair buffers moves wires, so the repair runs twice, each
+# time on the guides of the round before.
+proc repair_round {round} {
+  global build
+  repair_design
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+
+  # The scan pins are freed for hold repair, as after the tree. The margin
+  # covers the fast corner's hold, which read 15 ps worse after extraction
+  # than on the global routes.
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports test_mode]
+  repair_timing -hold -hold_margin 20 -verbose
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/reports/11_grt_round_$round.rpt
+  estimate_parasitics -global_routing
+  report_corners "repair $round"
+}
+repair_round 1
+repair_round 2
+
+set violations [check_placement -verbose]
+if {$violations > 0} {
+  error "grt: $violations placement violations"
+}
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+# The kit's LEF carries no antenna rules, so this finds nothing today, and
+# it stays in case the rules arrive.
+repair_antennas
+check_antennas
+
+report_corners 11_grt
+report_stage 11_grt
+save_stage 11_grt
