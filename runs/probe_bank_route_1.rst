@@ -101,3 +101,13 @@ acted (section 4.1 of the specification gives the third edge).
 The run record for ``runs/signoff.csv`` is missing until a run with
 ``--record``. Antenna rules do not exist in the kit's LEF, so that check
 judges nothing.
+
+4 Gate-level simulation after the testbench fix
+===============================================
+
+The gate-level failures were the testbench judging ``result_valid`` in the
+first three cycles, before the power-on reset reaches the port registers.
+With the testbench holding its ready outputs low until the fourth cycle,
+``signoff run --only gatesim`` passed every run on the synthesized and the
+routed netlist from every start (20 items), its only failing item being the
+open-items row that no longer applied, since removed.

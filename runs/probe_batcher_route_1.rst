@@ -65,3 +65,13 @@ macro. The M5 pitch was halved to 2.7 um.
 Gate-level simulation failed in the second cycle from three of the four
 start states, on the synthesized netlist too, with the same testbench line
 as in the bank. The record row for ``runs/signoff.csv`` was not written.
+
+4 Gate-level simulation after the testbench fix
+===============================================
+
+The gate-level failures were the testbench judging ``result_valid`` in the
+first three cycles, before the power-on reset reaches the port registers.
+With the testbench holding its ready outputs low until the fourth cycle,
+``signoff run --only gatesim`` passed every run on the synthesized and the
+routed netlist from every start (20 items), its only failing item being the
+open-items row that no longer applied, since removed.

@@ -18,10 +18,16 @@ and the reorder buffer's eight register files in the east column.
 
 ## Status
 
-The RTL, the testbench and the trial netlist of every level are in. Clock
-trees, routing, GDS and a full sign-off run are not done yet, so the design
-is not signed off. The figures below come from commit 50167db and the runs
-named in `runs/`.
+The RTL, the testbench and the placed trial netlist of every level are in.
+Both partitions have also been stitched, clock-tree synthesized, routed and
+streamed to GDS, and have had a first full `signoff run`, which fails on IR
+drop, clock-pin slew and (bank) hold at the fast corner. The top is placed
+but not routed. The design is not signed off. The function and placement
+figures below come from commit 50167db. The partitions' routed figures come
+from their first routed runs (probe_bank_route_1, probe_batcher_route_1); the
+stage settings committed with f6c4451 carry the fixes those runs call for
+(narrower clock clusters, a buffer for each macro clock pin, a denser M5
+grid, more hold margin) and have not been through sign-off yet.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
@@ -36,11 +42,15 @@ named in `runs/`.
 | SLVT share, bank / batcher / top | at most 28% | 16.0% / 20.5% / 0.0% | scripts/vt_share.tcl on the placed databases |
 | Starting utilization, bank / batcher | 53% / 55% | 52.9% / 54.8% | floorplan logs |
 | Cells, bank / batcher / top own | 19,000 / 19,000 / 13,000 planned | 3,341 / 19,018 / 19,806 | synthesis |
-| Setup and hold in every mode and corner, routed | met | not run | |
-| Static IR drop | 3% per rail | not run | |
+| Routed partitions: routing, antenna, DRC, LVS, equivalence, gate-level simulation | pass | pass, bank and batcher | probe_bank_route_1, probe_batcher_route_1 |
+| Routed partitions: setup and hold, every mode and corner | met | setup met; bank hold -6.2 ps at FF; batcher met | same |
+| Routed partitions: clock-pin slew at TT | at most 60 ps | bank 122.7 ps, batcher 70.9 ps | same |
+| Routed partitions: static IR drop | 1% each | bank 1.80%, batcher 2.06% | same |
+| Routed top, setup and hold | met | not routed | |
+| Static IR drop, top | 2% | not run | |
 | Flat timing across both levels (placed estimate) | met | setup +23.3 ps at SS; hold -10.5 ps at FF before hold repair | `make flat-timing` (scripts/flat_timing.tcl) |
 | Plain channels between partitions | at most 12 um | 10.8 to 10.842 um; 16.158 um from banks 1 and 3 to the reorder buffer | `make channels` |
-| DRC, LVS | clean | not run | |
+| DRC, LVS, top | clean | not run | |
 
 The bank is far smaller than its estimate and the top larger; the
 specification (section 9) gives the measured counts and the corrected plan.
@@ -82,12 +92,12 @@ Debian's `rumur`.
 
 ## Open items
 
-Every check that the first full sign-off run would fail is listed in
-`signoff/pending` with its reason: the clock trees, routing, GDS, extraction,
-gate-level simulation, equivalence, the crossings list, IR drop, DRC and LVS
-of every level, and the project's own flat-timing, scan-shift, clock-slew and
-channel-width scripts. The surviving mutants and why no port shows them are
-in the test plan (`doc/testbench.rst`, section 7). The placed top still
-misses by 18.3 ps once global-route parasitics are used (core reset into the
-batcher), which is within the trial target but needs the fix given in its
-run record before routing.
+Every check that a full sign-off run fails or cannot run yet is listed in
+`signoff/pending`, per level, with its figure and reason: at the partitions
+IR drop, clock-pin slew and bank hold; at the top its clock tree, routing,
+GDS, extraction and everything that follows; and the project's own flat
+timing, scan shift, clock slew and channel-width checks. The surviving
+mutants and why no port shows them are in the test plan (`doc/testbench.rst`,
+section 7). The placed top misses by 18.3 ps once global-route parasitics
+are used (core reset into the batcher), within the trial target, with the
+fix given in its run record.
