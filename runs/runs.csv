@@ -25,3 +25,13 @@ probe_batcher_route_1,probe_batcher,cts,24.5,0.0,12.9,,,3007.4
 probe_batcher_route_1,probe_batcher,global_route,7.4,0.0,10.4,0,,3008.9
 probe_batcher_route_1,probe_batcher,route,11.1,0.0,9.5,,0,3008.9
 probe_batcher_route_1,probe_batcher,signoff,8.9,0.0,10.4,,0,3008.9
+probe_bank_route_2,probe_bank,stitch,125.7,0.0,,,,655.3
+probe_bank_route_2,probe_bank,cts,93.0,0.0,10.4,,,776.9
+probe_bank_route_2,probe_bank,global_route,88.4,0.0,14.8,0,,845.3
+probe_bank_route_2,probe_bank,route,93.7,0.0,8.8,,0,845.3
+probe_bank_route_2,probe_bank,signoff,87.2,0.0,14.7,,0,845.3
+probe_batcher_route_2,probe_batcher,stitch,15.2,0.0,,,,2836.1
+probe_batcher_route_2,probe_batcher,cts,19.3,0.0,14.4,,,2966.3
+probe_batcher_route_2,probe_batcher,global_route,11.2,0.0,20.0,0,,3076.9
+probe_batcher_route_2,probe_batcher,route,23.8,0.0,17.6,,0,3076.9
+probe_batcher_route_2,probe_batcher,signoff,24.8,0.0,17.6,,0,3076.9

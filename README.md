@@ -20,14 +20,12 @@ and the reorder buffer's eight register files in the east column.
 
 The RTL, the testbench and the placed trial netlist of every level are in.
 Both partitions have also been stitched, clock-tree synthesized, routed and
-streamed to GDS, and have had a first full `signoff run`, which fails on IR
-drop, clock-pin slew and (bank) hold at the fast corner. The top is placed
+streamed to GDS, and have had full `signoff` runs. The top is placed
 but not routed. The design is not signed off. The function and placement
 figures below come from commit 50167db. The partitions' routed figures come
-from their first routed runs (probe_bank_route_1, probe_batcher_route_1); the
-stage settings committed with f6c4451 carry the fixes those runs call for
-(narrower clock clusters, a buffer for each macro clock pin, a denser M5
-grid, more hold margin) and have not been through sign-off yet.
+from their second routed runs (probe_bank_route_2, probe_batcher_route_2),
+made with the stage settings of this commit: the bank's full sign-off run has
+no failure left on its own figures, and the batcher misses only IR drop.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
@@ -42,10 +40,10 @@ grid, more hold margin) and have not been through sign-off yet.
 | SLVT share, bank / batcher / top | at most 28% | 16.0% / 20.5% / 0.0% | scripts/vt_share.tcl on the placed databases |
 | Starting utilization, bank / batcher | 53% / 55% | 52.9% / 54.8% | floorplan logs |
 | Cells, bank / batcher / top own | 19,000 / 19,000 / 13,000 planned | 3,341 / 19,018 / 19,806 | synthesis |
-| Routed partitions: routing, antenna, DRC, LVS, equivalence, gate-level simulation | pass | pass, bank and batcher | probe_bank_route_1, probe_batcher_route_1 |
-| Routed partitions: setup and hold, every mode and corner | met | setup met; bank hold -6.2 ps at FF; batcher met | same |
-| Routed partitions: clock-pin slew at TT | at most 60 ps | bank 122.7 ps, batcher 70.9 ps | same |
-| Routed partitions: static IR drop | 1% each | bank 1.80%, batcher 2.06% | same |
+| Routed partitions: routing, antenna, DRC, LVS, equivalence, gate-level simulation | pass | pass, bank and batcher | probe_bank_route_2, probe_batcher_route_2 |
+| Routed partitions: setup and hold, every mode and corner | met | bank setup +87.2 ps at SS, hold +14.7 ps at FF; batcher setup +24.8 ps, hold +17.6 ps at FF | probe_bank_route_2, probe_batcher_route_2 |
+| Routed partitions: clock-pin slew at TT | at most 60 ps | bank 39.6 ps, batcher 18.1 ps | same |
+| Routed partitions: static IR drop | 1% each | bank 0.74%, batcher 1.14% (open) | same |
 | Routed top, setup and hold | met | not routed | |
 | Static IR drop, top | 2% | not run | |
 | Flat timing across both levels (placed estimate) | met | setup +23.3 ps at SS; hold -10.5 ps at FF before hold repair | `make flat-timing` (scripts/flat_timing.tcl) |
@@ -94,7 +92,7 @@ Debian's `rumur`.
 
 Every check that a full sign-off run fails or cannot run yet is listed in
 `signoff/pending`, per level, with its figure and reason: at the partitions
-IR drop, clock-pin slew and bank hold; at the top its clock tree, routing,
+the batcher's IR drop; at the top its clock tree, routing,
 GDS, extraction and everything that follows; and the project's own flat
 timing, scan shift, clock slew and channel-width checks. The surviving
 mutants and why no port shows them are in the test plan (`doc/testbench.rst`,
