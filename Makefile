@@ -5,9 +5,10 @@
 SHELL  := /bin/bash
 LEVELS := probe_bank probe_batcher probe_engine
 
-.PHONY: all test function bench early physical check-bank-floorplan model clean
+.PHONY: all test function bench early physical check-bank-floorplan model clean \
+        signoff signoff-runs signoff-checks handoff
 
-all: place
+all: handoff
 
 # -----------------------------------------------------------------------------
 # Function
@@ -64,6 +65,91 @@ test:
 	$(MAKE) --no-print-directory -j3 physical
 	$(MAKE) --no-print-directory xcheck xcheck-fails
 	@echo "make test: function, placement, early sign-off and four-state checks all passed"
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+
+# Each level is rebuilt to GDS and run through the signoff command, the
+# partitions ahead of the top, whose levels check reads their verdicts.
+# A run records its verdict and never stops make, so that every level and
+# check is reported. The target then fails on any verdict other than
+# SIGNOFF PASS and on any own check that fails.
+SIGNOFF_CORES := 4
+SIGNOFF_OUT   := build/signoff
+
+$(LEVELS:%=$(SIGNOFF_OUT)/%/report.json): $(SIGNOFF_OUT)/%/report.json: build/%/final.gds build/%/final.odb \
+                                          signoff/%.toml signoff/%.limits.toml signoff/pending
+	@mkdir -p $(SIGNOFF_OUT)
+	@echo "signoff run $*"
+	@signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$* > $(SIGNOFF_OUT)/$*.log 2>&1; \
+	  grep -E "^SIGNOFF" $(SIGNOFF_OUT)/$*.log || echo "signoff run $*: no verdict, see $(SIGNOFF_OUT)/$*.log"
+	@test -f $@ || echo '{"verdict": "ERROR"}' > $@
+
+$(SIGNOFF_OUT)/probe_engine/report.json: $(SIGNOFF_OUT)/probe_bank/report.json \
+                                         $(SIGNOFF_OUT)/probe_batcher/report.json
+
+signoff-runs: $(LEVELS:%=$(SIGNOFF_OUT)/%/report.json)
+
+# Own checks on the routed netlists, which the signoff runs wrote
+SIGNOFF_CHECKS := checks checks-fails vt-share sim-latency xcheck xcheck-fails
+
+signoff-checks: signoff-runs
+	@for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check CHECKS_SOURCE=routed CHECKS_SIGNOFF=$(SIGNOFF_OUT) \
+	    CHANNELS_TOP=build/probe_engine/final.odb VT_STAGE=final VT_LEVELS="$(LEVELS)" \
+	    > $(SIGNOFF_OUT)/check-$$check.log 2>&1; \
+	  echo "$$check: exit $$?" | tee $(SIGNOFF_OUT)/check-$$check.status; \
+	done
+
+signoff: signoff-checks
+	@status=0; \
+	for level in $(LEVELS); do \
+	  verdict=$$(python3 -c "import json,sys; print(json.load(open(sys.argv[1]))['verdict'])" \
+	    $(SIGNOFF_OUT)/$$level/report.json); \
+	  echo "signoff: $$level $$verdict"; \
+	  test "$$verdict" = PASS || status=1; \
+	done; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  cat $(SIGNOFF_OUT)/check-$$check.status; \
+	  grep -q "exit 0$$" $(SIGNOFF_OUT)/check-$$check.status || status=1; \
+	done; \
+	test $$status = 0 && echo "signoff: every level and check passed" || { echo "signoff: FAIL"; exit 1; }
+
+# -----------------------------------------------------------------------------
+# Hand-off
+# -----------------------------------------------------------------------------
+
+# Layout, abstract, Liberty of each corner, netlist, extracted parasitics of
+# each corner and constraints of every level, in one folder a level
+HANDOFF       := build/handoff
+HANDOFF_FILES  = $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).v \
+                 $(foreach corner,SS TT FF,$(HANDOFF)/$(1)/$(1)_$(corner).lib $(HANDOFF)/$(1)/$(1)_$(corner).spef) \
+                 $(foreach mode,func scan_shift,$(HANDOFF)/$(1)/$(1)_$(mode).sdc)
+
+define handoff_level
+$(HANDOFF)/$(1)/$(1).gds: build/$(1)/final.gds
+	@mkdir -p $$(@D); cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).lef: build/$(1)/views/$(1).lef
+	@mkdir -p $$(@D); cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).v: build/$(1)/final.odb
+	@mkdir -p $$(@D); cp build/$(1)/final.v $$@
+
+$(HANDOFF)/$(1)/$(1)_%.lib: build/$(1)/views/$(1)_%.lib
+	@mkdir -p $$(@D); cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1)_%.spef: $(SIGNOFF_OUT)/$(1)/report.json
+	@mkdir -p $$(@D); cp $(SIGNOFF_OUT)/$(1)/parasitics/$$*.spef $$@
+
+$(HANDOFF)/$(1)/$(1)_%.sdc: flow/$(1)/%.sdc
+	@mkdir -p $$(@D); cp $$< $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
+
+handoff: $(foreach level,$(LEVELS),$(call HANDOFF_FILES,$(level)))
+	@ls -l $(HANDOFF)/*
 
 clean:
 	rm -rf build/*

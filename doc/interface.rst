@@ -360,16 +360,22 @@ priority at the line store. ``release_valid`` is high in the same cycle as
 5.3 Scan chains at the top
 --------------------------
 
-``scan_in[k]`` and ``scan_out[k]`` of the top connect as below. Until scan
-insertion every ``scan_out`` is driven low.
+``scan_in[k]`` and ``scan_out[k]`` of the top connect as below. Each level
+stitches its own chains by placement, two to a level, and the top's ports
+reach the partitions' chains directly. The lengths are those of the routed
+netlists. Every scan flip-flop has an inverted output, so a chain inverts
+when its length is odd.
 
-========== ==========================================
-Chains     Connected to
-========== ==========================================
-1:0        Top-level registers
-3:2        ``u_batcher`` chains 1:0
-5:4        ``u_bank0`` chains 1:0
-7:6        ``u_bank1`` chains 1:0
-9:8        ``u_bank2`` chains 1:0
-11:10      ``u_bank3`` chains 1:0
-========== ==========================================
+========== ============================ =========== =========
+Chains     Connected to                 Flops       Inverts
+========== ============================ =========== =========
+1:0        Top-level registers          2,319 each  yes
+3:2        ``u_batcher`` chains 1:0     1,686 each  no
+5:4        ``u_bank0`` chains 1:0       389, 390    yes, no
+7:6        ``u_bank1`` chains 1:0       389, 390    yes, no
+9:8        ``u_bank2`` chains 1:0       389, 390    yes, no
+11:10      ``u_bank3`` chains 1:0       389, 390    yes, no
+========== ============================ =========== =========
+
+The longest chain holds 2,319 flops, so one load takes 11.6 us at the
+5 ns shift clock. No chain ends on the first stage of a synchronizer.

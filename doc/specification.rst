@@ -392,6 +392,14 @@ IR-drop limit of 3% per rail is shared as 2% to the top and 1% to each
 partition. Macros are taken at 4 mW for each 256x128 and 2 mW for each
 two-port macro, about 164 mW in all.
 
+The engine is fed from bumps over its M9 straps. Each rail has a bump every
+43.2 um (two M9 strap pitches) in x and y, VDD on every second VDD strap and
+VSS on the VSS strap 10.8 um east of it, with the VSS rows offset by half a
+pitch. That gives 84 VDD and 77 VSS bumps of 16 um over the outline, and a
+bump centre spacing of 24.1 um between the rails. The chip must provide this
+bump plan or a denser one. The sign-off drop is computed with each bump
+feeding its strap at three points under the pad.
+
 8 Verification
 ==============
 

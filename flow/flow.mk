@@ -9,17 +9,21 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
 FLOW_OPENROAD  = openroad -no_init -no_splash -exit -threads $(FLOW_CORES)
 FLOW_COMMON   := flow/common/procs.tcl
 
+# The top runs on eight threads. Results repeat only at a fixed count.
+FLOW_CORES_probe_engine := 8
+
 # One openroad script of a level, logged under build/LEVEL/logs
 define flow_run
 	@mkdir -p build/$(1)/logs
 	@echo "$(1): $(2)"
-	@LEVEL=$(1) $(3) $(FLOW_OPENROAD) $(2) > build/$(1)/logs/$(4).log 2>&1 \
+	@LEVEL=$(1) $(3) openroad -no_init -no_splash -exit -threads $(or $(FLOW_CORES_$(1)),$(FLOW_CORES)) \
+	  $(2) > build/$(1)/logs/$(4).log 2>&1 \
 	  || { tail -n 40 build/$(1)/logs/$(4).log; exit 1; }
 endef
 
 FLOW_STAGES := synth.v 2_floorplan.odb 3_macros.odb 4_pins.odb 5_pdn.odb 6_scan.odb 7_global.odb 8_place.odb \
-               9_stitch.odb 10_cts.odb 11_grt.odb 12_route.odb
-.SECONDARY: $(foreach level,$(FLOW_LEVELS),$(FLOW_STAGES:%=build/$(level)/%))
+               9_stitch.odb 10_cts.odb 11_grt.odb 12_route.odb 13_eco.odb
+.SECONDARY: $(foreach level,$(FLOW_LEVELS) probe_engine,$(FLOW_STAGES:%=build/$(level)/%))
 
 .PHONY: flow-synth flow-place flow-route flow-gds flow-views flow-early flow-all ci-flow \
         check-floorplan check-floorplan-fails vt-share
@@ -104,8 +108,13 @@ build/%/11_grt.odb: build/%/10_cts.odb flow/common/grt.tcl $(FLOW_ROUTE_TCL)
 build/%/12_route.odb: build/%/11_grt.odb flow/common/route.tcl
 	$(call flow_run,$*,flow/common/route.tcl,,12_route)
 
-build/%/final.odb: build/%/12_route.odb flow/common/finish.tcl
-	$(call flow_run,$*,flow/common/finish.tcl,,13_finish)
+# The last timing misses are repaired on the routed database. Without a
+# miss the stage writes it unchanged.
+build/%/13_eco.odb: build/%/12_route.odb flow/common/eco.tcl $(FLOW_ROUTE_TCL)
+	$(call flow_run,$*,flow/common/eco.tcl,,13_eco)
+
+build/%/final.odb: build/%/13_eco.odb flow/common/finish.tcl
+	$(call flow_run,$*,flow/common/finish.tcl,,14_finish)
 
 # KLayout streams the DEF with the platform's layer map and the cells'
 # layouts. The run-time technology file names its LEFs relative to the
@@ -115,19 +124,26 @@ FLOW_GDS_LEFS = $(FLOW_KIT)/lef/asap7_tech_1x_201209.lef \
                 $(foreach flavor,L R SL,$(FLOW_KIT)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
 FLOW_GDS_CELLS = $(foreach flavor,L R SL,$(FLOW_KIT)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 
+# The top merges the partitions' layouts in place of their abstracts.
+FLOW_GDS_BLOCKS_probe_engine := probe_bank probe_batcher
+build/probe_engine/final.gds: $(FLOW_GDS_BLOCKS_probe_engine:%=build/%/final.gds) \
+                              $(FLOW_GDS_BLOCKS_probe_engine:%=build/%/views/%.lef)
+
 build/%/final.gds: build/%/final.odb
 	@echo "$*: GDS"
 	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $(FLOW_KIT)/KLayout/asap7.lyt --output build/$*/klayout.lyt \
 	  --lef-files $(FLOW_GDS_LEFS) $(shell sed -n 's/^set macro_masters {\(.*\)}/\1/p' flow/$*/settings.tcl \
 	    | tr ' ' '\n' | sed 's|^|$(FLOW_KIT)/lef/|; s|$$|.lef|') \
+	    $(foreach block,$(FLOW_GDS_BLOCKS_$*),$(CURDIR)/build/$(block)/views/$(block).lef) \
 	  --reference-dir build/$*
 	@GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$* -rd in_def=build/$*/final.def \
-	  -rd in_files="$(FLOW_GDS_CELLS)" -rd seal_file="" -rd out_file=$@ \
+	  -rd in_files="$(FLOW_GDS_CELLS) $(foreach block,$(FLOW_GDS_BLOCKS_$*),$(CURDIR)/build/$(block)/final.gds)" \
+	  -rd seal_file="" -rd out_file=$@ \
 	  -rd tech_file=build/$*/klayout.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py > build/$*/logs/14_gds.log 2>&1 \
-	  || { tail -n 20 build/$*/logs/14_gds.log; exit 1; }
-	@grep -E "WARNING|ERROR" build/$*/logs/14_gds.log | sort | uniq -c | head -n 5
+	  -r $(FLOW_HOME)/util/def2stream.py > build/$*/logs/15_gds.log 2>&1 \
+	  || { tail -n 20 build/$*/logs/15_gds.log; exit 1; }
+	@grep -E "WARNING|ERROR" build/$*/logs/15_gds.log | sort | uniq -c | head -n 5
 
 flow-route: $(FLOW_LEVELS:%=build/%/final.odb)
 
@@ -147,7 +163,7 @@ build/$(1)/views/$(1)_%.lib: build/$(1)/final.odb flow/common/timing_model.tcl f
 
 flow-views: build/$(1)/views/$(1).lef $(FLOW_CORNERS:%=build/$(1)/views/$(1)_%.lib)
 endef
-$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_views,$(level))))
+$(foreach level,$(FLOW_LEVELS) probe_engine,$(eval $(call flow_views,$(level))))
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -155,11 +171,14 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_views,$(level))))
 
 FLOW_CHECK_STAGE ?= 8_place
 
-# SLVT share of each placed level, against the 28% cap
-vt-share: $(FLOW_LEVELS:%=build/%/8_place.odb)
-	@for level in $(FLOW_LEVELS); do \
-	  LEVEL=$$level DESIGN=build/$$level/8_place.odb $(FLOW_OPENROAD) scripts/vt_share.tcl \
-	    | grep vt_share || exit 1; \
+# SLVT share of each level at a stage, against the 28% cap
+VT_STAGE  ?= 8_place
+VT_LEVELS ?= $(FLOW_LEVELS)
+
+vt-share: $(foreach level,$(VT_LEVELS),build/$(level)/$(VT_STAGE).odb)
+	@for level in $(VT_LEVELS); do \
+	  LEVEL=$$level DESIGN=build/$$level/$(VT_STAGE).odb $(FLOW_OPENROAD) scripts/vt_share.tcl \
+	    | grep vt_share; test $${PIPESTATUS[0]} = 0 || exit 1; \
 	done
 
 # Floorplan and scan targets of each legalized level

@@ -20,16 +20,25 @@ set clock_net [[$block findBTerm clk] getNet]
 # The tree builder gives the macros a tree of their own, which it balances
 # apart from the flops (120 ps after them in the bank), so their clock pins
 # leave the net until the register tree stands and are then hung on it.
+# The partitions' clock pins and the clock gate are held back too. On the
+# macro tree the builder clocked them 500 ps after the top's flops, behind
+# 24 delay buffers, where their own trees should put them level with those
+# flops.
 set macro_clocks {}
+set late_clocks {}
 foreach iterm [$clock_net getITerms] {
-  if {[[[$iterm getInst] getMaster] isBlock]} {
+  set master [[[$iterm getInst] getMaster] getName]
+  if {[lsearch -exact $macro_masters $master] >= 0} {
     lappend macro_clocks $iterm
+  } elseif {[string match ICG* $master]
+            || ([info exists partition_levels] && [lsearch -exact $partition_levels $master] >= 0)} {
+    lappend late_clocks $iterm
   }
 }
-foreach iterm $macro_clocks {
+foreach iterm [concat $macro_clocks $late_clocks] {
   $iterm disconnect
 }
-puts "cts: [llength $macro_clocks] macro clock pins held back"
+puts "cts: [llength $macro_clocks] macro clock pins, [llength $late_clocks] partition and gate clock pins held back"
 
 # ----------------------------------------------------------------------------
 # Tree
@@ -39,9 +48,100 @@ puts "cts: [llength $macro_clocks] macro clock pins held back"
 # on M4 to M6, with 19 ohm/um on M5.
 set_wire_rc -clock -layer M5
 
+# The top's flops lie west of the banks, along the spine and in the east
+# column. One H-tree over the whole die kept its branch points in the
+# channel between the bank columns and reached the west flops 260 ps after
+# the east ones. So the top gets a trunk of its own, from the clk pin to the
+# spine centre and from there west and east along the spine, and a tap for
+# each region of flops, under which the builder makes the trees.
+set tree_nets {}
+if {[info exists clock_trunk]} {
+  set clock_sinks [$clock_net getITerms]
+  set trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+  set trunk_nets {}
+  foreach node $clock_trunk {
+    lassign $node name parent x y
+    set buffer [odb::dbInst_create $block $trunk_master "clkbuf_trunk_$name"]
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [expr {$parent eq "" ? $clock_net : [dict get $trunk_nets $parent]}]
+    set net [odb::dbNet_create $block "clknet_trunk_$name"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    dict set trunk_nets $name $net
+  }
+
+  # Taps at the centre of their flops, each behind a feed buffer at its
+  # trunk node that drives the wire to the tap
+  set region_sinks {}
+  foreach iterm $clock_sinks {
+    set x [lindex [$iterm getAvgXY] 1]
+    foreach region $clock_regions {
+      lassign $region name west east
+      if {$x >= $west * $dbu && $x < $east * $dbu} {
+        dict lappend region_sinks $name $iterm
+        break
+      }
+    }
+  }
+  set taps {}
+  set tap_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  foreach region $clock_regions {
+    lassign $region name west east node
+    if {![dict exists $region_sinks $name]} {
+      error "cts: no flop in clock region $name"
+    }
+    set sinks [dict get $region_sinks $name]
+    set sum_x 0.0
+    set sum_y 0.0
+    set tap_net [odb::dbNet_create $block "clknet_tap_$name"]
+    $tap_net setSigType CLOCK
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      $iterm disconnect
+      $iterm connect $tap_net
+    }
+    set tap [odb::dbInst_create $block $tap_master "clkbuf_tap_$name"]
+    $tap setLocation [expr {round($sum_x / [llength $sinks])}] [expr {round($sum_y / [llength $sinks])}]
+    $tap setPlacementStatus PLACED
+    [$tap findITerm Y] connect $tap_net
+
+    set trunk_net [dict get $trunk_nets $node]
+    set trunk_buffer [$block findInst "clkbuf_trunk_$node"]
+    lassign [$trunk_buffer getLocation] x y
+    set feed [odb::dbInst_create $block $trunk_master "clkbuf_feed_$name"]
+    $feed setLocation $x [expr {$y + 270}]
+    $feed setPlacementStatus PLACED
+    [$feed findITerm A] connect $trunk_net
+    set feed_net [odb::dbNet_create $block "clknet_feed_$name"]
+    $feed_net setSigType CLOCK
+    [$feed findITerm Y] connect $feed_net
+    [$tap findITerm A] connect $feed_net
+    lappend taps [list $name $tap $tap_net $feed_net]
+    puts "cts: tap $name with [llength $sinks] sinks, fed from trunk node $node"
+  }
+  if {[llength [$clock_net getITerms]] != 1} {
+    error "cts: [expr {[llength [$clock_net getITerms]] - 1}] sinks of clk lie in no clock region"
+  }
+  set tree_nets [lmap tap $taps {[lindex $tap 2] getName}]
+
+  # The gated clock gets its tree only if it is listed.
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+  }
+}
+
 # Clusters of at most 12 flops within 25 um keep the slew at every clock
 # pin under the 60 ps limit at TT, which the default clusters broke.
-clock_tree_synthesis \
+set tree_options {}
+if {[llength $tree_nets] > 0} {
+  set tree_options [list -clk_nets $tree_nets]
+}
+clock_tree_synthesis {*}$tree_options \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -root_buf BUFx12_ASAP7_75t_L \
   -sink_clustering_enable \
@@ -114,6 +214,202 @@ foreach iterm $macro_clocks {
   $iterm connect $macro_net
   puts [format "cts: %s/%s fed from %s, %.1f um from the nearest leaf" [[$iterm getInst] getName] \
     [[$iterm getMTerm] getName] [$feed getName] [expr {$best_distance / double($dbu)}]]
+}
+
+# ----------------------------------------------------------------------------
+# Partitions and clock gate onto the register tree
+# ----------------------------------------------------------------------------
+
+# Each held-back pin gets a BUFx12 of its own beside it, fed from the tree
+# net whose trial brings its flops nearest the top's flops at SS. A
+# partition's flops lie its insertion delay (the view's slow
+# max_clock_tree_path) behind its clock pin. The gate's flops are measured
+# on its own tree, which the builder made for reg_clk.
+proc insertion_delay {partition} {
+  set channel [open build/$partition/views/${partition}_SS.lib]
+  set text [read $channel]
+  close $channel
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} \
+         $text -> delay]} {
+    error "cts: no max_clock_tree_path in the view of $partition"
+  }
+  return $delay
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc flop_clock_pins {on_gated} {
+  set found {}
+  foreach pin [get_pins -of_objects [get_cells -hierarchical *] -filter "lib_pin_name == CLK"] {
+    if {![string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set net [get_full_name [get_nets -of_objects $pin]]
+    if {[string match *reg_clk* $net] == $on_gated} {
+      lappend found $pin
+    }
+  }
+  return $found
+}
+
+# The taps that the trunk reaches first get delay buffers ahead of them,
+# one at a time, until their flops are level with the slowest region's.
+if {[info exists clock_trunk]} {
+  set_propagated_clock [all_clocks]
+
+  # Each flop's tap, found by walking up its clock net to a tap buffer
+  set tap_of_net {}
+  proc tap_of {net} {
+    global tap_of_net
+    set name [$net getName]
+    if {[dict exists $tap_of_net $name]} {
+      return [dict get $tap_of_net $name]
+    }
+    set tap ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      if {[string match clkbuf_tap_* [$driver getName]]} {
+        set tap [string range [$driver getName] 11 end]
+      } elseif {[$driver findITerm A] ne "NULL" && [[$driver findITerm A] getNet] ne "NULL"} {
+        set tap [tap_of [[$driver findITerm A] getNet]]
+      }
+    }
+    dict set tap_of_net $name $tap
+    return $tap
+  }
+  set tap_flops {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set tap [tap_of [[$inst findITerm CLK] getNet]]
+    if {$tap ne ""} {
+      dict lappend tap_flops $tap [sta::find_pin "[$inst getName]/CLK"]
+    }
+  }
+
+  proc tap_arrival {name} {
+    global tap_flops
+    return [mean_arrival [dict get $tap_flops $name]]
+  }
+  estimate_parasitics -placement
+  set target 0.0
+  foreach tap $taps {
+    set target [expr {max($target, [tap_arrival [lindex $tap 0]])}]
+  }
+
+  set delay_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+  foreach tap $taps {
+    lassign $tap name tap_inst tap_net feed_net
+    set arrival [tap_arrival $name]
+    set delays 0
+    while {$delays < 12} {
+      set input [$tap_inst findITerm A]
+      set previous [$input getNet]
+      lassign [$tap_inst getLocation] x y
+      set delay [odb::dbInst_create $block $delay_master "clkbuf_delay_${name}_$delays"]
+      $delay setLocation $x [expr {$y + 270 * ($delays + 1)}]
+      $delay setPlacementStatus PLACED
+      [$delay findITerm A] connect $previous
+      set delay_net [odb::dbNet_create $block "clknet_delay_${name}_$delays"]
+      $delay_net setSigType CLOCK
+      [$delay findITerm Y] connect $delay_net
+      $input disconnect
+      $input connect $delay_net
+      estimate_parasitics -placement
+      set delayed [tap_arrival $name]
+      if {abs($delayed - $target) >= abs($arrival - $target)} {
+        $input disconnect
+        $input connect $previous
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $delay_net
+        estimate_parasitics -placement
+        break
+      }
+      set arrival $delayed
+      incr delays
+    }
+    puts [format "cts: tap %s behind %d delay buffers, its flops at %.1f ps against %.1f ps" \
+      $name $delays $arrival $target]
+  }
+  foreach tap $taps {
+    puts [format "cts: tap %s flops at %.1f ps" [lindex $tap 0] [tap_arrival [lindex $tap 0]]]
+  }
+}
+
+if {[llength $late_clocks] > 0} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set register_arrival [mean_arrival [flop_clock_pins 0]]
+  puts [format "cts: top flops clocked at %.1f ps on average at SS" $register_arrival]
+
+  # Tree nets of clk, with the arrival at their driver's output
+  set tree_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match clkbuf_* [[$iterm getInst] getName]]
+          && ![string match *reg_clk* [$net getName]]} {
+        set driver_pin [get_pins [[$iterm getInst] getName]/Y]
+        lappend tree_nets [list $net [$iterm getInst] [get_property $driver_pin arrival_max_rise]]
+      }
+    }
+  }
+
+  foreach iterm $late_clocks {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set measured [flop_clock_pins 1]
+      set target $register_arrival
+      set below 70.0
+    } else {
+      set measured [get_pins [$inst getName]/clk]
+      set target [expr {$register_arrival - [insertion_delay $master]}]
+      set below 0.0
+    }
+    lassign [$iterm getAvgXY] found x y
+
+    set name "clkbuf_late_[$inst getId]"
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set late_net [odb::dbNet_create $block "${name}_net"]
+    $late_net setSigType CLOCK
+    [$buffer findITerm Y] connect $late_net
+    $iterm connect $late_net
+
+    # Trials in order of the estimate, each timed on placement parasitics
+    set candidates {}
+    foreach entry $tree_nets {
+      lassign $entry net driver arrival
+      lassign [$driver getLocation] driver_x driver_y
+      set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
+      set estimate [expr {$arrival + 30.0 + 0.4 * $distance + $below}]
+      lappend candidates [list [expr {abs($estimate - $target)}] $net]
+    }
+    set best ""
+    foreach candidate [lrange [lsort -real -index 0 $candidates] 0 7] {
+      set net [lindex $candidate 1]
+      set input [$buffer findITerm A]
+      $input disconnect
+      $input connect $net
+      estimate_parasitics -placement
+      set error [expr {[mean_arrival $measured] - $target}]
+      if {$best eq "" || abs($error) < abs([lindex $best 0])} {
+        set best [list $error $net]
+      }
+    }
+    lassign $best error net
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect $net
+    puts [format "cts: %s/%s fed from %s, %.1f ps from its target of %.1f ps" \
+      [$inst getName] [[$iterm getMTerm] getName] [$net getName] $error $target]
+  }
 }
 
 # ----------------------------------------------------------------------------

@@ -4,7 +4,7 @@
 
 source flow/common/procs.tcl
 
-open_clocked_stage 12_route
+open_clocked_stage 13_eco
 
 # ----------------------------------------------------------------------------
 # Fill

@@ -32,6 +32,14 @@ proc corner_libraries {corner} {
   foreach master $macro_masters {
     lappend files $kit/lib/NLDM/$master.lib
   }
+
+  # The top times each partition by its view of the same corner.
+  global partition_levels
+  if {[info exists partition_levels]} {
+    foreach partition $partition_levels {
+      lappend files build/$partition/views/${partition}_$corner.lib
+    }
+  }
   return $files
 }
 

@@ -49,7 +49,7 @@ set rail_width       0.018
 set m5_strap_width   0.12
 set m5_strap_pitch   2.7
 set m6_strap_width   0.288
-set m6_strap_pitch   10.8
+set m6_strap_pitch   5.4
 set tap_distance     25
 
 # ----------------------------------------------------------------------------

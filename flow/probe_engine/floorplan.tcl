@@ -5,13 +5,10 @@
 source flow/common/procs.tcl
 
 read_physical
-dict for {partition files} $partition_views {
-  read_lef [lindex $files 0]
+foreach partition $partition_levels {
+  read_lef build/$partition/views/$partition.lef
 }
 read_corner SS
-dict for {partition files} $partition_views {
-  read_liberty [lindex $files 1]
-}
 read_verilog $build/synth.v
 link_design $level
 read_sdc flow/$level/func.sdc

@@ -40,7 +40,11 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # Drivers and loads
 # -----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# Timing models are written without drivers, because write_timing_model
+# would count the driving cell into every arc.
+if {![info exists ::timing_model]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 set_load 10 [get_ports -filter "direction == output" result_*]
 

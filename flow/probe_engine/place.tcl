@@ -4,13 +4,10 @@
 
 source flow/common/procs.tcl
 
-# The partitions' Liberty is read before the SDC, so that every path into and
-# out of a partition is timed.
+# The partitions' Liberty comes with the corner, ahead of the SDC, so that
+# every path into and out of a partition is timed.
 read_db $build/6_scan.odb
 read_corner SS
-dict for {partition files} $partition_views {
-  read_liberty [lindex $files 1]
-}
 read_sdc flow/$level/func.sdc
 source $kit/setRC.tcl
 set_dont_use $dont_use_cells

@@ -8,19 +8,9 @@ set macro_masters {fakeregfile_128x64}
 # Partition views
 # -----------------------------------------------------------------------------
 
-# The partitions' placed views replace the floorplan placeholders as soon as
-# the partition flows have written them.
-set partition_views {}
-foreach partition {probe_bank probe_batcher} {
-  set view build/$partition/views/$partition
-  set slow [glob -nocomplain ${view}_ss.lib ${view}_SS.lib]
-  if {[file exists $view.lef] && [llength $slow]} {
-    dict set partition_views $partition [list $view.lef [lindex $slow 0]]
-  } else {
-    dict set partition_views $partition [list build/probe_engine/placeholder/$partition.lef \
-                                              build/probe_engine/placeholder/$partition.lib]
-  }
-}
+# The routed partitions' abstracts, and their Liberty views of each corner,
+# which read_corner loads with the cells.
+set partition_levels {probe_bank probe_batcher}
 
 # -----------------------------------------------------------------------------
 # Floorplan
@@ -34,7 +24,7 @@ set spine_height    35.1
 set channel_width   10.8
 set edge_margin     5.4
 set west_margin     5.4
-set east_logic      16.2
+set east_logic      10.8
 
 # -----------------------------------------------------------------------------
 # Macros
@@ -83,3 +73,28 @@ set tap_distance    25
 
 set place_density   0.60
 set top_routing     M7
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# Trunk buffers as {name parent x y}, in um: from the clk pin up the channel
+# beside the batcher and east along the spine centre (151.5 um) to the
+# middle of the die, then out west and east. Each region of flops, by its x
+# range, gets a tap fed from one trunk node.
+set clock_trunk {
+  {pin    {}     3.0   89.3}
+  {west_0 pin    61.2  151.5}
+  {west_1 west_0 160.0 151.5}
+  {root   west_1 259.5 151.5}
+  {west_2 root   160.0 148.8}
+  {west_3 west_2 61.2  148.8}
+  {east_1 root   358.0 151.5}
+  {east_2 east_1 457.0 151.5}
+}
+set clock_regions {
+  {west       0.0   61.2   west_3}
+  {spine_west 61.2  259.5  west_2}
+  {spine_east 259.5 457.0  east_1}
+  {east       457.0 1000.0 east_2}
+}

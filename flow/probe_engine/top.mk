@@ -4,7 +4,7 @@
 
 TOP_BUILD   := build/probe_engine
 TOP_FLOW    := flow/probe_engine
-TOP_CORES   := 4
+TOP_CORES   := 8
 TOP_ORFS    := $(CURDIR)/$(TOP_BUILD)/orfs
 TOP_RESULTS := $(TOP_ORFS)/results/asap7/probe_engine/base
 
@@ -16,8 +16,9 @@ TOP_OPENROAD := LEVEL=probe_engine openroad -no_init -exit -threads $(TOP_CORES)
 TOP_RTL := rtl/probe_engine.sv $(wildcard rtl/engine_*.sv) $(wildcard rtl/pe_*.sv)
 TOP_TCL := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/func.sdc flow/common/procs.tcl
 
-# The partitions' placed views, once their flows have written them
-TOP_VIEWS := $(wildcard build/probe_bank/views/* build/probe_batcher/views/*)
+# The routed partitions' abstracts and timing views
+TOP_VIEWS := $(foreach partition,probe_bank probe_batcher,build/$(partition)/views/$(partition).lef \
+               $(FLOW_CORNERS:%=build/$(partition)/views/$(partition)_%.lib))
 
 .PHONY: top-views top-synth top-floorplan top-place top-early top-clean
 
@@ -36,8 +37,10 @@ $(TOP_BUILD)/placeholder/probe_bank.lef: scripts/top_placeholder_views.py
 
 top-synth: $(TOP_BUILD)/synth.v
 
+# The partitions are black boxes in synthesis, so their views are not
+# prerequisites here.
 $(TOP_BUILD)/synth.v: $(TOP_RTL) $(TOP_FLOW)/config.mk $(TOP_FLOW)/func.sdc \
-                      $(TOP_BUILD)/placeholder/probe_bank.lef $(TOP_VIEWS)
+                      $(TOP_BUILD)/placeholder/probe_bank.lef
 	mkdir -p $(TOP_BUILD)/logs
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(TOP_FLOW)/config.mk \
 	  WORK_HOME=$(TOP_ORFS) NUM_CORES=$(TOP_CORES) \
