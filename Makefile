@@ -82,7 +82,7 @@ $(LEVELS:%=$(SIGNOFF_OUT)/%/report.json): $(SIGNOFF_OUT)/%/report.json: build/%/
                                           signoff/%.toml signoff/%.limits.toml signoff/pending
 	@mkdir -p $(SIGNOFF_OUT)
 	@echo "signoff run $*"
-	@signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$* > $(SIGNOFF_OUT)/$*.log 2>&1; \
+	@signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/$* > $(SIGNOFF_OUT)/$*.log 2>&1; \
 	  grep -E "^SIGNOFF" $(SIGNOFF_OUT)/$*.log || echo "signoff run $*: no verdict, see $(SIGNOFF_OUT)/$*.log"
 	@test -f $@ || echo '{"verdict": "ERROR"}' > $@
 

@@ -36,7 +36,7 @@ The ports and registers are specified in the interface document
 ------------------------
 
 The units, their level and their macros are listed below. Cell counts are
-the planned sizes; measured counts are in section 9.
+the planned sizes; measured counts are in section 10.
 
 ============================ ======== ============================== ======
 Unit                         Level    Macros                         Cells
@@ -354,12 +354,14 @@ equal to ``clk``).
 6 Floorplan
 ===========
 
-The top outline is 499.338 x 302.940 um (1.65:1, long axis west to east),
+The top outline is 493.938 x 302.940 um (1.63:1, long axis west to east),
 derived from the partitions' outlines. The core height is two bank heights
 (127.44 um each), the 35.1 um spine and two 5.4 um margins. The core width is
 the batcher (49.302 um), the two banks of a row (187.488 um each), the
-reorder-buffer column (45.88 um: two 8.36 um macros, a 10.8 um channel and a
-logic band), a 5.4 um margin and two 10.8 um channels between partitions.
+reorder-buffer column (40.48 um: two 8.36 um macros, a 10.8 um channel, a
+2.16 um margin and a 10.8 um logic band beside the banks), a 5.4 um margin
+and two 10.8 um channels between partitions. No channel beside a partition
+is wider than 10.8 um.
 The banks stand in two rows of two, with the crossbar spine, about 35 um
 wide, between the rows. Banks 0 and 1 are placed R0 in the north row with
 their pins on their south edge; banks 2 and 3 are placed MX in the south row,
@@ -400,7 +402,24 @@ bump centre spacing of 24.1 um between the rails. The chip must provide this
 bump plan or a denser one. The sign-off drop is computed with each bump
 feeding its strap at three points under the pad.
 
-8 Verification
+8 Clock tree
+============
+
+The partitions are clocked by the tree builder, with each macro clock pin on
+a buffer of its own fed from the register tree. The top's flops lie in four
+regions (west of the banks, the west and east halves of the spine, and the
+east column), which a single tree over the die reached 260 ps apart. The top
+therefore has a trunk of BUFx16f buffers from the ``clk`` pin up the channel
+beside the batcher to the middle of the spine, and from there west and east
+along the spine. Each region has a tap fed from its trunk node, and the tree
+builder makes the tree under each tap. Delay buffers ahead of the taps that
+the trunk reaches first bring every region's mean clock arrival to within
+10 ps of the slowest region at SS. The register clock gate, the five
+partitions' clock pins and the reorder-buffer macros are then hung on the
+built tree, each partition so that its flops, its view's insertion delay
+behind its clock pin, are clocked with the top's flops.
+
+9 Verification
 ==============
 
 The reference model (``model/pe_model_pkg.sv``) computes the hash, bucket and
@@ -408,8 +427,8 @@ line of a key and the expected result of a probe against a build table. The
 top-level testbench checks every result against it. The Murphi models in
 ``model/`` check the slot protocol and the directory pipeline.
 
-9 Sizes
-=======
+10 Sizes
+========
 
 Cells were counted after ORFS synthesis at the slow corner (buffers and ties
 included, macros excluded). The table below compares each level with its
