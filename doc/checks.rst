@@ -148,3 +148,25 @@ against ``clk``, so the signoff command finds one domain, and the resets are
 the only asynchronous inputs. Each reset has a ``reset`` entry in the top's
 configuration for the functional mode, where it enters its synchronizer.
 Shift mode is not searched, since it only shifts the chains.
+
+7 Other targets and the sign-off run
+====================================
+
+Three further targets come from scripts that run outside ``scripts/checks.mk``.
+The SLVT share of each level's cells must be at most 28%, counted on the
+final database by ``scripts/vt_share.tcl`` (``make vt-share VT_STAGE=final
+VT_LEVELS="probe_bank probe_batcher probe_engine"``). The lookup latency of
+every bank comes from the testbench run ``latency`` (``make sim-latency``),
+which fails unless all four banks give the same latency of 8 cycles. The
+four-state reset simulation in Icarus (``make xcheck``, with its twin
+``xcheck-fails``) fails when a control output is unknown after reset.
+
+``scripts/power_sources.tcl`` prints the bump feed points of the top from
+its power grid, for the ``[power]`` table of the top's signoff configuration.
+It checks nothing itself, and fails when a bump finds no strap of its net.
+
+``make signoff`` rebuilds every level to GDS, with the ECO stage, runs the
+signoff command on the partitions and then the top into ``build/signoff``,
+and then every target above on the routed netlists. Each part runs to its
+end, and the target fails when a verdict is not ``SIGNOFF PASS`` or a check
+fails.

@@ -35,3 +35,14 @@ probe_batcher_route_2,probe_batcher,cts,19.3,0.0,14.4,,,2966.3
 probe_batcher_route_2,probe_batcher,global_route,11.2,0.0,20.0,0,,3076.9
 probe_batcher_route_2,probe_batcher,route,23.8,0.0,17.6,,0,3076.9
 probe_batcher_route_2,probe_batcher,signoff,24.8,0.0,17.6,,0,3076.9
+probe_engine_route_1,probe_engine,cts,-49.8,-624.4,-30.4,,,3739.4
+probe_engine_route_1,probe_engine,global_route,-24.8,-306.8,-16.7,0,,3994.1
+probe_engine_route_1,probe_engine,route,,,,,0,3994.1
+partitions_route_3,probe_bank,cts,93.0,0.0,10.4,,,776.9
+partitions_route_3,probe_bank,global_route,88.4,0.0,14.8,0,,845.3
+partitions_route_3,probe_bank,eco,93.7,0.0,8.8,,0,845.3
+partitions_route_3,probe_bank,signoff,87.2,0.0,14.7,,0,845.3
+partitions_route_3,probe_batcher,cts,19.3,0.0,14.4,,,2966.3
+partitions_route_3,probe_batcher,global_route,11.2,0.0,20.0,0,,3077.1
+partitions_route_3,probe_batcher,eco,19.2,0.0,18.7,,0,3077.1
+partitions_route_3,probe_batcher,signoff,21.0,0.0,17.9,,0,3077.1

@@ -29,15 +29,15 @@ probe_batcher,bench_probe_rate_pct,100
 probe_batcher,bench_result_rate_pct,100
 probe_batcher,bench_steady_from_ns,4106.9
 probe_batcher,bench_steady_to_ns,9015.5
-probe_batcher,cell_area_um2,3076.92
+probe_batcher,cell_area_um2,3077.14
 probe_batcher,core_area_um2,5562.28
 probe_batcher,die_area_um2,5923.64
 probe_batcher,excepted_endpoints,0
 probe_batcher,exceptions,4
-probe_batcher,hold_slack_ns,0.017569
+probe_batcher,hold_slack_ns,0.017867
 probe_batcher,period_ns,0.909
-probe_batcher,power_mw,25.6033
-probe_batcher,setup_slack_ns,0.024796
+probe_batcher,power_mw,25.6086
+probe_batcher,setup_slack_ns,0.021023
 probe_batcher,synth_cells,19016
 probe_batcher,timed_endpoints,14140
-probe_batcher,wire_length_um,96451
+probe_batcher,wire_length_um,96422
