@@ -96,6 +96,11 @@ if {$repairs eq ""} {
   save_stage 13_eco
   exit
 }
+if {[info exists eco_repair] && !$eco_repair} {
+  puts "eco: [join $repairs {, }] left to sign-off, repair is off for $level in its settings"
+  save_stage 13_eco
+  exit
+}
 puts "eco: repairing [join $repairs {, }]"
 
 # ----------------------------------------------------------------------------
@@ -137,23 +142,57 @@ foreach net [$block getNets] {
 
 # The nets that repair changes are estimated on their global routes, and
 # every other net keeps its extracted parasitics.
+# The stored guides can miss pins of nets that the repair at global route
+# changed after its last routing pass (RSZ-0074 on the top), so the guides
+# are made anew before the incremental session. The detailed wires stay.
 est::set_parasitics_src detailed_routing
+global_route -allow_congestion
 global_route -start_incremental
 
+# Some short nets on the top have guides that the resizer cannot follow to
+# every pin (RSZ-0074, found route to 1 pins, expected 2). Such a net is
+# held with dont_touch for the rest of the repair and the command runs
+# again. The holds are released before the database is written.
+set held_nets {}
+proc repair_step {args} {
+  global held_nets
+  for {set attempt 0} {$attempt < 50} {incr attempt} {
+    # The error's own text names the net only in the log, so the command's
+    # output is captured and printed again.
+    utl::redirectStringBegin
+    set failed [catch {uplevel 1 $args} message]
+    set output [utl::redirectStringEnd]
+    puts -nonewline $output
+    if {!$failed} {
+      return
+    }
+    if {![regexp {RSZ-0074[^\n]*net '([^']+)'} $output -> net_name]} {
+      error $message
+    }
+    puts "eco: net $net_name held from repair after RSZ-0074"
+    set_dont_touch [get_nets $net_name]
+    lappend held_nets $net_name
+  }
+  error "eco: more than 50 nets held from repair"
+}
+
 if {"limits" in $repairs} {
-  repair_design
+  repair_step repair_design
 }
 if {"setup" in $repairs} {
-  repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+  repair_step repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 }
 
 # The scan pins are freed for hold repair, as in the flow's earlier stages.
 if {"hold" in $repairs} {
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_ports test_mode]
-  repair_timing -hold -setup_margin 5 -hold_margin 5 -verbose
+  repair_step repair_timing -hold -setup_margin 5 -hold_margin 5 -verbose
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
+}
+foreach net_name $held_nets {
+  unset_dont_touch [get_nets $net_name]
 }
 
 # ----------------------------------------------------------------------------

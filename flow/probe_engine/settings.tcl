@@ -98,3 +98,13 @@ set clock_regions {
   {spine_east 259.5 457.0  east_1}
   {east       457.0 1000.0 east_2}
 }
+
+# -----------------------------------------------------------------------------
+# ECO
+# -----------------------------------------------------------------------------
+
+# The resizer cannot follow the stored guides of many short nets of the
+# routed top to every pin (RSZ-0074, found route to 1 pins, expected 2), and
+# 50 such nets held back did not let repair_design finish. Until that is
+# solved the top's ECO stage reports its misses and leaves them to sign-off.
+set eco_repair 0

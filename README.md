@@ -12,46 +12,54 @@ macros in all.
 
 ![Placed top level](doc/images/probe_engine_placed.png)
 
-The picture is the placed top level of run E in `runs/probe_engine_placement.rst`:
+The picture is the placed top level of an earlier run (run E in `runs/probe_engine_placement.rst`), before the east logic band was narrowed:
 the batcher in the west column, the four banks in two rows about the spine,
 and the reorder buffer's eight register files in the east column.
 
 ## Status
 
-The RTL, the testbench and the placed trial netlist of every level are in.
-Both partitions have also been stitched, clock-tree synthesized, routed and
-streamed to GDS, and have had full `signoff` runs. The top is placed
-but not routed. The design is not signed off. The function and placement
-figures below come from commit 50167db. The partitions' routed figures come
-from their second routed runs (probe_bank_route_2, probe_batcher_route_2),
-made with the stage settings of this commit: the bank's full sign-off run has
-no failure left on its own figures, and the batcher misses only IR drop.
+The RTL, the testbench and every level's flow to GDS are in. Both
+partitions are signed off: `signoff run` gives SIGNOFF PASS for
+`probe_bank` and `probe_batcher` on their third routed runs
+(runs/partitions_route_3.rst, made with the flow of commit 3f5518e). The top
+is routed with no router violation, but has not had its ECO repair, fill,
+GDS or signoff run yet, so the design is not signed off. The function
+figures come from CI on commit 97abcce.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
 | Probe rate, steady state | at least 99 per 100 cycles | 100 | testbench run `workload` |
 | Result rate, steady state | at least 99 per 100 cycles | 100 | testbench run `workload` |
-| Lookup latency, banks 0 to 3 | at most 10, equal | 8, 8, 8, 8 | testbench run `latency` |
+| Lookup latency, banks 0 to 3 | at most 10, equal | 8, 8, 8, 8 | testbench run `latency`, and the partitions' signoff runs |
 | RTL line and branch coverage | 90% | 100% and 100% at every level | `make function` |
 | Mutants caught, all / control | 85% / 70% | top 93.3% / 95%, batcher 96.7% / 95%, bank 100% / 95% | `make function` |
-| Placed setup WNS, bank (SS, 5% OCV) | no worse than -45 ps | +129.6 ps | probe_bank_place_1 |
-| Placed setup WNS, batcher | no worse than -45 ps | +15.7 ps | probe_batcher_place_2 |
-| Placed setup WNS, top | no worse than -45 ps | +43.5 ps (-18.3 ps with global-route parasitics) | probe_engine_placement, run E |
-| SLVT share, bank / batcher / top | at most 28% | 16.0% / 20.5% / 0.0% | scripts/vt_share.tcl on the placed databases |
-| Starting utilization, bank / batcher | 53% / 55% | 52.9% / 54.8% | floorplan logs |
-| Cells, bank / batcher / top own | 19,000 / 19,000 / 13,000 planned | 3,341 / 19,018 / 19,806 | synthesis |
-| Routed partitions: routing, antenna, DRC, LVS, equivalence, gate-level simulation | pass | pass, bank and batcher | probe_bank_route_2, probe_batcher_route_2 |
-| Routed partitions: setup and hold, every mode and corner | met | bank setup +87.2 ps at SS, hold +14.7 ps at FF; batcher setup +24.8 ps, hold +17.6 ps at FF | probe_bank_route_2, probe_batcher_route_2 |
-| Routed partitions: clock-pin slew at TT | at most 60 ps | bank 39.6 ps, batcher 18.1 ps | same |
-| Routed partitions: static IR drop | 1% each | bank 0.74%, batcher 1.14% (open) | same |
-| Routed top, setup and hold | met | not routed | |
-| Static IR drop, top | 2% | not run | |
-| Flat timing across both levels (placed estimate) | met | setup +23.3 ps at SS; hold -10.5 ps at FF before hold repair | `make flat-timing` (scripts/flat_timing.tcl) |
-| Plain channels between partitions | at most 12 um | 10.8 to 10.842 um; 16.158 um from banks 1 and 3 to the reorder buffer | `make channels` |
-| DRC, LVS, top | clean | not run | |
+| Bank sign-off | SIGNOFF PASS | PASS: setup +87.2 ps SS, hold +14.7 ps FF, clock slew 39.6 ps, IR 0.74%, DRC 0 | partitions_route_3 |
+| Batcher sign-off | SIGNOFF PASS | PASS: setup +21.0 ps SS, hold +17.9 ps FF, clock slew 18.2 ps, IR 0.69%, DRC 0 | partitions_route_3 |
+| SLVT share, bank / batcher | at most 28% | 10.5% / 17.9% | scripts/vt_share.tcl on the final databases |
+| Scan shift, bank / batcher | every chain | pass (389 + 390, 1,686 + 1,686 flops) | tests/scan on the routed netlists |
+| Top, detailed route | no violation | 0 violations, 31,082 cells | probe_engine_route_1 |
+| Top, setup and hold (extracted, before ECO) | met | setup -78.8 ps at SS (TNS -110.9 ps), hold -15.0 ps at FF, 72 slew misses | ECO stage report, this commit's flow |
+| Plain channels between partitions | at most 12 um | 10.758 to 10.842 um | scripts/channels.tcl on the top's global-routed trial |
+| Top signoff, flat timing, clock tree across levels, top IR drop, DRC, LVS | pass | not run | |
 
-The bank is far smaller than its estimate and the top larger; the
-specification (section 9) gives the measured counts and the corrected plan.
+## Open items
+
+- The top's ECO repair stops on RSZ-0074 (the resizer cannot follow the
+  guides of many short nets to every pin), so `flow/probe_engine/settings.tcl`
+  turns the top's repair off and the stage only reports its misses. The top
+  therefore misses setup by 78.8 ps and hold by 15 ps before sign-off.
+- The top's fill, GDS, `signoff run` in both modes, flat timing across both
+  levels, the clock-tree check across both levels and the scan shift through
+  the top's chains have not been run. Its rows stay in `signoff/pending`.
+- `make signoff` and `make handoff` are written but have not been run end
+  to end from a clean checkout.
+- RTL freeze is not declared: the top has not reached sign-off.
+- Hold repair after the top's clock tree adds about 5,900 buffers, part of
+  them for misses that a one-corner analysis would not show (the divided
+  register clock takes the slow corner's latency at the fast corner when
+  both are loaded).
+- The surviving mutants and why no port shows them are in the test plan
+  (`doc/testbench.rst`, section 7).
 
 ## Layout of the repository
 
@@ -85,17 +93,7 @@ Debian's `rumur`.
 | `make top-place` | The top level to placement |
 | `make model` | The Murphi models (outside CI) |
 | `make checks` | The project's own sign-off scripts: flat timing, channels, clock tree, scan shift (each has a `-fails` target) |
+| `make signoff` | Every level to GDS, `signoff run` on each, then the own scripts on the routed netlists |
+| `make` | The hand-off views of every level under `build/handoff` |
 
 `build/` holds every generated file and is not committed.
-
-## Open items
-
-Every check that a full sign-off run fails or cannot run yet is listed in
-`signoff/pending`, per level, with its figure and reason: at the partitions
-the batcher's IR drop; at the top its clock tree, routing,
-GDS, extraction and everything that follows; and the project's own flat
-timing, scan shift, clock slew and channel-width checks. The surviving
-mutants and why no port shows them are in the test plan (`doc/testbench.rst`,
-section 7). The placed top misses by 18.3 ps once global-route parasitics
-are used (core reset into the batcher), within the trial target, with the
-fix given in its run record.
