@@ -127,7 +127,7 @@ FLOW_GDS_CELLS = $(foreach flavor,L R SL,$(FLOW_KIT)/gds/asap7sc7p5t_28_$(flavor
 # The top merges the partitions' layouts in place of their abstracts.
 FLOW_GDS_BLOCKS_probe_engine := probe_bank probe_batcher
 build/probe_engine/final.gds: $(FLOW_GDS_BLOCKS_probe_engine:%=build/%/final.gds) \
-                              $(FLOW_GDS_BLOCKS_probe_engine:%=build/%/views/%.lef)
+                              $(foreach block,$(FLOW_GDS_BLOCKS_probe_engine),build/$(block)/views/$(block).lef)
 
 build/%/final.gds: build/%/final.odb
 	@echo "$*: GDS"
