@@ -468,3 +468,24 @@ an inverted output. The plan is corrected to 20,000 cells for the top. The
 whole engine places about 60,000 cells (four banks of 4,844, the batcher's
 18,675 and the top's 21,569), against the requirements' estimate of about
 108,000. The shortfall is the banks, whose work is done by their macros.
+
+11 RTL freeze
+=============
+
+The RTL is frozen from the commit that adds this section. The routed runs
+of every level, through sign-off, called for no RTL change: the misses
+that they found are in the layout (timing, clock tree and supply grid) and
+are closed or listed by the flow. From the freeze on, an RTL change needs a
+reason from a report, a review finding or a failing test, named in its
+commit, and the function checks that CI runs (testbench, line and branch
+coverage, mutants) must pass on it.
+
+The outlines are fixed at the freeze:
+
+================= ================== =========================
+Level             Outline (um)       Placement at the top
+================= ================== =========================
+``probe_engine``  493.938 x 302.940  --
+``probe_bank``    187.488 x 127.440  R0 north (banks 0, 1), MX south (2, 3)
+``probe_batcher`` 49.302 x 120.150   R0, west column
+================= ================== =========================

@@ -46,3 +46,4 @@ partitions_route_3,probe_batcher,cts,19.3,0.0,14.4,,,2966.3
 partitions_route_3,probe_batcher,global_route,11.2,0.0,20.0,0,,3077.1
 partitions_route_3,probe_batcher,eco,19.2,0.0,18.7,,0,3077.1
 partitions_route_3,probe_batcher,signoff,21.0,0.0,17.9,,0,3077.1
+probe_engine_route_2,probe_engine,signoff,-78.8,-107.2,-34.2,,0,3994.8

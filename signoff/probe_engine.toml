@@ -40,6 +40,28 @@ output_ns = [0.0, 0.1]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 4
 
+# The chains are stitched by location after placement, so the functional
+# comparison holds the shift enable low and leaves the scan outputs out.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched by location after placement"
+
+# The slave answers every access with OKAY (Probe Engine Interface,
+# section 2.6).
+[[allow]]
+what   = "constant_output"
+names  = ["axi_bresp", "axi_rresp"]
+reason = "the register slave has no error response; both responses are always OKAY"
+
+# Registers are 32-bit words; the interface ignores address bits [1:0]
+# (Probe Engine Interface, section 2.6).
+[[allow]]
+what   = "unread_input"
+names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "the registers are 32-bit words, and the interface ignores address bits [1:0]"
+
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["model/macros/fakeregfile_128x64.sv"]

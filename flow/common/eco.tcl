@@ -32,6 +32,51 @@ if {[info exists ::env(ECO_EXTRA_HOLD_PS)]} {
   }
 }
 
+# Shift-mode hold guard
+# The shift mode times every input against the core clock's mean arrival,
+# and the functional mode times some of them (the top's AXI inputs)
+# against a derived clock's. Such inputs, listed in shift_hold_inputs, get
+# here a minimum input delay shift_hold_offset ps earlier against
+# shift_hold_clock, their functional clock, so that hold repair also
+# covers the shift mode. Maximum delays are unchanged.
+# The guard cannot name the core clock itself: with both corners loaded,
+# the derived clock takes the slow corner's latency up to its gate at the
+# fast corner too, and hold against the core clock then reads 150 ps worse
+# than in a session of the fast corner alone. Against the derived clock,
+# that latency falls on both sides of the check.
+if {[info exists shift_hold_inputs]} {
+  set guarded [get_ports -filter "direction == input" $shift_hold_inputs]
+  if {[llength $guarded] == 0} {
+    error "eco: shift_hold_inputs $shift_hold_inputs match no input"
+  }
+  set_input_delay -min [expr {-$shift_hold_offset}] {*}[at_mean_arrival $shift_hold_clock] $guarded
+  puts "eco: shift-mode hold guard on [llength $guarded] inputs, $shift_hold_offset ps early against $shift_hold_clock"
+}
+
+# Partition input hold guard
+# A partition's timing view reads hold at its inputs more optimistically
+# than flat timing of both netlists does. A level may set
+# partition_hold_guard (ps): every data input of its partitions then needs
+# that much more hold slack here, by a minimum delay whose check includes
+# the clock latencies on both sides. Setup is unchanged.
+if {[info exists partition_hold_guard]} {
+  set guarded {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] || [lsearch -exact $partition_levels [[$inst getMaster] getName]] < 0} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin_name [[$iterm getMTerm] getName]
+      if {$pin_name in {clk scan_en test_mode}} continue
+      lappend guarded [get_pins [$inst getName]/$pin_name]
+    }
+  }
+  if {[llength $guarded] == 0} {
+    error "eco: partition_hold_guard is set but no partition input was found"
+  }
+  set_min_delay $partition_hold_guard -to $guarded
+  puts "eco: partition hold guard of $partition_hold_guard ps on [llength $guarded] partition inputs"
+}
+
 # ----------------------------------------------------------------------------
 # Extraction and checks
 # ----------------------------------------------------------------------------
@@ -87,14 +132,129 @@ proc violations {figures} {
   return $found
 }
 
+# ----------------------------------------------------------------------------
+# Clock checks
+# ----------------------------------------------------------------------------
+
+# A level may set eco_port_skew {clock early_ps cell}: registers on port
+# paths whose clock arrives more than early_ps before the mean arrival of
+# the clock's registers, at the slow corner, get a buffer of cell ahead of
+# their clock pins. It may also set eco_clock_slew {limit_ps cell}: a
+# register clock pin whose slow-corner slew is over limit_ps gets a buffer
+# of cell placed beside it. Both figures are late arrivals and slews at
+# SS, with the SDC's derates, so they stand a few per cent above the same
+# figures without derates.
+
+# Flip-flops of a clock, as odb instances
+proc clock_registers {clock} {
+  set found {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1 || [get_full_name [lindex $clocks 0]] ne $clock} continue
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    lappend found $inst
+  }
+  return [lsort -unique $found]
+}
+
+# Registers on port paths: fed from a data input or feeding an output.
+# Clock, reset, scan and test ports are left out.
+proc port_registers {clock} {
+  set inputs [get_ports -filter "direction == input" \
+    {probe_* fetch_* bucket_* result_* axi_* reg_phase}]
+  set outputs [get_ports -filter "direction == output" \
+    {probe_* fetch_* bucket_* result_* axi_*}]
+  set names {}
+  foreach pin [get_fanout -from $inputs -endpoints_only -flat -trace_arcs timing] {
+    if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL"} continue
+    lappend names [[$iterm getInst] getName]
+  }
+  foreach pin [get_fanin -to $outputs -startpoints_only -flat -trace_arcs timing] {
+    if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL"} continue
+    lappend names [[$iterm getInst] getName]
+  }
+  set registers [clock_registers $clock]
+  set chosen {}
+  foreach inst $registers {
+    dict set chosen [$inst getName] 0
+  }
+  set found {}
+  foreach name [lsort -unique $names] {
+    if {[dict exists $chosen $name]} {
+      lappend found [[ord::get_db_block] findInst $name]
+    }
+  }
+  return $found
+}
+
+proc clock_pin_arrival {inst} {
+  return [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+}
+
+# Port registers more than early_ps before the mean, as {inst arrival}
+proc early_port_registers {} {
+  global eco_port_skew
+  lassign $eco_port_skew clock early_ps cell
+  set total 0.0
+  set registers [clock_registers $clock]
+  foreach inst $registers {
+    set total [expr {$total + [clock_pin_arrival $inst]}]
+  }
+  set mean [expr {$total / [llength $registers]}]
+  set early {}
+  foreach inst [port_registers $clock] {
+    set arrival [clock_pin_arrival $inst]
+    if {$arrival < $mean - $early_ps} {
+      lappend early [list $inst $arrival]
+    }
+  }
+  return [list $mean $early]
+}
+
+# Register clock pins over the slew limit, as odb iterms
+proc slow_clock_pins {} {
+  global eco_clock_slew
+  lassign $eco_clock_slew limit_ps cell
+  set found {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[get_property $pin slew_max] > $limit_ps} {
+      lappend found [sta::sta_to_db_pin $pin]
+    }
+  }
+  return $found
+}
+
+proc check_clocks {label} {
+  global eco_port_skew eco_clock_slew
+  set found {}
+  if {[info exists eco_port_skew]} {
+    lassign [early_port_registers] mean early
+    puts [format "eco: %-6s %d port registers of %s more than %s ps before the mean of %.1f ps" \
+      $label [llength $early] [lindex $eco_port_skew 0] [lindex $eco_port_skew 1] $mean]
+    if {[llength $early] > 0} { lappend found port_skew }
+  }
+  if {[info exists eco_clock_slew]} {
+    set slow [slow_clock_pins]
+    puts [format "eco: %-6s %d register clock pins over %s ps of slew" \
+      $label [llength $slow] [lindex $eco_clock_slew 0]]
+    if {[llength $slow] > 0} { lappend found clock_slew }
+  }
+  return $found
+}
+
 extract_stage 12_route
 set before [check_corners before]
 set repairs [violations $before]
+set repairs [concat $repairs [check_clocks before]]
 
 if {$repairs eq ""} {
   puts "eco: no violation on 12_route, database written unchanged"
   save_stage 13_eco
   exit
+}
+if {[info exists ::env(ECO_REPAIR)]} {
+  set eco_repair $::env(ECO_REPAIR)
 }
 if {[info exists eco_repair] && !$eco_repair} {
   puts "eco: [join $repairs {, }] left to sign-off, repair is off for $level in its settings"
@@ -140,19 +300,20 @@ foreach net [$block getNets] {
 # Repair
 # ----------------------------------------------------------------------------
 
-# The nets that repair changes are estimated on their global routes, and
-# every other net keeps its extracted parasitics.
-# The stored guides can miss pins of nets that the repair at global route
-# changed after its last routing pass (RSZ-0074 on the top), so the guides
-# are made anew before the incremental session. The detailed wires stay.
-est::set_parasitics_src detailed_routing
-global_route -allow_congestion
-global_route -start_incremental
+# Every net that repair leaves alone keeps its extracted parasitics, and
+# the nets that it changes are estimated from their Steiner trees. On the
+# top the resizer could not follow the global routes of many short nets to
+# every pin (RSZ-0074, found route to 1 pins, expected 2), even with the
+# guides made anew, and with an incremental global route open during the
+# repair, setup repair stopped on GRT-0703 (no segment connects to the pin
+# position). The repair therefore reads no global route, and the guides are
+# made after it, once the changed nets are known.
+est::set_parasitics_src placement
 
-# Some short nets on the top have guides that the resizer cannot follow to
-# every pin (RSZ-0074, found route to 1 pins, expected 2). Such a net is
-# held with dont_touch for the rest of the repair and the command runs
-# again. The holds are released before the database is written.
+# Should the resizer still stop on a net that it cannot rebuild
+# (RSZ-0074), that net is held with dont_touch for the rest of the repair
+# and the command runs again. The holds are released before the database
+# is written.
 set held_nets {}
 proc repair_step {args} {
   global held_nets
@@ -174,6 +335,61 @@ proc repair_step {args} {
     lappend held_nets $net_name
   }
   error "eco: more than 50 nets held from repair"
+}
+
+# Clock fixes come first, so that timing repair sees the new arrivals.
+# Early port registers get a buffer ahead of their clock pins, one for each
+# clock net, at the centroid of those pins. A slow clock pin gets a buffer
+# beside it, which drives only that pin.
+set clock_buffers 0
+proc centroid {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found px py
+    set x [expr {$x + $px}]
+    set y [expr {$y + $py}]
+  }
+  set count [llength $iterms]
+  return [list [expr {$x / $count / 1000.0}] [expr {$y / $count / 1000.0}]]
+}
+if {"port_skew" in $repairs} {
+  lassign $eco_port_skew clock early_ps cell
+  # Two rounds at most: a register still early after one buffer gets a
+  # second one.
+  for {set round 1} {$round <= 2} {incr round} {
+    lassign [early_port_registers] mean early
+    if {[llength $early] == 0} break
+    set by_net [dict create]
+    foreach pair $early {
+      set iterm [[lindex $pair 0] findITerm CLK]
+      dict lappend by_net [[$iterm getNet] getName] $iterm
+    }
+    dict for {net_name iterms} $by_net {
+      set pins {}
+      foreach iterm $iterms {
+        lappend pins [get_pins [[$iterm getInst] getName]/CLK]
+      }
+      insert_buffer -buffer_cell $cell -net [get_nets $net_name] -load_pins $pins \
+        -location [centroid $iterms] -buffer_name eco_skew_buf -net_name eco_skew_net
+      incr clock_buffers
+    }
+    puts "eco: round $round, [llength $early] early port registers on [dict size $by_net] clock nets delayed"
+  }
+}
+if {"clock_slew" in $repairs} {
+  lassign $eco_clock_slew limit_ps cell
+  foreach iterm [slow_clock_pins] {
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    insert_buffer -buffer_cell $cell -net [get_nets [[$iterm getNet] getName]] \
+      -load_pins [get_pins $name] -location [centroid [list $iterm]] \
+      -buffer_name eco_slew_buf -net_name eco_slew_net
+    incr clock_buffers
+    puts "eco: $name gets a clock buffer of its own"
+  }
+}
+if {$clock_buffers > 0} {
+  check_clocks clock
 }
 
 if {"limits" in $repairs} {
@@ -246,15 +462,12 @@ puts "eco: $added cells added, $resized resized, $moved moved, $removed removed"
 # Route
 # ----------------------------------------------------------------------------
 
-# The incremental global route destroys the wires of the nets that it
-# reroutes and hands their tracks back, so it runs before the other changed
-# nets lose theirs. Every routed wire around the patch is a blockage, and
-# a patch of 296 hold buffers in the bank left one M2 edge over capacity.
-# Congestion is allowed here because the detailed router settles such
-# edges, and its violation count decides the stage.
-global_route -end_incremental -allow_congestion -verbose
-
-# Wires of other nets whose pins changed or moved
+# Wires of every net whose pins changed or moved are destroyed, and a
+# global route makes guides for every net. Nets that keep their wires keep
+# them: the detailed router routes only what is open or in violation. Every
+# routed wire around the patch is a blockage, and a patch of 296 hold
+# buffers in the bank left one M2 edge over capacity, so congestion is
+# allowed here; the detailed router's violation count decides the stage.
 set changed 0
 set destroyed 0
 foreach net [$block getNets] {
@@ -268,7 +481,8 @@ foreach net [$block getNets] {
     incr destroyed
   }
 }
-puts "eco: $changed nets changed, $destroyed of them kept wires past the global route"
+puts "eco: $changed nets changed, wires of $destroyed of them destroyed"
+global_route -allow_congestion -verbose
 
 # A pin without an access point (DRT-1231) can stop the router on a net
 # that the repair never touched. That net's wires are destroyed and the
@@ -323,7 +537,7 @@ save_stage 13_eco
 extract_stage 13_eco
 set after [check_corners after]
 report_stage 13_eco
-set remaining [violations $after]
+set remaining [concat [violations $after] [check_clocks after]]
 if {$remaining ne ""} {
   file rename -force $build/13_eco.odb $build/13_eco_failed.odb
   error "eco: [join $remaining {, }] still violated, database moved to $build/13_eco_failed.odb"

@@ -57,6 +57,7 @@ set pin_depth            0.204
 set rail_width      0.018
 set m5_strap_width  0.12
 set m5_strap_pitch  5.4
+set macro_m5_pitch  1.08
 set m6_strap_width  0.288
 set m6_strap_pitch  5.4
 set m7_strap_width  0.544
@@ -66,6 +67,7 @@ set m8_strap_pitch  21.6
 set m9_strap_width  1.6
 set m9_strap_pitch  21.6
 set tap_distance    25
+set partition_pdn_halo 1.08
 
 # -----------------------------------------------------------------------------
 # Placement
@@ -103,8 +105,29 @@ set clock_regions {
 # ECO
 # -----------------------------------------------------------------------------
 
-# The resizer cannot follow the stored guides of many short nets of the
-# routed top to every pin (RSZ-0074, found route to 1 pins, expected 2), and
-# 50 such nets held back did not let repair_design finish. Until that is
-# solved the top's ECO stage reports its misses and leaves them to sign-off.
-set eco_repair 0
+# The AXI inputs are timed against reg_clk in the functional mode and
+# against clk in the shift mode, where they missed hold at FF by up to
+# 34 ps (signoff run probe_engine_route_2). For axi_wdata[1], a session of
+# FF alone read +24.9 ps against reg_clk and the sign-off -34.2 ps against
+# clk, 59 ps apart: the ECO stage therefore checks their hold 69 ps early
+# against reg_clk (10 ps of margin).
+set shift_hold_inputs {axi_*}
+set shift_hold_clock  reg_clk
+set shift_hold_offset 69
+
+# Registers on port paths must be clocked within 5% of the period (45 ps)
+# of the mean arrival. In signoff run probe_engine_route_2, 39 of 371 such
+# registers of clk, the fetch-data registers under the west tap, were up to
+# 59 ps early at SS. Those more than 30 ps early here (late arrivals with
+# derates, about 3% above the sign-off figures) get a delay buffer ahead of
+# their clock pins. The same run read 61.8 ps of clock-pin slew at TT
+# (limit 60) at one register on a branch net of the west tap, 68.2 ps at
+# SS here: register clock pins over 58 ps at SS get a buffer of their own.
+set eco_port_skew  {clk 30 BUFx4_ASAP7_75t_L}
+set eco_clock_slew {58 BUFx4_ASAP7_75t_L}
+
+# Flat timing of both levels (scripts/flat_timing.tcl, func FF) read hold
+# into bank 0 at -32.3 ps where the top with the bank's view read -7.4 ps,
+# on the routed databases of signoff run probe_engine_route_2. The ECO
+# stage asks 30 ps more hold slack at every partition data input.
+set partition_hold_guard 30
