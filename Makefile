@@ -6,7 +6,7 @@ SHELL  := /bin/bash
 LEVELS := probe_bank probe_batcher probe_engine
 
 .PHONY: all test function bench early physical check-bank-floorplan model clean \
-        signoff signoff-runs signoff-checks handoff
+        signoff signoff-runs signoff-checks handoff picture
 
 all: handoff
 
@@ -150,6 +150,18 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
 
 handoff: $(foreach level,$(LEVELS),$(call HANDOFF_FILES,$(level)))
 	@ls -l $(HANDOFF)/*
+
+# -----------------------------------------------------------------------------
+# Layout picture
+# -----------------------------------------------------------------------------
+
+# The routed top as drawn in the README, written by scripts/layout_picture.tcl
+picture: doc/images/probe_engine_routed.png
+
+doc/images/probe_engine_routed.png: build/probe_engine/final.odb scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen DATABASE=$< PICTURE=$@ \
+	  openroad -no_init -no_splash -exit -threads 1 scripts/layout_picture.tcl \
+	  > build/probe_engine/logs/picture.log 2>&1 || { tail -n 20 build/probe_engine/logs/picture.log; exit 1; }
 
 clean:
 	rm -rf build/*
