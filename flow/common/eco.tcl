@@ -225,14 +225,41 @@ proc slow_clock_pins {} {
   return $found
 }
 
+# Partition data inputs over the slew limit, as odb iterms. A partition's
+# view sets no slew limit on its pins, so repair_design leaves them alone,
+# and flat timing showed the batcher's buffers behind a 1 ns input slew
+# 505 ps slower than the view did.
+proc slow_partition_inputs {} {
+  global eco_input_slew partition_levels
+  lassign $eco_input_slew limit_ps cell
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] || [lsearch -exact $partition_levels [[$inst getMaster] getName]] < 0} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      if {[get_property $pin slew_max] > $limit_ps} {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+
 proc check_clocks {label} {
-  global eco_port_skew eco_clock_slew
+  global eco_port_skew eco_clock_slew eco_input_slew
   set found {}
   if {[info exists eco_port_skew]} {
     lassign [early_port_registers] mean early
     puts [format "eco: %-6s %d port registers of %s more than %s ps before the mean of %.1f ps" \
       $label [llength $early] [lindex $eco_port_skew 0] [lindex $eco_port_skew 1] $mean]
     if {[llength $early] > 0} { lappend found port_skew }
+  }
+  if {[info exists eco_input_slew]} {
+    set slow [slow_partition_inputs]
+    puts [format "eco: %-6s %d partition inputs over %s ps of slew" \
+      $label [llength $slow] [lindex $eco_input_slew 0]]
+    if {[llength $slow] > 0} { lappend found input_slew }
   }
   if {[info exists eco_clock_slew]} {
     set slow [slow_clock_pins]
@@ -386,6 +413,17 @@ if {"clock_slew" in $repairs} {
       -buffer_name eco_slew_buf -net_name eco_slew_net
     incr clock_buffers
     puts "eco: $name gets a clock buffer of its own"
+  }
+}
+if {"input_slew" in $repairs} {
+  lassign $eco_input_slew limit_ps cell
+  foreach iterm [slow_partition_inputs] {
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    insert_buffer -buffer_cell $cell -net [get_nets [[$iterm getNet] getName]] \
+      -load_pins [get_pins $name] -location [centroid [list $iterm]] \
+      -buffer_name eco_input_buf -net_name eco_input_net
+    incr clock_buffers
+    puts "eco: $name gets a buffer beside it"
   }
 }
 if {$clock_buffers > 0} {

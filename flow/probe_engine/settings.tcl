@@ -131,3 +131,10 @@ set eco_clock_slew {58 BUFx4_ASAP7_75t_L}
 # on the routed databases of signoff run probe_engine_route_2. The ECO
 # stage asks 30 ps more hold slack at every partition data input.
 set partition_hold_guard 30
+
+# The batcher's cfg_table_base pins took 1,003 ps of slew at SS from a
+# BUFx3 over 236 um of wire in signoff run probe_engine_route_2, which the
+# batcher's view does not limit; 55 partition inputs were over the 320 ps
+# that the kit's cells allow at their inputs. Partition data inputs over
+# 320 ps at SS get a buffer beside the pin, and setup repair follows.
+set eco_input_slew {320 BUFx4_ASAP7_75t_L}
