@@ -402,6 +402,12 @@ bump centre spacing of 24.1 um between the rails. The chip must provide this
 bump plan or a denser one. The sign-off drop is computed with each bump
 feeding its strap at three points under the pad.
 
+At the top, the core straps stop 1.08 um short of each partition, inside
+the rows' 2.16 um halo, so that the M5 straps reach the outermost rail of
+the rows beside a partition. The reorder-buffer macros carry M5 straps of
+their own, 1.08 um apart for each net and clear of the pin edge, which
+cross the macros' M4 supply rails and meet the core's M6 straps.
+
 8 Clock tree
 ============
 
@@ -418,6 +424,11 @@ the trunk reaches first bring every region's mean clock arrival to within
 partitions' clock pins and the reorder-buffer macros are then hung on the
 built tree, each partition so that its flops, its view's insertion delay
 behind its clock pin, are clocked with the top's flops.
+
+On the routed database the ECO stage delays, by a buffer ahead of their
+clock pins, registers on port paths that are clocked more than 30 ps
+ahead of the mean arrival at SS, and gives a buffer of its own to any
+register clock pin over 58 ps of slew at SS.
 
 9 Verification
 ==============

@@ -47,3 +47,7 @@ partitions_route_3,probe_batcher,global_route,11.2,0.0,20.0,0,,3077.1
 partitions_route_3,probe_batcher,eco,19.2,0.0,18.7,,0,3077.1
 partitions_route_3,probe_batcher,signoff,21.0,0.0,17.9,,0,3077.1
 probe_engine_route_2,probe_engine,signoff,-78.8,-107.2,-34.2,,0,3994.8
+probe_engine_route_3,probe_engine,cts,11.7,0.0,-168.2,,,3634.1
+probe_engine_route_3,probe_engine,global_route,-38.9,-765.1,-4.8,0,,3962.9
+probe_engine_route_3,probe_engine,route,53.4,0.0,,,0,3962.9
+probe_engine_route_3,probe_engine,eco,-57.3,-162.3,1.9,,1,4062.5

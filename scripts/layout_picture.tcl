@@ -14,7 +14,7 @@ foreach name {DATABASE PICTURE} {
     error "layout_picture: $name is not set"
   }
 }
-set width 1800
+set width 1000
 if {[info exists ::env(WIDTH)]} {
   set width $::env(WIDTH)
 }

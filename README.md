@@ -10,54 +10,70 @@ crossbar, the reorder buffer and the AXI4-Lite register block, one hardened
 `probe_batcher` and four copies of the hardened `probe_bank`, with 50 SRAM
 macros in all.
 
-![Placed top level](doc/images/probe_engine_placed.png)
+![Routed top level](doc/images/probe_engine_routed.png)
 
-The picture is the placed top level of an earlier run (run E in `runs/probe_engine_placement.rst`), before the east logic band was narrowed:
-the batcher in the west column, the four banks in two rows about the spine,
-and the reorder buffer's eight register files in the east column.
+The picture is the routed top level of run 3 (`runs/probe_engine_route_3.rst`),
+drawn by `make picture` from its final database: the batcher in the west
+column, the four banks in two rows about the spine, and the reorder buffer's
+eight register files in the east column. The partitions are drawn as their
+abstracts; supply wiring is hidden.
 
 ## Status
 
-The RTL, the testbench and every level's flow to GDS are in. Both
-partitions are signed off: `signoff run` gives SIGNOFF PASS for
-`probe_bank` and `probe_batcher` on their third routed runs
-(runs/partitions_route_3.rst, made with the flow of commit 3f5518e). The top
-is routed with no router violation, but has not had its ECO repair, fill,
-GDS or signoff run yet, so the design is not signed off. The function
-figures come from CI on commit 97abcce.
+The design is not signed off. RTL is frozen (specification, section 11),
+with the outlines fixed: top 493.938 x 302.940 um, bank 187.488 x 127.440
+um, batcher 49.302 x 120.150 um.
+
+Both partitions are signed off: `signoff run` gives SIGNOFF PASS for
+`probe_bank` and `probe_batcher` (runs/partitions_route_3.rst, flow of
+commit 3f5518e), and `make signoff` reproduced both verdicts and figures
+from a clean checkout (runs/release_1.rst). The top has reached GDS and two
+full signoff runs in both modes. The second (runs/probe_engine_route_3.rst,
+flow of commit b9207b5) passes every check but slack, electrical and IR drop,
+which stay in `signoff/pending` with their figures; DRC is as stated in
+the table. The function figures come from CI on commit b9207b5.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Probe rate, steady state | at least 99 per 100 cycles | 100 | testbench run `workload` |
+| Probe rate, steady state | at least 99 per 100 cycles | 100 | testbench run `workload`, and the signoff runs' bench |
 | Result rate, steady state | at least 99 per 100 cycles | 100 | testbench run `workload` |
-| Lookup latency, banks 0 to 3 | at most 10, equal | 8, 8, 8, 8 | testbench run `latency`, and the partitions' signoff runs |
-| RTL line and branch coverage | 90% | 100% and 100% at every level | `make function` |
+| Lookup latency, banks 0 to 3 | at most 10, equal | 8, 8, 8, 8 | `make sim-latency`, and probe_engine_route_3 |
+| RTL line and branch coverage | 90% | 100% and 100% at every level | `make function`, and the signoff runs |
 | Mutants caught, all / control | 85% / 70% | top 93.3% / 95%, batcher 96.7% / 95%, bank 100% / 95% | `make function` |
-| Bank sign-off | SIGNOFF PASS | PASS: setup +87.2 ps SS, hold +14.7 ps FF, clock slew 39.6 ps, IR 0.74%, DRC 0 | partitions_route_3 |
-| Batcher sign-off | SIGNOFF PASS | PASS: setup +21.0 ps SS, hold +17.9 ps FF, clock slew 18.2 ps, IR 0.69%, DRC 0 | partitions_route_3 |
-| SLVT share, bank / batcher | at most 28% | 10.5% / 17.9% | scripts/vt_share.tcl on the final databases |
-| Scan shift, bank / batcher | every chain | pass (389 + 390, 1,686 + 1,686 flops) | tests/scan on the routed netlists |
-| Top, detailed route | no violation | 0 violations, 31,082 cells | probe_engine_route_1 |
-| Top, setup and hold (extracted, before ECO) | met | setup -78.8 ps at SS (TNS -110.9 ps), hold -15.0 ps at FF, 72 slew misses | ECO stage report, this commit's flow |
-| Plain channels between partitions | at most 12 um | 10.758 to 10.842 um | scripts/channels.tcl on the top's global-routed trial |
-| Top signoff, flat timing, clock tree across levels, top IR drop, DRC, LVS | pass | not run | |
+| Bank sign-off | SIGNOFF PASS | PASS: setup +87.2 ps SS, hold +14.7 ps FF, clock slew 39.6 ps, IR 0.74%, 80.0 mW | partitions_route_3, release_1 |
+| Batcher sign-off | SIGNOFF PASS | PASS: setup +21.0 ps SS, hold +17.9 ps FF, clock slew 18.2 ps, IR 0.69%, 25.6 mW | partitions_route_3, release_1 |
+| Top sign-off | SIGNOFF PASS | not met: setup -57.3 ps SS (6 endpoints), output setup -11.1 ps, 37 pins over 320 ps slew, IR VDD 5.12% / VSS 6.52%; hold met in both modes at every corner | probe_engine_route_3 |
+| Top, router markers after ECO | 0 | 1 (13 nm M2 spacing at the batcher's west edge) | probe_engine_route_3 |
+| Flat timing, both levels | met | setup -64.8 ps SS (fetch_ready into the batcher); hold met, FF +5.3 ps | scripts/flat_timing.tcl, probe_engine_route_3 |
+| Clock across levels | skew 45 ps, slew 60 ps | skew 220.8 ps SS, slew 234.7 ps at a partition feed buffer's input | scripts/clock_tree.tcl, probe_engine_route_3 |
+| Port skew, register clock-pin slew | signoff's limits | pass | signoff clocks check, probe_engine_route_3 |
+| SLVT share, bank / batcher / top | at most 28% | 10.5% / 17.9% / 1.2% | scripts/vt_share.tcl on the final databases |
+| Starting utilization, bank / batcher | 53% / 55% | 52.9% / 54.8% | scripts/channels.tcl |
+| Plain channels between partitions | at most 12 um | 10.758 to 10.842 um | scripts/channels.tcl on the top's final database |
+| Top outline | about 1.6:1 | 493.938 x 302.940 um, 1.63:1 | floorplan |
+| Scan shift, every chain | pass | pass, 12 chains, 11,126 flops, through the top's ports | tests/scan on the routed netlists |
+| Four-state reset simulation | no unknown control output | pass | `make xcheck` |
 
 ## Open items
 
-- The top's ECO repair stops on RSZ-0074 (the resizer cannot follow the
-  guides of many short nets to every pin), so `flow/probe_engine/settings.tcl`
-  turns the top's repair off and the stage only reports its misses. The top
-  therefore misses setup by 78.8 ps and hold by 15 ps before sign-off.
-- The top's fill, GDS, `signoff run` in both modes, flat timing across both
-  levels, the clock-tree check across both levels and the scan shift through
-  the top's chains have not been run. Its rows stay in `signoff/pending`.
-- `make signoff` and `make handoff` are written but have not been run end
-  to end from a clean checkout.
-- RTL freeze is not declared: the top has not reached sign-off.
-- Hold repair after the top's clock tree adds about 5,900 buffers, part of
-  them for misses that a one-corner analysis would not show (the divided
-  register clock takes the slow corner's latency at the fast corner when
-  both are loaded).
+- Top setup at SS: the configuration nets from `u_config` in the east
+  column to the batcher's north edge (about 440 um) miss by 57.3 ps, and
+  the buffers that the ECO stage put beside the batcher's pins left 37
+  pins over the 320 ps slew limit at their own inputs. These nets need a
+  buffer midway, placed at global route with the partitions' pins held to
+  the cells' slew limit.
+- Top IR drop in the east column, VDD 5.12% and VSS 6.52% against 2%, at
+  the reorder-buffer macros and the cells beside them.
+- The ECO stage leaves one router marker, and `make signoff` therefore
+  stops at the top's ECO stage (runs/release_1.rst); run 3 went on from
+  that database by hand.
+- Clock across levels: the top's flops span about 200 ps at SS, since the
+  region taps balance only their means, and the inputs of the buffers that
+  hang the partitions on the tree see up to 235 ps of slew.
+- With both corners loaded, the register clock takes the slow corner's
+  latency at the fast one, so the flow repairs hold that a one-corner
+  analysis does not show (about 4,400 buffers after the tree).
+- `make handoff` has not been run end to end.
 - The surviving mutants and why no port shows them are in the test plan
   (`doc/testbench.rst`, section 7).
 
@@ -70,7 +86,7 @@ figures come from CI on commit 97abcce.
 | `tb/` | Top-level testbench |
 | `tests/` | Own checks (four-state reset simulation) |
 | `flow/` | Synthesis settings, SDC by level and mode, OpenROAD stage scripts |
-| `scripts/` | SLVT share and floorplan-target checks |
+| `scripts/` | Own checks (flat timing, clock tree, channels, SLVT share, floorplan targets), bump feed points, layout picture |
 | `signoff/` | Sign-off configurations, locked limits and pending list |
 | `designs/` | Design descriptions read by sign-off |
 | `doc/` | Specification, interface, integration notes, review, test plan |
@@ -94,6 +110,7 @@ Debian's `rumur`.
 | `make model` | The Murphi models (outside CI) |
 | `make checks` | The project's own sign-off scripts: flat timing, channels, clock tree, scan shift (each has a `-fails` target) |
 | `make signoff` | Every level to GDS, `signoff run` on each, then the own scripts on the routed netlists |
+| `make picture` | The layout picture above, from the top's final database |
 | `make` | The hand-off views of every level under `build/handoff` |
 
 `build/` holds every generated file and is not committed.
