@@ -51,3 +51,4 @@ probe_engine_route_3,probe_engine,cts,11.7,0.0,-168.2,,,3634.1
 probe_engine_route_3,probe_engine,global_route,-38.9,-765.1,-4.8,0,,3962.9
 probe_engine_route_3,probe_engine,route,53.4,0.0,,,0,3962.9
 probe_engine_route_3,probe_engine,eco,-57.3,-162.3,1.9,,1,4062.5
+probe_engine_route_3,probe_engine,signoff,-57.3,-118.0,5.5,,0,4062.5

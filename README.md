@@ -30,8 +30,9 @@ commit 3f5518e), and `make signoff` reproduced both verdicts and figures
 from a clean checkout (runs/release_1.rst). The top has reached GDS and two
 full signoff runs in both modes. The second (runs/probe_engine_route_3.rst,
 flow of commit b9207b5) passes every check but slack, electrical and IR drop,
-which stay in `signoff/pending` with their figures; DRC is as stated in
-the table. The function figures come from CI on commit b9207b5.
+which stay in `signoff/pending` with their figures, so that its verdict with
+the committed pending list is SIGNOFF OPEN. DRC passed on the 310 windows that
+the deck ran (of 1,550). The function figures come from CI on commit b9207b5.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
@@ -43,7 +44,7 @@ the table. The function figures come from CI on commit b9207b5.
 | Bank sign-off | SIGNOFF PASS | PASS: setup +87.2 ps SS, hold +14.7 ps FF, clock slew 39.6 ps, IR 0.74%, 80.0 mW | partitions_route_3, release_1 |
 | Batcher sign-off | SIGNOFF PASS | PASS: setup +21.0 ps SS, hold +17.9 ps FF, clock slew 18.2 ps, IR 0.69%, 25.6 mW | partitions_route_3, release_1 |
 | Top sign-off | SIGNOFF PASS | not met: setup -57.3 ps SS (6 endpoints), output setup -11.1 ps, 37 pins over 320 ps slew, IR VDD 5.12% / VSS 6.52%; hold met in both modes at every corner | probe_engine_route_3 |
-| Top, router markers after ECO | 0 | 1 (13 nm M2 spacing at the batcher's west edge) | probe_engine_route_3 |
+| Top, router markers after ECO | 0 | 1 (13 nm M2 spacing at the batcher's west edge); signoff DRC passed on its 310 windows; whether one held the marker was not checked | probe_engine_route_3 |
 | Flat timing, both levels | met | setup -64.8 ps SS (fetch_ready into the batcher); hold met, FF +5.3 ps | scripts/flat_timing.tcl, probe_engine_route_3 |
 | Clock across levels | skew 45 ps, slew 60 ps | skew 220.8 ps SS, slew 234.7 ps at a partition feed buffer's input | scripts/clock_tree.tcl, probe_engine_route_3 |
 | Port skew, register clock-pin slew | signoff's limits | pass | signoff clocks check, probe_engine_route_3 |
