@@ -382,7 +382,14 @@ logic are in a band along the spine edge.
 
 The second stage of the configuration registers (``cfg_*``) is placed
 beside the batcher's pins, and its first stage beside the register block,
-so that the long wire between them has a whole cycle.
+so that the long wire between them has a whole cycle. The batcher's reset
+register (``batcher_reset_n``) is placed beside its ``rst_n`` pin, so that
+the batcher's own reset tree has the cycle. Both stand 10.8 um outside the
+batcher's north edge, which leaves the strip along the edge to the pins'
+wires and hold buffers.
+
+Every port of the top has a port buffer, those facing the batcher's pins
+included.
 
 The bank outline is 187.488 x 127.440 um, from its ten macros (11,798 um2)
 and its cells at the starting utilization of 53%. The batcher outline is
@@ -437,14 +444,20 @@ partitions' clock pins and the reorder-buffer macros are then hung on the
 built tree, each partition so that its flops, its view's insertion delay
 behind its clock pin, are clocked with the top's flops.
 
-Each buffer that hangs a partition or the clock gate on the tree is placed
-midway between the driver of its tree net and the clock pin, so that
-neither wire is longer than half the distance.
+Each buffer that hangs a partition or the clock gate on the tree stands at
+the clock pin, and a chain of BUFx12 repeaters leads to it from the driver
+of its tree net, the first beside that driver and then one every 50 um
+along an L-shaped path clear of the blocks. The tree net then carries one
+short stub. With a single buffer midway or at the pin, the batcher's and a
+bank's feeds put up to 200 um of wire on a delay buffer of the spine's west
+tap, 254.5 ps of slew at the batcher's feed and the tap's flops about 40 ps
+late (top run ``probe_engine_route_4``).
 
-On the routed database the ECO stage delays, by a buffer ahead of their
-clock pins, registers on port paths that are clocked more than 30 ps
-ahead of the mean arrival at SS, and gives a buffer of its own to any
-register clock pin over 58 ps of slew at SS.
+After global route, and again on the routed database in the ECO stage,
+registers on port paths that are clocked more than 30 ps ahead of the mean
+arrival at SS are delayed by a buffer ahead of their clock pins, any
+register clock pin over 58 ps of slew at SS gets a buffer of its own, and
+any partition data input over 320 ps of slew gets a buffer beside it.
 
 With the slow and fast corners loaded in one session, OpenSTA gives
 ``reg_clk`` a source latency taken from the slow corner for late arrivals
@@ -527,6 +540,12 @@ Change                                  Reason
                                         output setup -11.1 ps at SS to
                                         ``bucket_ready`` in top run
                                         ``probe_engine_route_3``
+``batcher_reset_n``, a register of its  Flat timing of the routed netlists (own
+own for the batcher's ``rst_n`` pin,    check, top run ``probe_engine_route_4``):
+kept apart (``keep``) and placed beside setup -83.1 ps at SS from ``core_reset_n``
+the pin; it takes the same input as     through 664 ps of the top's reset tree into
+``core_reset_n`` and changes with it    the batcher's directory; the top's global
+                                        route read -64.1 ps at ``u_batcher/rst_n``
 ======================================= ============================================
 
 The outlines are fixed at the freeze:

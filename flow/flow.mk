@@ -103,7 +103,7 @@ build/%/10_cts.odb: build/%/9_stitch.odb flow/common/cts.tcl flow/common/hold.tc
 	$(call flow_run,$*,flow/common/cts.tcl,,10_cts)
 	$(call flow_run,$*,flow/common/hold.tcl,,10_hold)
 
-build/%/11_grt.odb: build/%/10_cts.odb flow/common/grt.tcl $(FLOW_ROUTE_TCL)
+build/%/11_grt.odb: build/%/10_cts.odb flow/common/grt.tcl flow/common/clock_fixes.tcl $(FLOW_ROUTE_TCL)
 	$(call flow_run,$*,flow/common/grt.tcl,,11_grt)
 
 build/%/12_route.odb: build/%/11_grt.odb flow/common/route.tcl
@@ -111,7 +111,7 @@ build/%/12_route.odb: build/%/11_grt.odb flow/common/route.tcl
 
 # The last timing misses are repaired on the routed database. Without a
 # miss the stage writes it unchanged.
-build/%/13_eco.odb: build/%/12_route.odb flow/common/eco.tcl $(FLOW_ROUTE_TCL)
+build/%/13_eco.odb: build/%/12_route.odb flow/common/eco.tcl flow/common/clock_fixes.tcl $(FLOW_ROUTE_TCL)
 	$(call flow_run,$*,flow/common/eco.tcl,,13_eco)
 
 build/%/final.odb: build/%/13_eco.odb flow/common/finish.tcl

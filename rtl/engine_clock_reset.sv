@@ -10,6 +10,7 @@ module engine_clock_reset (
   input  logic test_mode,
   output logic reg_clk,
   output logic core_reset_n,
+  output logic batcher_reset_n,
   output logic core_port_reset_n,
   output logic register_reset_n,
   output logic register_port_reset_n
@@ -37,6 +38,14 @@ module engine_clock_reset (
   (* keep *)
   always_ff @(posedge clk) begin
     core_reset_n <= core_port_reset_n;
+  end
+
+  // The batcher's reset has a register of its own, placed beside its pin,
+  // so that the batcher's own reset tree has the cycle. It falls and rises
+  // with core_reset_n.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    batcher_reset_n <= core_port_reset_n;
   end
 
   // register reset

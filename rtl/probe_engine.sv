@@ -56,6 +56,7 @@ module probe_engine (
   // clocks and resets
   logic             reg_clk;
   logic             core_reset_n;
+  logic             batcher_reset_n;
   logic             core_port_reset_n;
   logic             register_reset_n;
   logic             register_port_reset_n;
@@ -160,6 +161,7 @@ module probe_engine (
     .test_mode             (test_mode),
     .reg_clk               (reg_clk),
     .core_reset_n          (core_reset_n),
+    .batcher_reset_n       (batcher_reset_n),
     .core_port_reset_n     (core_port_reset_n),
     .register_reset_n      (register_reset_n),
     .register_port_reset_n (register_port_reset_n)
@@ -269,7 +271,7 @@ module probe_engine (
 
   probe_batcher u_batcher (
     .clk            (clk),
-    .rst_n          (core_reset_n),
+    .rst_n          (batcher_reset_n),
     .cfg_enable     (cfg_enable),
     .cfg_table_bits (cfg_table_bits),
     .cfg_table_base (cfg_table_base),

@@ -340,15 +340,98 @@ if {[info exists clock_trunk]} {
   }
 }
 
+set block_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend block_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
 proc inside_block {x y} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+  global block_boxes
+  foreach box $block_boxes {
+    lassign $box left bottom right top
+    if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
       return 1
     }
   }
   return 0
+}
+
+# Repeater places from a tree net's driver towards a pin, every
+# repeater_spacing um along an L-shaped path (x first or y first), with
+# none inside a block. The first stands beside the driver. A path shorter
+# than the spacing needs none; "none" means that both paths cross a block.
+set repeater_spacing 50.0
+proc repeater_points {from_x from_y to_x to_y} {
+  global repeater_spacing dbu
+  set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+  set step [expr {$repeater_spacing * $dbu}]
+  if {$length <= $step} {
+    return {}
+  }
+  foreach corner [list [list $to_x $from_y] [list $from_x $to_y]] {
+    lassign $corner corner_x corner_y
+    set legs [list [list $from_x $from_y $corner_x $corner_y] [list $corner_x $corner_y $to_x $to_y]]
+    set points {}
+    set clear 1
+    for {set along 0.0} {$along < $length - 0.5 * $step} {set along [expr {$along + $step}]} {
+      set left $along
+      foreach leg $legs {
+        lassign $leg x1 y1 x2 y2
+        set leg_length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+        if {$left <= $leg_length} {
+          set fraction [expr {$leg_length > 0 ? $left / $leg_length : 0.0}]
+          set point [list [expr {round($x1 + ($x2 - $x1) * $fraction)}] \
+                          [expr {round($y1 + ($y2 - $y1) * $fraction)}]]
+          break
+        }
+        set left [expr {$left - $leg_length}]
+      }
+      if {[inside_block {*}$point]} {
+        set clear 0
+        break
+      }
+      lappend points $point
+    }
+    if {$clear} {
+      return $points
+    }
+  }
+  return none
+}
+
+# A chain of repeaters from net to the buffer's input, as a list of
+# {instance net} pairs; the buffer's input moves to the chain's end.
+proc build_repeaters {net buffer points name} {
+  global block buffer_master
+  set chain {}
+  set source $net
+  set index 0
+  foreach point $points {
+    set repeater [odb::dbInst_create $block $buffer_master "${name}_rep$index"]
+    $repeater setLocation {*}$point
+    $repeater setPlacementStatus PLACED
+    [$repeater findITerm A] connect $source
+    set output [odb::dbNet_create $block "${name}_rep${index}_net"]
+    $output setSigType CLOCK
+    [$repeater findITerm Y] connect $output
+    lappend chain [list $repeater $output]
+    set source $output
+    incr index
+  }
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect $source
+  return $chain
+}
+
+proc remove_repeaters {chain buffer} {
+  [$buffer findITerm A] disconnect
+  foreach link $chain {
+    lassign $link repeater output
+    odb::dbInst_destroy $repeater
+    odb::dbNet_destroy $output
+  }
 }
 
 if {[llength $late_clocks] > 0} {
@@ -393,43 +476,43 @@ if {[llength $late_clocks] > 0} {
     [$buffer findITerm Y] connect $late_net
     $iterm connect $late_net
 
-    # Trials in order of the estimate, each timed on placement parasitics
+    # Trials in order of the estimate, each timed on placement parasitics.
+    # The buffer stands at the pin, and a chain of repeaters leads to it from
+    # the tree net's driver, so that the tree net carries one short stub. In
+    # top run probe_engine_route_4, one buffer midway or at the pin put up to
+    # 200 um of wire on a delay buffer of the spine's west tap: 254.5 ps of
+    # slew at the batcher's feed, and the tap's flops 40 ps late.
     set candidates {}
     foreach entry $tree_nets {
       lassign $entry net driver arrival
       lassign [$driver getLocation] driver_x driver_y
+      set points [repeater_points $driver_x $driver_y $x $y]
+      if {$points eq "none"} continue
       set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
-      set estimate [expr {$arrival + 30.0 + 0.4 * $distance + $below}]
-      set middle [list [expr {($driver_x + $x) / 2}] [expr {($driver_y + $y) / 2}]]
-      if {[inside_block {*}$middle]} {
-        set middle [list $x $y]
-      }
-      lappend candidates [list [expr {abs($estimate - $target)}] $net $middle]
+      set estimate [expr {$arrival + 30.0 * ([llength $points] + 1) + 0.3 * $distance + $below}]
+      lappend candidates [list [expr {abs($estimate - $target)}] $net $points]
+    }
+    if {$candidates eq ""} {
+      error "cts: no tree net can reach [$inst getName] around the blocks"
     }
 
-    # The buffer sits midway between the tree net's driver and the pin. At
-    # the pin, its input wire reached 234 ps of slew at SS (top run
-    # probe_engine_route_3).
     set best ""
     foreach candidate [lrange [lsort -real -index 0 $candidates] 0 7] {
-      lassign $candidate order net middle
-      $buffer setLocation {*}$middle
-      set input [$buffer findITerm A]
-      $input disconnect
-      $input connect $net
+      lassign $candidate order net points
+      set chain [build_repeaters $net $buffer $points $name]
       estimate_parasitics -placement
       set error [expr {[mean_arrival $measured] - $target}]
       if {$best eq "" || abs($error) < abs([lindex $best 0])} {
-        set best [list $error $net $middle]
+        set best [list $error $net $points]
       }
+      remove_repeaters $chain $buffer
     }
-    lassign $best error net middle
-    $buffer setLocation {*}$middle
-    set input [$buffer findITerm A]
-    $input disconnect
-    $input connect $net
-    puts [format "cts: %s/%s fed from %s, %.1f ps from its target of %.1f ps" \
-      [$inst getName] [[$iterm getMTerm] getName] [$net getName] $error $target]
+    lassign $best error net points
+    build_repeaters $net $buffer $points $name
+    estimate_parasitics -placement
+    set error [expr {[mean_arrival $measured] - $target}]
+    puts [format "cts: %s/%s fed from %s through %d repeaters, %.1f ps from its target of %.1f ps" \
+      [$inst getName] [[$iterm getMTerm] getName] [$net getName] [llength $points] $error $target]
   }
 }
 

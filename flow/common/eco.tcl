@@ -95,145 +95,17 @@ proc violations {figures} {
 # Clock checks
 # ----------------------------------------------------------------------------
 
-# A level may set eco_port_skew {clock early_ps cell}: registers on port
-# paths whose clock arrives more than early_ps before the mean arrival of
-# the clock's registers, at the slow corner, get a buffer of cell ahead of
-# their clock pins. It may also set eco_clock_slew {limit_ps cell}: a
-# register clock pin whose slow-corner slew is over limit_ps gets a buffer
-# of cell placed beside it. Both figures are late arrivals and slews at
-# SS, with the SDC's derates, so they stand a few per cent above the same
-# figures without derates.
-
-# Flip-flops of a clock, as odb instances
-proc clock_registers {clock} {
-  set found {}
-  foreach pin [all_registers -edge_triggered -clock_pins] {
-    set clocks [get_property $pin clocks]
-    if {[llength $clocks] != 1 || [get_full_name [lindex $clocks 0]] ne $clock} continue
-    set inst [[sta::sta_to_db_pin $pin] getInst]
-    if {[[$inst getMaster] isBlock]} continue
-    lappend found $inst
-  }
-  return [lsort -unique $found]
-}
-
-# Registers on port paths: fed from a data input or feeding an output.
-# Clock, reset, scan and test ports are left out.
-proc port_registers {clock} {
-  set inputs [get_ports -filter "direction == input" \
-    {probe_* fetch_* bucket_* result_* axi_* reg_phase}]
-  set outputs [get_ports -filter "direction == output" \
-    {probe_* fetch_* bucket_* result_* axi_*}]
-  set names {}
-  foreach pin [get_fanout -from $inputs -endpoints_only -flat -trace_arcs timing] {
-    if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL"} continue
-    lappend names [[$iterm getInst] getName]
-  }
-  foreach pin [get_fanin -to $outputs -startpoints_only -flat -trace_arcs timing] {
-    if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL"} continue
-    lappend names [[$iterm getInst] getName]
-  }
-  set registers [clock_registers $clock]
-  set chosen {}
-  foreach inst $registers {
-    dict set chosen [$inst getName] 0
-  }
-  set found {}
-  foreach name [lsort -unique $names] {
-    if {[dict exists $chosen $name]} {
-      lappend found [[ord::get_db_block] findInst $name]
-    }
-  }
-  return $found
-}
-
-proc clock_pin_arrival {inst} {
-  return [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
-}
-
-# Port registers more than early_ps before the mean, as {inst arrival}
-proc early_port_registers {} {
-  global eco_port_skew
-  lassign $eco_port_skew clock early_ps cell
-  set total 0.0
-  set registers [clock_registers $clock]
-  foreach inst $registers {
-    set total [expr {$total + [clock_pin_arrival $inst]}]
-  }
-  set mean [expr {$total / [llength $registers]}]
-  set early {}
-  foreach inst [port_registers $clock] {
-    set arrival [clock_pin_arrival $inst]
-    if {$arrival < $mean - $early_ps} {
-      lappend early [list $inst $arrival]
-    }
-  }
-  return [list $mean $early]
-}
-
-# Register clock pins over the slew limit, as odb iterms
-proc slow_clock_pins {} {
-  global eco_clock_slew
-  lassign $eco_clock_slew limit_ps cell
-  set found {}
-  foreach pin [all_registers -edge_triggered -clock_pins] {
-    if {[get_property $pin slew_max] > $limit_ps} {
-      lappend found [sta::sta_to_db_pin $pin]
-    }
-  }
-  return $found
-}
-
-# Partition data inputs over the slew limit, as odb iterms. A partition's
-# view sets no slew limit on its pins, so repair_design leaves them alone,
-# and flat timing showed the batcher's buffers behind a 1 ns input slew
-# 505 ps slower than the view did.
-proc slow_partition_inputs {} {
-  global eco_input_slew partition_levels
-  lassign $eco_input_slew limit_ps cell
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock] || [lsearch -exact $partition_levels [[$inst getMaster] getName]] < 0} continue
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-      if {[get_property $pin slew_max] > $limit_ps} {
-        lappend found $iterm
-      }
-    }
-  }
-  return $found
-}
-
-proc check_clocks {label} {
-  global eco_port_skew eco_clock_slew eco_input_slew
-  set found {}
-  if {[info exists eco_port_skew]} {
-    lassign [early_port_registers] mean early
-    puts [format "eco: %-6s %d port registers of %s more than %s ps before the mean of %.1f ps" \
-      $label [llength $early] [lindex $eco_port_skew 0] [lindex $eco_port_skew 1] $mean]
-    if {[llength $early] > 0} { lappend found port_skew }
-  }
-  if {[info exists eco_input_slew]} {
-    set slow [slow_partition_inputs]
-    puts [format "eco: %-6s %d partition inputs over %s ps of slew" \
-      $label [llength $slow] [lindex $eco_input_slew 0]]
-    if {[llength $slow] > 0} { lappend found input_slew }
-  }
-  if {[info exists eco_clock_slew]} {
-    set slow [slow_clock_pins]
-    puts [format "eco: %-6s %d register clock pins over %s ps of slew" \
-      $label [llength $slow] [lindex $eco_clock_slew 0]]
-    if {[llength $slow] > 0} { lappend found clock_slew }
-  }
-  return $found
-}
+# The global-route stage makes the same checks and fixes ahead of detailed
+# routing; this stage repairs what routing left.
+set fix_label eco
+source flow/common/clock_fixes.tcl
 
 extract_stage 12_route
 set before [check_corners before]
 set repairs [violations $before]
 set repairs [concat $repairs [check_clocks before]]
 
+file delete -force $build/reports/13_eco_status.txt
 if {$repairs eq ""} {
   puts "eco: no violation on 12_route, database written unchanged"
   save_stage 13_eco
@@ -323,68 +195,7 @@ proc repair_step {args} {
   error "eco: more than 50 nets held from repair"
 }
 
-# Clock fixes come first, so that timing repair sees the new arrivals.
-# Early port registers get a buffer ahead of their clock pins, one for each
-# clock net, at the centroid of those pins. A slow clock pin gets a buffer
-# beside it, which drives only that pin.
-set clock_buffers 0
-proc centroid {iterms} {
-  set x 0.0
-  set y 0.0
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found px py
-    set x [expr {$x + $px}]
-    set y [expr {$y + $py}]
-  }
-  set count [llength $iterms]
-  return [list [expr {$x / $count / 1000.0}] [expr {$y / $count / 1000.0}]]
-}
-if {"port_skew" in $repairs} {
-  lassign $eco_port_skew clock early_ps cell
-  # Two rounds at most: a register still early after one buffer gets a
-  # second one.
-  for {set round 1} {$round <= 2} {incr round} {
-    lassign [early_port_registers] mean early
-    if {[llength $early] == 0} break
-    set by_net [dict create]
-    foreach pair $early {
-      set iterm [[lindex $pair 0] findITerm CLK]
-      dict lappend by_net [[$iterm getNet] getName] $iterm
-    }
-    dict for {net_name iterms} $by_net {
-      set pins {}
-      foreach iterm $iterms {
-        lappend pins [get_pins [[$iterm getInst] getName]/CLK]
-      }
-      insert_buffer -buffer_cell $cell -net [get_nets $net_name] -load_pins $pins \
-        -location [centroid $iterms] -buffer_name eco_skew_buf -net_name eco_skew_net
-      incr clock_buffers
-    }
-    puts "eco: round $round, [llength $early] early port registers on [dict size $by_net] clock nets delayed"
-  }
-}
-if {"clock_slew" in $repairs} {
-  lassign $eco_clock_slew limit_ps cell
-  foreach iterm [slow_clock_pins] {
-    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    insert_buffer -buffer_cell $cell -net [get_nets [[$iterm getNet] getName]] \
-      -load_pins [get_pins $name] -location [centroid [list $iterm]] \
-      -buffer_name eco_slew_buf -net_name eco_slew_net
-    incr clock_buffers
-    puts "eco: $name gets a clock buffer of its own"
-  }
-}
-if {"input_slew" in $repairs} {
-  lassign $eco_input_slew limit_ps cell
-  foreach iterm [slow_partition_inputs] {
-    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    insert_buffer -buffer_cell $cell -net [get_nets [[$iterm getNet] getName]] \
-      -load_pins [get_pins $name] -location [centroid [list $iterm]] \
-      -buffer_name eco_input_buf -net_name eco_input_net
-    incr clock_buffers
-    puts "eco: $name gets a buffer beside it"
-  }
-}
+set clock_buffers [repair_clocks $repairs]
 if {$clock_buffers > 0} {
   check_clocks clock
 }
@@ -527,6 +338,27 @@ proc route_patch {} {
 # twice (top run probe_engine_route_3). A database that still has markers
 # is written aside, and the stage fails.
 set marker_window [expr {[info exists eco_marker_window] ? $eco_marker_window : 3.0}]
+
+# A repair that the router cannot finish is written aside as
+# 13_eco_failed.odb. The stage then fails, unless the level's settings say
+# eco_on_markers unrepaired: the routed database then goes on unchanged as
+# 13_eco, the stage writes so in reports/13_eco_status.txt and in its log,
+# and sign-off judges the misses that the repair was meant to close.
+proc give_up {reason} {
+  global build eco_on_markers level
+  set message "eco: $reason, database written to $build/13_eco_failed.odb"
+  if {![info exists eco_on_markers] || $eco_on_markers ne "unrepaired"} {
+    error $message
+  }
+  set channel [open $build/reports/13_eco_status.txt w]
+  puts $channel "eco: REPAIR ABANDONED on $level: $reason"
+  puts $channel "eco: 13_eco is 12_route unchanged; the repaired try is 13_eco_failed.odb"
+  close $channel
+  puts "$message"
+  puts "eco: REPAIR ABANDONED, 12_route goes on unchanged as 13_eco"
+  file copy -force $build/12_route.odb $build/13_eco.odb
+  exit 0
+}
 for {set round 1} {1} {incr round} {
   route_patch
   set markers [detailed_route_num_drvs]
@@ -534,7 +366,7 @@ for {set round 1} {1} {incr round} {
   if {$markers == 0} break
   if {$round >= 4} {
     write_db $build/13_eco_failed.odb
-    error "eco: the router left $markers violations, database written to $build/13_eco_failed.odb"
+    give_up "the router left $markers violations"
   }
   set channel [open $build/reports/13_eco_drc.rpt]
   set report [read $channel]
@@ -575,7 +407,7 @@ for {set round 1} {1} {incr round} {
   }
   if {$rerouted == 0} {
     write_db $build/13_eco_failed.odb
-    error "eco: $markers violations name no signal net to route again, database written to $build/13_eco_failed.odb"
+    give_up "$markers violations name no signal net to route again"
   }
   puts "eco: wires of $rerouted nets at the markers destroyed"
 }

@@ -29,6 +29,35 @@ report_corners routed
 
 exclude_hold_corner_clocks grt
 
+# The partition hold guard of the ECO stage applies here too, so that the
+# hold buffers that it calls for are placed and routed with the rest. In
+# top run probe_engine_route_4 the ECO stage added 105 hold buffers for it
+# on the routed database, and the router left markers where they stood.
+apply_partition_hold_guard grt
+
+# ----------------------------------------------------------------------------
+# Clock fixes
+# ----------------------------------------------------------------------------
+
+# Port-register skew, register clock-pin slew and partition-input slew are
+# checked on the global routes and fixed ahead of detailed routing, with
+# the ECO stage's rules. In top run probe_engine_route_4 the ECO stage had
+# to add 246 port-register delay buffers, 21 partition-input buffers and 6
+# clock-pin buffers on the routed database.
+set fix_label grt
+source flow/common/clock_fixes.tcl
+set clock_repairs [check_clocks routed]
+if {$clock_repairs ne ""} {
+  global_route -start_incremental
+  set clock_buffers [repair_clocks $clock_repairs]
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/reports/11_grt_clocks.rpt
+  estimate_parasitics -global_routing
+  puts "grt: $clock_buffers clock and input buffers added"
+  check_clocks clocks
+  report_corners clocks
+}
+
 # Legalizing the repair buffers moves wires, so the repair runs twice, each
 # time on the guides of the round before.
 proc repair_round {round} {

@@ -37,14 +37,6 @@ proc report_placed {stage} {
 # Global placement
 # -----------------------------------------------------------------------------
 
-# The probe and fetch ports face the batcher's pins across the west margin,
-# and the batcher's budget leaves the top 30 ps for them, so their nets keep
-# no port buffer.
-foreach port [get_ports {probe_* fetch_*}] {
-  set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
-  [$bterm getNet] setDoNotTouch 1
-}
-
 # The second configuration stage belongs beside the batcher, but its wire
 # length is the same anywhere between the two stages, and the placer left it
 # in the east column (setup -57.3 ps into cfg_table_base in signoff run
@@ -122,6 +114,10 @@ estimate_parasitics -placement
 # Port buffers and electrical repair
 # -----------------------------------------------------------------------------
 
+# Every port gets a buffer, those facing the batcher's pins too. Without
+# one, 66 probe and fetch ports met the batcher or logic directly (sign-off
+# electrical check, top run probe_engine_route_4), where fetch_request had
+# 316 ps of setup and 92 ps of hold slack to spare.
 buffer_ports
 
 # The resizer leaves nets under case analysis alone, so the test pins are
@@ -134,12 +130,6 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -placement
-
-# Timing repair may then buffer or swap on these nets where it pays.
-foreach port [get_ports {probe_* fetch_*}] {
-  set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
-  [$bterm getNet] setDoNotTouch 0
-}
 
 report_placed 7_global
 save_stage 7_global

@@ -81,9 +81,13 @@ set place_density   0.60
 set top_routing     M7
 
 # Registers that drive these partition pins are placed beside them, offset
-# in database units.
-set boundary_registers {u_batcher {cfg_*}}
-set boundary_offset    3000
+# in database units. At 3 um, the detailed router left 49 of the ECO
+# stage's 172 markers in the strip between these registers and the
+# batcher's north edge, where the repair had added hold buffers (top run
+# probe_engine_route_4), so they stand 10.8 um out, which leaves that strip
+# to the pins' wires and buffers.
+set boundary_registers {u_batcher {cfg_* rst_n}}
+set boundary_offset    10800
 
 # -----------------------------------------------------------------------------
 # Clock tree
@@ -154,3 +158,9 @@ set partition_hold_guard 30
 # that the kit's cells allow at their inputs. Partition data inputs over
 # 320 ps at SS get a buffer beside the pin, and setup repair follows.
 set eco_input_slew {320 BUFx4_ASAP7_75t_L}
+
+# Should the ECO stage's reroute still leave router markers after its four
+# rounds, the routed database goes on unrepaired and sign-off judges it, so
+# that the flow reaches GDS and sign-off in one make run. In top run
+# probe_engine_route_4 the reroute left 172 markers after its first round.
+set eco_on_markers unrepaired

@@ -1,0 +1,218 @@
+# ============================================================================
+# clock_fixes.tcl : clock and partition-input checks and fixes on a routed
+# or globally routed database
+# ============================================================================
+
+# Sourced by grt.tcl, ahead of detailed routing, and by eco.tcl on the
+# routed database. The caller sets fix_label, which names the new buffers
+# and prefixes the log lines.
+if {![info exists fix_label]} {
+  set fix_label fix
+}
+
+# ----------------------------------------------------------------------------
+# Clock checks
+# ----------------------------------------------------------------------------
+
+# A level may set eco_port_skew {clock early_ps cell}: registers on port
+# paths whose clock arrives more than early_ps before the mean arrival of
+# the clock's registers, at the slow corner, get a buffer of cell ahead of
+# their clock pins. It may also set eco_clock_slew {limit_ps cell}: a
+# register clock pin whose slow-corner slew is over limit_ps gets a buffer
+# of cell placed beside it. Both figures are late arrivals and slews at
+# SS, with the SDC's derates, so they stand a few per cent above the same
+# figures without derates.
+
+# Flip-flops of a clock, as odb instances
+proc clock_registers {clock} {
+  set found {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1 || [get_full_name [lindex $clocks 0]] ne $clock} continue
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    lappend found $inst
+  }
+  return [lsort -unique $found]
+}
+
+# Registers on port paths: fed from a data input or feeding an output.
+# Clock, reset, scan and test ports are left out.
+proc port_registers {clock} {
+  set inputs [get_ports -filter "direction == input" \
+    {probe_* fetch_* bucket_* result_* axi_* reg_phase}]
+  set outputs [get_ports -filter "direction == output" \
+    {probe_* fetch_* bucket_* result_* axi_*}]
+  set names {}
+  foreach pin [get_fanout -from $inputs -endpoints_only -flat -trace_arcs timing] {
+    if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL"} continue
+    lappend names [[$iterm getInst] getName]
+  }
+  foreach pin [get_fanin -to $outputs -startpoints_only -flat -trace_arcs timing] {
+    if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL"} continue
+    lappend names [[$iterm getInst] getName]
+  }
+  set registers [clock_registers $clock]
+  set chosen {}
+  foreach inst $registers {
+    dict set chosen [$inst getName] 0
+  }
+  set found {}
+  foreach name [lsort -unique $names] {
+    if {[dict exists $chosen $name]} {
+      lappend found [[ord::get_db_block] findInst $name]
+    }
+  }
+  return $found
+}
+
+proc clock_pin_arrival {inst} {
+  return [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+}
+
+# Port registers more than early_ps before the mean, as {inst arrival}
+proc early_port_registers {} {
+  global eco_port_skew
+  lassign $eco_port_skew clock early_ps cell
+  set total 0.0
+  set registers [clock_registers $clock]
+  foreach inst $registers {
+    set total [expr {$total + [clock_pin_arrival $inst]}]
+  }
+  set mean [expr {$total / [llength $registers]}]
+  set early {}
+  foreach inst [port_registers $clock] {
+    set arrival [clock_pin_arrival $inst]
+    if {$arrival < $mean - $early_ps} {
+      lappend early [list $inst $arrival]
+    }
+  }
+  return [list $mean $early]
+}
+
+# Register clock pins over the slew limit, as odb iterms
+proc slow_clock_pins {} {
+  global eco_clock_slew
+  lassign $eco_clock_slew limit_ps cell
+  set found {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[get_property $pin slew_max] > $limit_ps} {
+      lappend found [sta::sta_to_db_pin $pin]
+    }
+  }
+  return $found
+}
+
+# Partition data inputs over the slew limit, as odb iterms. A partition's
+# view sets no slew limit on its pins, so repair_design leaves them alone,
+# and flat timing showed the batcher's buffers behind a 1 ns input slew
+# 505 ps slower than the view did.
+proc slow_partition_inputs {} {
+  global eco_input_slew partition_levels
+  lassign $eco_input_slew limit_ps cell
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] || [lsearch -exact $partition_levels [[$inst getMaster] getName]] < 0} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      if {[get_property $pin slew_max] > $limit_ps} {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+
+proc check_clocks {label} {
+  global eco_port_skew eco_clock_slew eco_input_slew
+  set found {}
+  if {[info exists eco_port_skew]} {
+    lassign [early_port_registers] mean early
+    puts [format "$::fix_label: %-6s %d port registers of %s more than %s ps before the mean of %.1f ps" \
+      $label [llength $early] [lindex $eco_port_skew 0] [lindex $eco_port_skew 1] $mean]
+    if {[llength $early] > 0} { lappend found port_skew }
+  }
+  if {[info exists eco_input_slew]} {
+    set slow [slow_partition_inputs]
+    puts [format "$::fix_label: %-6s %d partition inputs over %s ps of slew" \
+      $label [llength $slow] [lindex $eco_input_slew 0]]
+    if {[llength $slow] > 0} { lappend found input_slew }
+  }
+  if {[info exists eco_clock_slew]} {
+    set slow [slow_clock_pins]
+    puts [format "$::fix_label: %-6s %d register clock pins over %s ps of slew" \
+      $label [llength $slow] [lindex $eco_clock_slew 0]]
+    if {[llength $slow] > 0} { lappend found clock_slew }
+  }
+  return $found
+}
+
+proc centroid {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found px py
+    set x [expr {$x + $px}]
+    set y [expr {$y + $py}]
+  }
+  set count [llength $iterms]
+  return [list [expr {$x / $count / 1000.0}] [expr {$y / $count / 1000.0}]]
+}
+
+# Clock fixes come first, so that timing repair sees the new arrivals.
+# Early port registers get a buffer ahead of their clock pins, one for each
+# clock net, at the centroid of those pins. A slow clock pin gets a buffer
+# beside it, which drives only that pin.
+# Returns the number of buffers added.
+proc repair_clocks {repairs} {
+  global eco_port_skew eco_clock_slew eco_input_slew
+  set clock_buffers 0
+  if {"port_skew" in $repairs} {
+    lassign $eco_port_skew clock early_ps cell
+    # Two rounds at most: a register still early after one buffer gets a
+    # second one.
+    for {set round 1} {$round <= 2} {incr round} {
+      lassign [early_port_registers] mean early
+      if {[llength $early] == 0} break
+      set by_net [dict create]
+      foreach pair $early {
+        set iterm [[lindex $pair 0] findITerm CLK]
+        dict lappend by_net [[$iterm getNet] getName] $iterm
+      }
+      dict for {net_name iterms} $by_net {
+        set pins {}
+        foreach iterm $iterms {
+          lappend pins [get_pins [[$iterm getInst] getName]/CLK]
+        }
+        insert_buffer -buffer_cell $cell -net [get_nets $net_name] -load_pins $pins \
+          -location [centroid $iterms] -buffer_name ${::fix_label}_skew_buf -net_name ${::fix_label}_skew_net
+        incr clock_buffers
+      }
+      puts "$::fix_label: round $round, [llength $early] early port registers on [dict size $by_net] clock nets delayed"
+    }
+  }
+  if {"clock_slew" in $repairs} {
+    lassign $eco_clock_slew limit_ps cell
+    foreach iterm [slow_clock_pins] {
+      set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      insert_buffer -buffer_cell $cell -net [get_nets [[$iterm getNet] getName]] \
+        -load_pins [get_pins $name] -location [centroid [list $iterm]] \
+        -buffer_name ${::fix_label}_slew_buf -net_name ${::fix_label}_slew_net
+      incr clock_buffers
+      puts "$::fix_label: $name gets a clock buffer of its own"
+    }
+  }
+  if {"input_slew" in $repairs} {
+    lassign $eco_input_slew limit_ps cell
+    foreach iterm [slow_partition_inputs] {
+      set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      insert_buffer -buffer_cell $cell -net [get_nets [[$iterm getNet] getName]] \
+        -load_pins [get_pins $name] -location [centroid [list $iterm]] \
+        -buffer_name ${::fix_label}_input_buf -net_name ${::fix_label}_input_net
+      incr clock_buffers
+      puts "$::fix_label: $name gets a buffer beside it"
+    }
+  }
+  return $clock_buffers
+}
