@@ -160,6 +160,38 @@ proc centroid {iterms} {
   return [list [expr {$x / $count / 1000.0}] [expr {$y / $count / 1000.0}]]
 }
 
+# A buffer of cell ahead of the given load pins (odb iterms) of their net,
+# at location {x y} in um, made in the database directly. The resizer's
+# insert_buffer legalizes a buffer with a single load at once, and in a
+# session with global-route parasitics it stopped there on a floating-point
+# exception in the legalizer. The stages legalize every new buffer after.
+proc add_buffer {cell iterms location prefix} {
+  global dbu
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    error "$::fix_label: no master $cell"
+  }
+  set net [[lindex $iterms 0] getNet]
+  set index 0
+  while {[$block findInst "${prefix}_$index"] ne "NULL" || [$block findNet "${prefix}_${index}_net"] ne "NULL"} {
+    incr index
+  }
+  set buffer [odb::dbInst_create $block $master "${prefix}_$index"]
+  lassign $location x y
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block "${prefix}_${index}_net"]
+  $output setSigType [$net getSigType]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  return $buffer
+}
+
 # Clock fixes come first, so that timing repair sees the new arrivals.
 # Early port registers get a buffer ahead of their clock pins, one for each
 # clock net, at the centroid of those pins. A slow clock pin gets a buffer
@@ -181,12 +213,7 @@ proc repair_clocks {repairs} {
         dict lappend by_net [[$iterm getNet] getName] $iterm
       }
       dict for {net_name iterms} $by_net {
-        set pins {}
-        foreach iterm $iterms {
-          lappend pins [get_pins [[$iterm getInst] getName]/CLK]
-        }
-        insert_buffer -buffer_cell $cell -net [get_nets $net_name] -load_pins $pins \
-          -location [centroid $iterms] -buffer_name ${::fix_label}_skew_buf -net_name ${::fix_label}_skew_net
+        add_buffer $cell $iterms [centroid $iterms] ${::fix_label}_skew_buf
         incr clock_buffers
       }
       puts "$::fix_label: round $round, [llength $early] early port registers on [dict size $by_net] clock nets delayed"
@@ -196,9 +223,7 @@ proc repair_clocks {repairs} {
     lassign $eco_clock_slew limit_ps cell
     foreach iterm [slow_clock_pins] {
       set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-      insert_buffer -buffer_cell $cell -net [get_nets [[$iterm getNet] getName]] \
-        -load_pins [get_pins $name] -location [centroid [list $iterm]] \
-        -buffer_name ${::fix_label}_slew_buf -net_name ${::fix_label}_slew_net
+      add_buffer $cell [list $iterm] [centroid [list $iterm]] ${::fix_label}_slew_buf
       incr clock_buffers
       puts "$::fix_label: $name gets a clock buffer of its own"
     }
@@ -207,9 +232,7 @@ proc repair_clocks {repairs} {
     lassign $eco_input_slew limit_ps cell
     foreach iterm [slow_partition_inputs] {
       set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-      insert_buffer -buffer_cell $cell -net [get_nets [[$iterm getNet] getName]] \
-        -load_pins [get_pins $name] -location [centroid [list $iterm]] \
-        -buffer_name ${::fix_label}_input_buf -net_name ${::fix_label}_input_net
+      add_buffer $cell [list $iterm] [centroid [list $iterm]] ${::fix_label}_input_buf
       incr clock_buffers
       puts "$::fix_label: $name gets a buffer beside it"
     }

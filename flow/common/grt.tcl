@@ -11,6 +11,29 @@ open_clocked_stage 10_cts
 set_routing_layers -signal M2-$top_routing -clock M4-$top_routing
 
 # ----------------------------------------------------------------------------
+# Clock fixes
+# ----------------------------------------------------------------------------
+
+# Port-register skew, register clock-pin slew and partition-input slew are
+# checked on placement parasitics and fixed ahead of global routing, with
+# the ECO stage's rules. In top run probe_engine_route_4 the ECO stage had
+# to add 246 port-register delay buffers, 21 partition-input buffers and 6
+# clock-pin buffers on the routed database. Made after global routing, with
+# an incremental route around them, the repair that followed stopped on
+# EST-0104 (inconsistent parasitics state).
+set fix_label grt
+source flow/common/clock_fixes.tcl
+estimate_parasitics -placement
+set clock_repairs [check_clocks placed]
+if {$clock_repairs ne ""} {
+  set clock_buffers [repair_clocks $clock_repairs]
+  detailed_placement
+  estimate_parasitics -placement
+  puts "grt: $clock_buffers clock and input buffers added"
+  check_clocks clocks
+}
+
+# ----------------------------------------------------------------------------
 # Route
 # ----------------------------------------------------------------------------
 
@@ -34,29 +57,6 @@ exclude_hold_corner_clocks grt
 # top run probe_engine_route_4 the ECO stage added 105 hold buffers for it
 # on the routed database, and the router left markers where they stood.
 apply_partition_hold_guard grt
-
-# ----------------------------------------------------------------------------
-# Clock fixes
-# ----------------------------------------------------------------------------
-
-# Port-register skew, register clock-pin slew and partition-input slew are
-# checked on the global routes and fixed ahead of detailed routing, with
-# the ECO stage's rules. In top run probe_engine_route_4 the ECO stage had
-# to add 246 port-register delay buffers, 21 partition-input buffers and 6
-# clock-pin buffers on the routed database.
-set fix_label grt
-source flow/common/clock_fixes.tcl
-set clock_repairs [check_clocks routed]
-if {$clock_repairs ne ""} {
-  global_route -start_incremental
-  set clock_buffers [repair_clocks $clock_repairs]
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $build/reports/11_grt_clocks.rpt
-  estimate_parasitics -global_routing
-  puts "grt: $clock_buffers clock and input buffers added"
-  check_clocks clocks
-  report_corners clocks
-}
 
 # Legalizing the repair buffers moves wires, so the repair runs twice, each
 # time on the guides of the round before.
