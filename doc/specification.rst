@@ -453,8 +453,8 @@ bank's feeds put up to 200 um of wire on a delay buffer of the spine's west
 tap, 254.5 ps of slew at the batcher's feed and the tap's flops about 40 ps
 late (top run ``probe_engine_route_4``).
 
-After global route, and again on the routed database in the ECO stage,
-registers on port paths that are clocked more than 30 ps ahead of the mean
+Ahead of global route, on placement parasitics, and again on the routed
+database in the ECO stage, registers on port paths that are clocked more than 30 ps ahead of the mean
 arrival at SS are delayed by a buffer ahead of their clock pins, any
 register clock pin over 58 ps of slew at SS gets a buffer of its own, and
 any partition data input over 320 ps of slew gets a buffer beside it.
