@@ -42,17 +42,24 @@ proc report_placed {stage} {
 # in the east column (setup -57.3 ps into cfg_table_base in signoff run
 # probe_engine_route_3). Each register driving such a pin, with any inverter
 # or buffer between, is held just outside the pin during global placement.
+# A cell whose output also feeds other logic is left to the placer: the
+# cfg_flush register, held beside the batcher, also feeds the flush status
+# that the register block reads back, and that path missed setup by 58.1 ps
+# at SS before the ECO stage of top run probe_engine_route_5.
 proc boundary_driver_chain {iterm} {
   set chain {}
   set net [$iterm getNet]
   while {$net ne "NULL"} {
     set driver ""
+    set loads 0
     foreach other [$net getITerms] {
       if {[$other isOutputSignal]} {
         set driver [$other getInst]
+      } else {
+        incr loads
       }
     }
-    if {$driver eq "" || [[$driver getMaster] isBlock]} {
+    if {$driver eq "" || [[$driver getMaster] isBlock] || $loads != 1 || [llength [$net getBTerms]] > 0} {
       break
     }
     lappend chain $driver
