@@ -200,15 +200,24 @@ if {$clock_buffers > 0} {
   check_clocks clock
 }
 
-if {"limits" in $repairs} {
-  repair_step repair_design
+# The nets that repair changes are timed on Steiner estimates, which the
+# routed wires exceeded: after the ECO stage of top run probe_engine_route_5,
+# 15 pins were over the 320 ps slew limit, up to 529.5 ps at the input of a
+# buffer that the stage had put beside a bank's pin. The design repair
+# therefore keeps 20% of slew in hand, and it runs whenever a partition
+# input got a buffer, since the wire to that buffer is the long one.
+if {"limits" in $repairs || "input_slew" in $repairs} {
+  repair_step repair_design -slew_margin 20
 }
 if {"setup" in $repairs} {
   repair_step repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose {*}[setup_repair_options]
 }
 
 # The scan pins are freed for hold repair, as in the flow's earlier stages.
-if {"hold" in $repairs} {
+# Hold repair runs after any other repair, with its 5 ps margin: in top run
+# probe_engine_route_5, hold read +2.8 ps at FF before the stage, which so
+# repaired only setup and slew, and -0.7 ps after it on a scan path.
+if {$repairs ne ""} {
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_ports test_mode]
   repair_step repair_timing -hold -setup_margin 5 -hold_margin 5 -verbose
