@@ -91,12 +91,13 @@ $(SIGNOFF_OUT)/probe_engine/report.json: $(SIGNOFF_OUT)/probe_bank/report.json \
 
 signoff-runs: $(LEVELS:%=$(SIGNOFF_OUT)/%/report.json)
 
-# Own checks on the routed netlists, which the signoff runs wrote
+# Own checks on the routed netlists, which the signoff runs wrote. Each goes
+# on past a failing part (make -k), so that every part is reported.
 SIGNOFF_CHECKS := checks checks-fails vt-share sim-latency xcheck xcheck-fails
 
 signoff-checks: signoff-runs
 	@for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check CHECKS_SOURCE=routed CHECKS_SIGNOFF=$(SIGNOFF_OUT) \
+	  $(MAKE) -k --no-print-directory $$check CHECKS_SOURCE=routed CHECKS_SIGNOFF=$(SIGNOFF_OUT) \
 	    CHANNELS_TOP=build/probe_engine/final.odb VT_STAGE=final VT_LEVELS="$(LEVELS)" \
 	    > $(SIGNOFF_OUT)/check-$$check.log 2>&1; \
 	  echo "$$check: exit $$?" | tee $(SIGNOFF_OUT)/check-$$check.status; \

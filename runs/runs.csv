@@ -58,3 +58,9 @@ probe_engine_route_4,probe_engine,global_route,-64.1,-76.6,14.0,0,,3873.3
 probe_engine_route_4,probe_engine,route,39.9,0.0,,,0,3873.3
 probe_engine_route_4,probe_engine,eco,-45.6,-83.6,-39.7,,172,3873.3
 probe_engine_route_4,probe_engine,signoff,-45.6,-100.1,-9.7,,,3873.3
+probe_engine_route_5,probe_engine,placement,-74.3,-74.3,11.5,,,3237.4
+probe_engine_route_5,probe_engine,cts,10.2,0.0,11.4,,,3610.8
+probe_engine_route_5,probe_engine,global_route,-145.8,-181.9,13.5,0,,3829.4
+probe_engine_route_5,probe_engine,route,70.5,0.0,,,0,3829.4
+probe_engine_route_5,probe_engine,eco,-10.6,-10.6,-0.7,,0,3844.8
+probe_engine_route_5,probe_engine,signoff,-22.2,-22.2,-0.7,,0,3844.8

@@ -12,7 +12,7 @@ macros in all.
 
 ![Routed top level](doc/images/probe_engine_routed.png)
 
-The picture is the routed top level of run 4 (`runs/probe_engine_route_4.rst`),
+The picture is the routed top level of run 5 (`runs/probe_engine_route_5.rst`),
 drawn by `make picture` from its final database: the batcher in the west
 column, the four banks in two rows about the spine, and the reorder buffer's
 eight register files in the east column. The partitions are drawn as their
@@ -22,22 +22,29 @@ abstracts; supply wiring is hidden.
 
 The design is not signed off. RTL is frozen (specification, section 11),
 with the outlines fixed: top 493.938 x 302.940 um, bank 187.488 x 127.440
-um, batcher 49.302 x 120.150 um. One RTL change since the freeze keeps the
-west port registers apart from the distributed reset register, which
-synthesis had merged (specification, section 11).
+um, batcher 49.302 x 120.150 um. Two RTL changes since the freeze, each
+with the report that called for it, are listed there: the west port
+registers kept apart from the distributed reset register, and a reset
+register of its own for the batcher.
 
 Both partitions are signed off: `signoff run` gives SIGNOFF PASS for
 `probe_bank` and `probe_batcher` (runs/partitions_route_3.rst, flow of
-commit 3f5518e), and `make signoff` reproduced both verdicts and figures
-from a clean checkout (runs/release_1.rst). The top's latest run
-(runs/probe_engine_route_4.rst, flow of commit a1650b2) reached GDS with
-its ECO repair off, after the repair's reroute left 172 router markers.
-Its sign-off run, without the DRC deck, passes IR drop (1.80%), LVS,
-equivalence and gate-level simulation, and misses slack, electrical and
-clocks, whose rows in `signoff/pending` hold the figures. Both partitions
-were run again after the top's RTL change and gave SIGNOFF PASS with the
-same figures. The function
-figures come from CI on commit a1650b2.
+commit 3f5518e). They were run again in full after each RTL change of the
+top, the last time in run 5, with the same verdicts and figures, and a
+clean clone rebuilt both to the same verdicts (runs/release_1.rst and
+section 5 of runs/probe_engine_route_5.rst).
+
+The top's latest run (runs/probe_engine_route_5.rst, flow of commit
+cbc8f20) reached GDS with its ECO stage's repair, which rerouted with 0
+router markers. Its whole sign-off run reads SIGNOFF FAIL, 26 checks
+passed, DRC included; `clocks` failed only because its pending row had
+nothing left to cover, and the row is removed, which leaves slack and
+electrical open under their rows: setup -22.2 ps and hold -0.7 ps at one
+endpoint each, and 15 pins over the 320 ps slew limit. A clean clone
+rebuilt the top to GDS with the same stage figures, but its sign-off run
+was killed for want of memory, so no clean run has yet given the top's
+verdict. The function figures come from CI and from run 5's sign-off
+run.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
@@ -46,38 +53,48 @@ figures come from CI on commit a1650b2.
 | Lookup latency, banks 0 to 3 | at most 10, equal | 8, 8, 8, 8 | `make sim-latency`, and probe_engine_route_3 |
 | RTL line and branch coverage | 90% | 100% and 100% at every level | `make function`, and the signoff runs |
 | Mutants caught, all / control | 85% / 70% | top 93.3% / 95%, batcher 96.7% / 95%, bank 100% / 95% | `make function` |
-| Bank sign-off | SIGNOFF PASS | PASS: setup +87.2 ps SS, hold +14.7 ps FF, clock slew 39.6 ps, IR 0.74%, 80.0 mW | partitions_route_3, release_1 |
-| Batcher sign-off | SIGNOFF PASS | PASS: setup +21.0 ps SS, hold +17.9 ps FF, clock slew 18.2 ps, IR 0.69%, 25.6 mW | partitions_route_3, release_1 |
-| Top sign-off | SIGNOFF PASS | not met, ECO repair off: setup -45.6 ps SS (3 endpoints), hold -9.7 ps FF (20 endpoints), 65 pins over 320 ps slew, port skew 63.6 ps, clock-pin slew 86.3 ps TT; DRC not run | probe_engine_route_4 |
-| Top IR drop | at most 2% per rail | VDD 1.80%, VSS 1.78% | probe_engine_route_4 |
-| Top, router markers after ECO | 0 | ECO repair's reroute left 172 markers and was stopped; the database without the repair has 0 | probe_engine_route_4 |
-| Flat timing, both levels | met | without the ECO repair: setup -83.1 ps SS (distributed reset into the batcher), hold -46.9 ps FF | scripts/flat_timing.tcl, probe_engine_route_4 |
-| Clock across levels | skew 45 ps, slew 60 ps | skew 261.0 ps SS, slew 254.5 ps at a partition feed buffer's input | scripts/clock_tree.tcl, probe_engine_route_4 |
-| Port skew, register clock-pin slew | signoff's limits | pass with the ECO's clock step (run 3); 63.6 ps and 86.3 ps without it (run 4) | signoff clocks check |
-| SLVT share, bank / batcher / top | at most 28% | 10.5% / 17.9% / 0.7% | scripts/vt_share.tcl on the final databases (top of run 4) |
+| Bank sign-off | SIGNOFF PASS | PASS: setup +87.2 ps SS, hold +14.7 ps FF, clock slew 39.6 ps, IR 0.74%, 80.0 mW | partitions_route_3, again in probe_engine_route_5 |
+| Batcher sign-off | SIGNOFF PASS | PASS: setup +21.0 ps SS, hold +17.9 ps FF, clock slew 18.2 ps, IR 0.69%, 25.6 mW | partitions_route_3, again in probe_engine_route_5 |
+| Top sign-off | SIGNOFF PASS | not met: setup -22.2 ps SS (1 endpoint), hold -0.7 ps FF (1 endpoint), 15 pins over 320 ps slew; DRC, LVS, IR, clocks and the rest pass | probe_engine_route_5 |
+| Top IR drop | at most 2% per rail | VDD 1.80%, VSS 1.88% | probe_engine_route_5 |
+| Top DRC | 0 markers | 0 (258 rules) | probe_engine_route_5 |
+| Top, router markers after ECO | 0 | 0 | probe_engine_route_5 |
+| Top power at TT, workload | (reported) | 433.4 mW | probe_engine_route_5 |
+| Flat timing, both levels | met | setup -68.8 ps SS (probe_valid and fetch_ready into the batcher), hold -0.8 ps FF | scripts/flat_timing.tcl, probe_engine_route_5 |
+| Clock across levels | skew 45 ps, slew 60 ps | skew 204.2 ps SS; slew 134.9 ps at a bank's macro clock buffer | scripts/clock_tree.tcl, probe_engine_route_5 |
+| Port skew, register clock-pin slew | signoff's limits | pass at every corner | signoff clocks check, probe_engine_route_5 |
+| SLVT share, bank / batcher / top | at most 28% | 10.5% / 17.9% / 0.6% | scripts/vt_share.tcl on the final databases (top of run 5) |
 | Starting utilization, bank / batcher | 53% / 55% | 52.9% / 54.8% | scripts/channels.tcl |
-| Plain channels between partitions | at most 12 um | 10.758 to 10.842 um | scripts/channels.tcl on the top's final database of run 4 |
+| Plain channels between partitions | at most 12 um | 10.758 to 10.842 um | scripts/channels.tcl on the top's final database of run 5 |
 | Top outline | about 1.6:1 | 493.938 x 302.940 um, 1.63:1 | floorplan |
-| Scan shift, every chain | pass | pass, 12 chains, 11,128 flops, through the top's ports | tests/scan on the routed netlists of run 4 |
+| Scan shift, every chain | pass | pass, every chain of every level, through the top's ports | tests/scan on the routed netlists of run 5 |
 | Four-state reset simulation | no unknown control output | pass | `make xcheck` |
 
 ## Open items
 
-- The ECO stage on run 4 left 172 router markers (78 shorts, most on M2,
-  between new nets and the supply rails or tap clock nets) where run 3
-  left one. Half of them lie along the batcher's north edge, where the
-  configuration registers now stand 3 um from its pins and the repair
-  added hold buffers, which is the likely cause. Without the ECO repair the top misses
-  setup by 45.6 ps, hold by 9.7 ps, port skew, clock-pin slew and 65 slew
-  limits. `make signoff` therefore still stops at the top's ECO stage.
-- The distributed reset into the batcher (`u_batcher/rst_n`) read -64.1 ps
-  at global route, from a register clocked 120 ps after the mean.
-- Clock across levels: skew 261.0 ps at SS, since the region taps balance
-  only their means, and the partitions' feed buffers see up to 254.5 ps
-  at their inputs.
-- DRC was not run on run 4.
-- `make handoff` has not been run end to end; the top's abstract and SS
-  Liberty view were written by its rules from run 3's database.
+- Top slack: setup -22.2 ps at SS from `fetch_ready` into
+  `u_counters.event_captured[3]`, hold -0.7 ps at FF on one scan path.
+  The ECO stage read hold +2.8 ps before its repair and so did not repair
+  hold; it now follows any repair with hold repair (commit 3f34249, not
+  yet run to sign-off).
+- Top electrical: 15 pins over 320 ps, at the ECO stage's buffers beside
+  bank 2's `fill_data` pins, whose long nets its design repair timed on
+  Steiner estimates.
+- Flat timing: the `probe_valid` and `fetch_ready` ports into the batcher
+  miss setup by up to 68.8 ps flat, where the batcher's view passes them.
+- Clock across levels: the partitions' flops are clocked 78 to 93 ps after
+  the top's mean at SS, and macro clock buffers inside the banks see up to
+  134.9 ps of slew.
+- A trial after run 5 with the flow of commit 3f34249 (placement keeps
+  `cfg_flush` free, ECO slew margin and hold repair) read setup -6.7 ps at
+  global route and +7.8 ps after its ECO stage, with 52 slew pins: section
+  6 of the run-5 record.
+- No clean clone has yet given the top's verdict: the release run was
+  killed for want of memory in the top's sign-off.
+- `make handoff` ran in the working build on run 5's databases (GDS,
+  LEF, Liberty and SPEF of each corner, netlist and SDC of every level,
+  the top's abstract and Liberty written by their make rules), not yet in
+  a clean clone.
 - The surviving mutants and why no port shows them are in the test plan
   (`doc/testbench.rst`, section 7).
 
