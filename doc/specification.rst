@@ -386,7 +386,10 @@ so that the long wire between them has a whole cycle. The batcher's reset
 register (``batcher_reset_n``) is placed beside its ``rst_n`` pin, so that
 the batcher's own reset tree has the cycle. Both stand 10.8 um outside the
 batcher's north edge, which leaves the strip along the edge to the pins'
-wires and hold buffers.
+wires and hold buffers. Only cells whose output feeds the pin alone are
+held there: ``cfg_flush`` also feeds the flush status that the register
+block reads back, and held beside the batcher it missed setup by 58.1 ps
+at SS on that path (top run ``probe_engine_route_5``).
 
 Every port of the top has a port buffer, those facing the batcher's pins
 included.

@@ -185,23 +185,10 @@ files newer than the build; the run was stopped there. ``make signoff``
 therefore reproduced this run to GDS from a clean checkout, but no clean
 run has yet given the top's verdict.
 
-6 Trial after this run
-======================
+6 Next run
+==========
 
-A placement trial from this run's scan database, with the flow of commit
-3f34249 (placement holds beside the batcher only the cells whose output
-feeds nothing else; the ECO stage's design repair keeps 20% of slew in
-hand and its hold repair follows any repair):
-
-========================== ==================================================
-Stage                      Figures (flow's own)
-========================== ==================================================
-After global route         SS setup -6.7 ps (TNS -38.1 ps), hold SS +37.1
-                           ps, FF +16.9 ps, 29,520 cells
-ECO stage                  before: SS setup -17.9 ps, 78 slew pins; after:
-                           SS setup +7.8 ps, SS hold +18.2 ps, FF hold
-                           +2.2 ps with the guards, 52 slew pins; 0 router
-                           markers after round 1
-========================== ==================================================
-
-Its sign-off figures are in section 7 where the trial reached them.
+Run 6 (``runs/probe_engine_route_6.rst``) starts from this run's scan
+database with the changes that these figures called for: placement keeps
+``cfg_flush`` free, and the ECO stage keeps 20% of slew in hand and
+repairs hold after any repair.
