@@ -192,67 +192,6 @@ proc add_buffer {cell iterms location prefix} {
   return $buffer
 }
 
-# Repeater places on the net of a slow partition input, from the pin back
-# towards the net's driver, every eco_input_spacing um (60 by default)
-# along an L-shaped path, leaving out places inside a block. A buffer
-# beside the pin alone left the long wire ahead of it: after the ECO stage
-# of top run probe_engine_route_5, a BUFx16f 177 um away gave the buffer
-# beside a bank's pin 529.5 ps of slew at SS.
-proc input_repeater_points {iterm} {
-  global eco_input_spacing
-  set spacing [expr {[info exists eco_input_spacing] ? $eco_input_spacing : 60.0}]
-  lassign [$iterm getAvgXY] found to_x to_y
-  set driver ""
-  foreach other [[$iterm getNet] getITerms] {
-    if {[$other isOutputSignal]} {
-      set driver $other
-    }
-  }
-  if {$driver eq ""} {
-    return {}
-  }
-  lassign [$driver getAvgXY] found from_x from_y
-  set boxes {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  # From the pin: first along y, then along x, so that the repeaters near
-  # the pin stand in the channel or spine that the pin faces.
-  set corner_x $to_x
-  set corner_y $from_y
-  set legs [list [list $to_x $to_y $corner_x $corner_y] [list $corner_x $corner_y $from_x $from_y]]
-  set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
-  set step [expr {$spacing * 1000.0}]
-  set points {}
-  for {set along $step} {$along < $length - 0.5 * $step} {set along [expr {$along + $step}]} {
-    set left $along
-    foreach leg $legs {
-      lassign $leg x1 y1 x2 y2
-      set leg_length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
-      if {$left <= $leg_length} {
-        set fraction [expr {$leg_length > 0 ? $left / $leg_length : 0.0}]
-        set x [expr {$x1 + ($x2 - $x1) * $fraction}]
-        set y [expr {$y1 + ($y2 - $y1) * $fraction}]
-        break
-      }
-      set left [expr {$left - $leg_length}]
-    }
-    set clear 1
-    foreach box $boxes {
-      lassign $box left_x bottom right top
-      if {$x >= $left_x && $x <= $right && $y >= $bottom && $y <= $top} {
-        set clear 0
-      }
-    }
-    if {$clear} {
-      lappend points [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-    }
-  }
-  return $points
-}
-
 # Clock fixes come first, so that timing repair sees the new arrivals.
 # Early port registers get a buffer ahead of their clock pins, one for each
 # clock net, at the centroid of those pins. A slow clock pin gets a buffer
@@ -293,14 +232,9 @@ proc repair_clocks {repairs} {
     lassign $eco_input_slew limit_ps cell
     foreach iterm [slow_partition_inputs] {
       set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-      set points [input_repeater_points $iterm]
-      set buffer [add_buffer $cell [list $iterm] [centroid [list $iterm]] ${::fix_label}_input_buf]
+      add_buffer $cell [list $iterm] [centroid [list $iterm]] ${::fix_label}_input_buf
       incr clock_buffers
-      foreach point $points {
-        set buffer [add_buffer $cell [list [$buffer findITerm A]] $point ${::fix_label}_input_buf]
-        incr clock_buffers
-      }
-      puts "$::fix_label: $name gets a buffer beside it and [llength $points] repeaters on its net"
+      puts "$::fix_label: $name gets a buffer beside it"
     }
   }
   return $clock_buffers
