@@ -457,10 +457,13 @@ tap, 254.5 ps of slew at the batcher's feed and the tap's flops about 40 ps
 late (top run ``probe_engine_route_4``).
 
 Ahead of global route, on placement parasitics, and again on the routed
-database in the ECO stage, registers on port paths that are clocked more than 30 ps ahead of the mean
-arrival at SS are delayed by a buffer ahead of their clock pins, any
-register clock pin over 58 ps of slew at SS gets a buffer of its own, and
-any partition data input over 320 ps of slew gets a buffer beside it.
+database in the ECO stage, registers on port paths that are clocked more
+than 30 ps ahead of the mean arrival at SS are delayed by a buffer ahead
+of their clock pins, any register clock pin over 58 ps of slew at SS gets
+a buffer of its own, and any partition data input over 320 ps of slew gets
+a buffer beside it. The ECO stage then repairs slew with 20% in hand,
+since it times the nets that it changes on Steiner estimates, and repairs
+hold, 5 ps above the SDC, after any other repair.
 
 With the slow and fast corners loaded in one session, OpenSTA gives
 ``reg_clk`` a source latency taken from the slow corner for late arrivals
