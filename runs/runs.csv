@@ -64,3 +64,9 @@ probe_engine_route_5,probe_engine,global_route,-145.8,-181.9,13.5,0,,3829.4
 probe_engine_route_5,probe_engine,route,70.5,0.0,,,0,3829.4
 probe_engine_route_5,probe_engine,eco,-10.6,-10.6,-0.7,,0,3844.8
 probe_engine_route_5,probe_engine,signoff,-22.2,-22.2,-0.7,,0,3844.8
+probe_engine_route_6,probe_engine,placement,0.6,0.0,11.6,,,3256.5
+probe_engine_route_6,probe_engine,cts,7.7,0.0,12.4,,,3668.3
+probe_engine_route_6,probe_engine,global_route,-6.7,-38.1,16.9,0,,3919.6
+probe_engine_route_6,probe_engine,route,53.6,0.0,,,0,3919.6
+probe_engine_route_6,probe_engine,eco,7.8,0.0,2.2,,0,3961.5
+probe_engine_route_6,probe_engine,signoff,2.2,0.0,2.2,,0,3961.5

@@ -12,7 +12,7 @@ macros in all.
 
 ![Routed top level](doc/images/probe_engine_routed.png)
 
-The picture is the routed top level of run 5 (`runs/probe_engine_route_5.rst`),
+The picture is the routed top level of run 6 (`runs/probe_engine_route_6.rst`),
 drawn by `make picture` from its final database: the batcher in the west
 column, the four banks in two rows about the spine, and the reorder buffer's
 eight register files in the east column. The partitions are drawn as their
@@ -34,17 +34,17 @@ top, the last time in run 5, with the same verdicts and figures, and a
 clean clone rebuilt both to the same verdicts (runs/release_1.rst and
 section 5 of runs/probe_engine_route_5.rst).
 
-The top's latest run (runs/probe_engine_route_5.rst, flow of commit
-cbc8f20) reached GDS with its ECO stage's repair, which rerouted with 0
-router markers. Its whole sign-off run reads SIGNOFF FAIL, 26 checks
-passed, DRC included; `clocks` failed only because its pending row had
-nothing left to cover, and the row is removed, which leaves slack and
-electrical open under their rows: setup -22.2 ps and hold -0.7 ps at one
-endpoint each, and 15 pins over the 320 ps slew limit. A clean clone
-rebuilt the top to GDS with the same stage figures, but its sign-off run
-was killed for want of memory, so no clean run has yet given the top's
-verdict. The function figures come from CI and from run 5's sign-off
-run.
+The top's latest run (runs/probe_engine_route_6.rst, flow of commit
+3f34249, from run 5's scan database) reached GDS with its ECO stage's
+repair, which rerouted with 0 router markers. Its whole sign-off run reads
+SIGNOFF OPEN: 28 checks pass, slack, clocks, DRC, LVS and IR drop
+included, and electrical is open under its pending row, with 22 pins over
+the 320 ps slew limit at SS. Run 5 (runs/probe_engine_route_5.rst, flow of
+commit cbc8f20) was rebuilt from synthesis after the second RTL change,
+and a clean clone rebuilt it to GDS with the same stage figures, but that
+clone's sign-off run was killed for want of memory, so no clean run has
+yet given the top's verdict. The function figures come from CI and from
+run 6's sign-off run.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
@@ -55,46 +55,38 @@ run.
 | Mutants caught, all / control | 85% / 70% | top 93.3% / 95%, batcher 96.7% / 95%, bank 100% / 95% | `make function` |
 | Bank sign-off | SIGNOFF PASS | PASS: setup +87.2 ps SS, hold +14.7 ps FF, clock slew 39.6 ps, IR 0.74%, 80.0 mW | partitions_route_3, again in probe_engine_route_5 |
 | Batcher sign-off | SIGNOFF PASS | PASS: setup +21.0 ps SS, hold +17.9 ps FF, clock slew 18.2 ps, IR 0.69%, 25.6 mW | partitions_route_3, again in probe_engine_route_5 |
-| Top sign-off | SIGNOFF PASS | not met: setup -22.2 ps SS (1 endpoint), hold -0.7 ps FF (1 endpoint), 15 pins over 320 ps slew; DRC, LVS, IR, clocks and the rest pass | probe_engine_route_5 |
-| Top IR drop | at most 2% per rail | VDD 1.80%, VSS 1.88% | probe_engine_route_5 |
-| Top DRC | 0 markers | 0 (258 rules) | probe_engine_route_5 |
-| Top, router markers after ECO | 0 | 0 | probe_engine_route_5 |
-| Top power at TT, workload | (reported) | 433.4 mW | probe_engine_route_5 |
-| Flat timing, both levels | met | setup -68.8 ps SS (probe_valid and fetch_ready into the batcher), hold -0.8 ps FF | scripts/flat_timing.tcl, probe_engine_route_5 |
-| Clock across levels | skew 45 ps, slew 60 ps | skew 204.2 ps SS; slew 134.9 ps at a bank's macro clock buffer | scripts/clock_tree.tcl, probe_engine_route_5 |
-| Port skew, register clock-pin slew | signoff's limits | pass at every corner | signoff clocks check, probe_engine_route_5 |
-| SLVT share, bank / batcher / top | at most 28% | 10.5% / 17.9% / 0.6% | scripts/vt_share.tcl on the final databases (top of run 5) |
+| Top sign-off | SIGNOFF PASS | not met, SIGNOFF OPEN: 22 pins over 320 ps slew at SS; slack (setup +2.2 ps SS, hold +2.2 ps FF), clocks, DRC, LVS, IR and the rest pass | probe_engine_route_6 |
+| Top IR drop | at most 2% per rail | VDD 1.80%, VSS 1.78% | probe_engine_route_6 |
+| Top DRC | 0 markers | 0 (258 rules) | probe_engine_route_5 and probe_engine_route_6 |
+| Top, router markers after ECO | 0 | 0 | probe_engine_route_6 |
+| Top power at TT, workload | (reported) | 434.0 mW | probe_engine_route_6 |
+| Flat timing, both levels | met | setup -80.7 ps SS (fetch_ready into the batcher); hold met in both modes | scripts/flat_timing.tcl, probe_engine_route_6 |
+| Clock across levels | skew 45 ps, slew 60 ps | skew 200.4 ps SS; slew 142.3 ps at a leaf buffer's input | scripts/clock_tree.tcl, probe_engine_route_6 |
+| Port skew, register clock-pin slew | signoff's limits | pass at every corner: 34.4 ps SS, 43.0 ps TT | signoff clocks check, probe_engine_route_6 |
+| SLVT share, bank / batcher / top | at most 28% | 10.5% / 17.9% / 1.1% | scripts/vt_share.tcl on the final databases (top of run 6) |
 | Starting utilization, bank / batcher | 53% / 55% | 52.9% / 54.8% | scripts/channels.tcl |
-| Plain channels between partitions | at most 12 um | 10.758 to 10.842 um | scripts/channels.tcl on the top's final database of run 5 |
+| Plain channels between partitions | at most 12 um | 10.758 to 10.842 um | scripts/channels.tcl on the top's final database of run 6 |
 | Top outline | about 1.6:1 | 493.938 x 302.940 um, 1.63:1 | floorplan |
-| Scan shift, every chain | pass | pass, every chain of every level, through the top's ports | tests/scan on the routed netlists of run 5 |
+| Scan shift, every chain | pass | pass, every chain of every level, through the top's ports | tests/scan on the routed netlists of run 6 |
 | Four-state reset simulation | no unknown control output | pass | `make xcheck` |
 
 ## Open items
 
-- Top slack: setup -22.2 ps at SS from `fetch_ready` into
-  `u_counters.event_captured[3]`, hold -0.7 ps at FF on one scan path.
-  The ECO stage read hold +2.8 ps before its repair and so did not repair
-  hold; it now follows any repair with hold repair (commit 3f34249, not
-  yet run to sign-off).
-- Top electrical: 15 pins over 320 ps, at the ECO stage's buffers beside
-  bank 2's `fill_data` pins, whose long nets its design repair timed on
-  Steiner estimates.
-- Flat timing: the `probe_valid` and `fetch_ready` ports into the batcher
-  miss setup by up to 68.8 ps flat, where the batcher's view passes them.
-- Clock across levels: the partitions' flops are clocked 78 to 93 ps after
-  the top's mean at SS, and macro clock buffers inside the banks see up to
-  134.9 ps of slew.
-- A trial after run 5 with the flow of commit 3f34249 (placement keeps
-  `cfg_flush` free, ECO slew margin and hold repair) read setup -6.7 ps at
-  global route and +7.8 ps after its ECO stage, with 52 slew pins: section
-  6 of the run-5 record.
-- No clean clone has yet given the top's verdict: the release run was
-  killed for want of memory in the top's sign-off.
-- `make handoff` ran in the working build on run 5's databases (GDS,
-  LEF, Liberty and SPEF of each corner, netlist and SDC of every level,
-  the top's abstract and Liberty written by their make rules), not yet in
-  a clean clone.
+- Top electrical: 22 pins over 320 ps at SS, at the ECO stage's buffers
+  beside partition pins, whose long nets its design repair timed on
+  Steiner estimates. Repeaters every 60 um on those nets brought the count
+  to 1 on run 5's database but cost 103.5 ps of setup, and were withdrawn.
+- Flat timing: `fetch_ready` into the batcher's fetch queue misses setup
+  by 80.7 ps flat, where the batcher's view passes it.
+- Clock across levels: skew 200.4 ps at SS, with the partitions' flops
+  clocked after the top's mean, and 142.3 ps of slew at a leaf buffer's
+  input.
+- No clean clone has yet given the top's verdict: the release run of run
+  5's flow was killed for want of memory in the top's sign-off, and run 6
+  ran its stages by hand from run 5's scan database.
+- `make handoff` ran in the working build on run 6's databases (GDS,
+  LEF, Liberty and SPEF of each corner, netlist and SDC of every level),
+  not yet in a clean clone.
 - The surviving mutants and why no port shows them are in the test plan
   (`doc/testbench.rst`, section 7).
 
