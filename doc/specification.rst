@@ -444,8 +444,9 @@ builder makes the tree under each tap. Delay buffers ahead of the taps that
 the trunk reaches first bring every region's mean clock arrival to within
 10 ps of the slowest region at SS. The register clock gate, the five
 partitions' clock pins and the reorder-buffer macros are then hung on the
-built tree, each partition so that its flops, its view's insertion delay
-behind its clock pin, are clocked with the top's flops.
+built tree, each partition so that its flops, which lie on average the mean
+insertion delay that its views give behind its clock pin, are clocked on
+average with the top's flops.
 
 Each buffer that hangs a partition or the clock gate on the tree stands at
 the clock pin, and a chain of BUFx12 repeaters leads to it from the driver
@@ -464,6 +465,26 @@ a buffer of its own, and any partition data input over 320 ps of slew gets
 a buffer beside it. The ECO stage then repairs slew with 20% in hand,
 since it times the nets that it changes on Steiner estimates, and repairs
 hold, 5 ps above the SDC, after any other repair.
+
+The top's design repair, at placement, after the tree, at global route and
+in the ECO stage, also puts repeaters on nets longer than 120 um, keeps
+20% of the slew limit in hand and holds every net to 32 loads. These
+limits are the flow's own; the SDC sets none of them.
+
+Each partition's views are written from its routed database, one corner
+a session: the abstract, and a Liberty model from an SDC without driving
+cells or derates. The parasitics are extracted with OpenRCX, with the
+kit's resistance for each cut, which its technology LEF leaves out, and
+the SPEF is read back before the model is written. Beside each model a
+file gives the mean, first and last clock arrival of the partition's
+flops behind its clock pin at that corner. At SS the batcher's flops lie
+83.5 to 160.0 ps behind its pin (152.2 ps on average) and a bank's 113.0
+to 205.4 ps (181.4 ps). Up to top run ``probe_engine_route_6`` the
+extraction was not read back, so the models carried no wire parasitics:
+the batcher's model gave 113.9 ps of clock insertion, the partitions'
+flops were clocked 57 to 80 ps after the top's, and the flat timing of
+``fetch_ready`` into the batcher read -80.7 ps at SS where the top's
+sign-off with the models read +19.5 ps.
 
 With the slow and fast corners loaded in one session, OpenSTA gives
 ``reg_clk`` a source latency taken from the slow corner for late arrivals

@@ -222,16 +222,18 @@ foreach iterm $macro_clocks {
 
 # Each held-back pin gets a BUFx12 of its own beside it, fed from the tree
 # net whose trial brings its flops nearest the top's flops at SS. A
-# partition's flops lie its insertion delay (the view's slow
-# max_clock_tree_path) behind its clock pin. The gate's flops are measured
-# on its own tree, which the builder made for reg_clk.
+# partition's flops lie, on average, the mean insertion delay that its
+# views give at SS behind its clock pin. Up to top run
+# probe_engine_route_6 the view's max_clock_tree_path stood in, and the
+# partitions' flops came 57 to 80 ps after the top's at SS. The gate's flops
+# are measured on its own tree, which the builder made for reg_clk.
 proc insertion_delay {partition} {
-  set channel [open build/$partition/views/${partition}_SS.lib]
+  set file build/$partition/views/${partition}_SS.clock
+  set channel [open $file]
   set text [read $channel]
   close $channel
-  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} \
-         $text -> delay]} {
-    error "cts: no max_clock_tree_path in the view of $partition"
+  if {![regexp -line {^mean ([0-9.]+)$} $text -> delay]} {
+    error "cts: no mean insertion delay in $file"
   }
   return $delay
 }
@@ -523,6 +525,7 @@ if {[llength $late_clocks] > 0} {
 # The port budgets are read again against the built tree.
 set ::clock_tree_built 1
 read_sdc flow/$level/func.sdc
+set_flow_fanout_limit
 estimate_parasitics -placement
 
 set_placement_padding -global -left 0 -right 0
@@ -538,7 +541,7 @@ report_stage cts_built
 # Repair
 # ----------------------------------------------------------------------------
 
-repair_design
+repair_design {*}[design_repair_options]
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 
 # The scan pins are freed for hold repair, so the shift paths from QN to SI

@@ -50,6 +50,7 @@ proc extract_stage {name} {
   file delete -force $spef
   set commands [join [list \
     "read_db $build/$name.odb" \
+    {*}[cut_resistance_commands] \
     "define_process_corner -ext_model_index 0 X" \
     "extract_parasitics -ext_model_file $kit/rcx_patterns.rules" \
     "write_spef $spef"] "\n"]
@@ -207,7 +208,7 @@ if {$clock_buffers > 0} {
 # therefore keeps 20% of slew in hand, and it runs whenever a partition
 # input got a buffer, since the wire to that buffer is the long one.
 if {"limits" in $repairs || "input_slew" in $repairs} {
-  repair_step repair_design -slew_margin 20
+  repair_step repair_design -slew_margin 20 {*}[design_repair_options 0]
 }
 if {"setup" in $repairs} {
   repair_step repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose {*}[setup_repair_options]

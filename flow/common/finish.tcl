@@ -42,6 +42,7 @@ puts "finish: $build/final.odb, final.def and final.v written"
 # corner's hold a few ps off.
 file mkdir $build/reports
 set rules $kit/rcx_patterns.rules
+set_cut_resistances
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rules
 write_spef $build/reports/final.spef

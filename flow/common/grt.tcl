@@ -62,7 +62,7 @@ apply_partition_hold_guard grt
 # time on the guides of the round before.
 proc repair_round {round} {
   global build
-  repair_design
+  repair_design {*}[design_repair_options]
   repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose {*}[setup_repair_options]
 
   # The scan pins are freed for hold repair, as after the tree. The margin

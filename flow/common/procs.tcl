@@ -75,6 +75,65 @@ proc read_physical {} {
 }
 
 # ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+
+# The kit's technology LEF gives the cut layers no resistance, so OpenRCX
+# leaves the vias out of every net. Each cut gets the kit's value from its
+# setRC.tcl, in ohms (V9, which that file leaves out, takes V8's). Without
+# them the batcher's slow view read a clock insertion delay of 113.9 ps,
+# and the top's tree clocked the partitions' flops 57 to 80 ps after its
+# own at SS (clock tree check, top run probe_engine_route_6).
+set cut_resistances {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+
+proc set_cut_resistances {} {
+  global cut_resistances
+  set tech [ord::get_db_tech]
+  foreach {layer ohms} $cut_resistances {
+    set cut [$tech findLayer $layer]
+    if {$cut eq "NULL"} {
+      error "no cut layer $layer in the technology"
+    }
+    $cut setResistance $ohms
+  }
+}
+
+# The same settings as commands, for an extraction in a session of its own
+proc cut_resistance_commands {} {
+  global cut_resistances
+  set commands {}
+  foreach {layer ohms} $cut_resistances {
+    lappend commands "\[\[ord::get_db_tech\] findLayer $layer\] setResistance $ohms"
+  }
+  return $commands
+}
+
+# ----------------------------------------------------------------------------
+# Design repair limits
+# ----------------------------------------------------------------------------
+
+# A level's settings may give the design repair a wire length (um), a slew
+# margin (%) and a fanout limit of the flow's own; the SDC sets none of them.
+# Without them, long nets that the estimates passed broke the slew limit
+# once extracted, in top run probe_engine_route_6.
+proc design_repair_options {{with_margin 1}} {
+  set options {}
+  if {[info exists ::repair_wire_length]} {
+    lappend options -max_wire_length $::repair_wire_length
+  }
+  if {$with_margin && [info exists ::repair_slew_margin]} {
+    lappend options -slew_margin $::repair_slew_margin
+  }
+  return $options
+}
+
+proc set_flow_fanout_limit {} {
+  if {[info exists ::repair_max_fanout]} {
+    set_max_fanout $::repair_max_fanout [current_design]
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
 
@@ -86,6 +145,7 @@ proc open_stage {name} {
   read_sdc flow/$level/func.sdc
   source $kit/setRC.tcl
   set_dont_use $dont_use_cells
+  set_flow_fanout_limit
 }
 
 # Database after the clock tree, timed at the slow and fast corners with
@@ -99,6 +159,7 @@ proc open_clocked_stage {name} {
   source $kit/setRC.tcl
   set_wire_rc -clock -layer M5
   set_dont_use $dont_use_cells
+  set_flow_fanout_limit
 }
 
 # New buffers and flops join the supplies by the rules stored with the grid.

@@ -11,6 +11,7 @@ read_corner SS
 read_sdc flow/$level/func.sdc
 source $kit/setRC.tcl
 set_dont_use $dont_use_cells
+set_flow_fanout_limit
 set_routing_layers -signal M2-$top_routing
 
 file mkdir $build/reports
@@ -133,7 +134,7 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
-repair_design
+repair_design {*}[design_repair_options]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -placement
@@ -152,7 +153,7 @@ report_placed 7_legalized
 repair_timing -setup -repair_tns 100
 
 estimate_parasitics -placement
-repair_design
+repair_design {*}[design_repair_options]
 detailed_placement
 optimize_mirroring
 estimate_parasitics -placement

@@ -78,6 +78,15 @@ set partition_pdn_halo 1.08
 # -----------------------------------------------------------------------------
 
 set place_density   0.60
+
+# The flow's own design repair limits. In top run probe_engine_route_6,
+# nets of 120 to 180 um that the estimates passed read up to 405.8 ps of
+# slew once extracted (limit 320 ps), and a BUFx24 driving 122 loads read
+# 347.9 ps at FF. Long nets get repeaters, repair keeps 20% of slew in
+# hand, and no net drives more than 32 loads.
+set repair_wire_length 120
+set repair_slew_margin 20
+set repair_max_fanout  32
 set top_routing     M7
 
 # Registers that drive these partition pins are placed beside them, offset
