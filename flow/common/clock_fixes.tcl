@@ -221,8 +221,23 @@ proc repair_clocks {repairs} {
   }
   if {"clock_slew" in $repairs} {
     lassign $eco_clock_slew limit_ps cell
+    # A port register keeps its place on the tree: its buffer would clock
+    # it about 50 ps late, past the port skew limit (sign-off read 53.2 ps
+    # at u_reorder_buffer.u_retire.result_row_id[5] in top run
+    # probe_engine_route_7, against 45.5 ps), while this guard of the slew
+    # at SS stands below sign-off's limit on the clock pins.
+    set ports {}
+    if {[info exists eco_port_skew]} {
+      foreach inst [port_registers [lindex $eco_port_skew 0]] {
+        dict set ports [$inst getName] 1
+      }
+    }
     foreach iterm [slow_clock_pins] {
       set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      if {[dict exists $ports [[$iterm getInst] getName]]} {
+        puts "$::fix_label: $name left on its leaf, a port register"
+        continue
+      }
       add_buffer $cell [list $iterm] [centroid [list $iterm]] ${::fix_label}_slew_buf
       incr clock_buffers
       puts "$::fix_label: $name gets a clock buffer of its own"

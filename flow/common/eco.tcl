@@ -8,7 +8,17 @@ if {[info exists ::env(BUILD)]} {
   set build $::env(BUILD)
 }
 
-open_clocked_stage 12_route
+# The stage repairs the routed database and, in a second pass of the same
+# script, its own result (ECO_SOURCE=13_eco): the repair times the nets
+# that it changes on estimates, so only a new extraction shows what is
+# left. In top run probe_engine_route_7 the first pass read +6.8 ps at SS
+# after its setup repair and -25.5 ps once rerouted and extracted.
+set source_stage 12_route
+if {[info exists ::env(ECO_SOURCE)]} {
+  set source_stage $::env(ECO_SOURCE)
+}
+open_clocked_stage $source_stage
+puts "eco: repairing $source_stage"
 set_routing_layers -signal M2-$top_routing -clock M4-$top_routing
 file mkdir $build/reports
 
@@ -101,14 +111,14 @@ proc violations {figures} {
 set fix_label eco
 source flow/common/clock_fixes.tcl
 
-extract_stage 12_route
+extract_stage $source_stage
 set before [check_corners before]
 set repairs [violations $before]
 set repairs [concat $repairs [check_clocks before]]
 
 file delete -force $build/reports/13_eco_status.txt
 if {$repairs eq ""} {
-  puts "eco: no violation on 12_route, database written unchanged"
+  puts "eco: no violation on $source_stage, database written unchanged"
   save_stage 13_eco
   exit
 }
@@ -169,6 +179,12 @@ foreach net [$block getNets] {
 # made after it, once the changed nets are known.
 est::set_parasitics_src placement
 
+# Setup is repaired this far above the SDC, 5 ps unless the level's
+# settings give eco_setup_margin.
+if {![info exists eco_setup_margin]} {
+  set eco_setup_margin 5
+}
+
 # Should the resizer still stop on a net that it cannot rebuild
 # (RSZ-0074), that net is held with dont_touch for the rest of the repair
 # and the command runs again. The holds are released before the database
@@ -211,7 +227,7 @@ if {"limits" in $repairs || "input_slew" in $repairs} {
   repair_step repair_design -slew_margin 20 {*}[design_repair_options 0]
 }
 if {"setup" in $repairs} {
-  repair_step repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose {*}[setup_repair_options]
+  repair_step repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose {*}[setup_repair_options]
 }
 
 # The scan pins are freed for hold repair, as in the flow's earlier stages.
@@ -355,18 +371,20 @@ set marker_window [expr {[info exists eco_marker_window] ? $eco_marker_window : 
 # 13_eco, the stage writes so in reports/13_eco_status.txt and in its log,
 # and sign-off judges the misses that the repair was meant to close.
 proc give_up {reason} {
-  global build eco_on_markers level
+  global build eco_on_markers level source_stage
   set message "eco: $reason, database written to $build/13_eco_failed.odb"
   if {![info exists eco_on_markers] || $eco_on_markers ne "unrepaired"} {
     error $message
   }
   set channel [open $build/reports/13_eco_status.txt w]
   puts $channel "eco: REPAIR ABANDONED on $level: $reason"
-  puts $channel "eco: 13_eco is 12_route unchanged; the repaired try is 13_eco_failed.odb"
+  puts $channel "eco: 13_eco is $source_stage unchanged; the repaired try is 13_eco_failed.odb"
   close $channel
   puts "$message"
-  puts "eco: REPAIR ABANDONED, 12_route goes on unchanged as 13_eco"
-  file copy -force $build/12_route.odb $build/13_eco.odb
+  puts "eco: REPAIR ABANDONED, $source_stage goes on unchanged as 13_eco"
+  if {$source_stage ne "13_eco"} {
+    file copy -force $build/$source_stage.odb $build/13_eco.odb
+  }
   exit 0
 }
 for {set round 1} {1} {incr round} {
