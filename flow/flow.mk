@@ -113,7 +113,6 @@ build/%/12_route.odb: build/%/11_grt.odb flow/common/route.tcl
 # miss the stage writes it unchanged.
 build/%/13_eco.odb: build/%/12_route.odb flow/common/eco.tcl flow/common/clock_fixes.tcl $(FLOW_ROUTE_TCL)
 	$(call flow_run,$*,flow/common/eco.tcl,,13_eco)
-	$(call flow_run,$*,flow/common/eco.tcl,ECO_SOURCE=13_eco,13_eco_pass2)
 
 build/%/final.odb: build/%/13_eco.odb flow/common/finish.tcl
 	$(call flow_run,$*,flow/common/finish.tcl,,14_finish)

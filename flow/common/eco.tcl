@@ -8,17 +8,12 @@ if {[info exists ::env(BUILD)]} {
   set build $::env(BUILD)
 }
 
-# The stage repairs the routed database and, in a second pass of the same
-# script, its own result (ECO_SOURCE=13_eco): the repair times the nets
-# that it changes on estimates, so only a new extraction shows what is
-# left. In top run probe_engine_route_7 the first pass read +6.8 ps at SS
-# after its setup repair and -25.5 ps once rerouted and extracted.
+# A second pass of this stage on its own result was tried in top run
+# probe_engine_route_7: OpenROAD crashed (signal 11 in
+# GlobalRouter::addDirtyNet, from swapMaster) at the first resize, as it
+# did on 12_route itself once the resizer met more than a few endpoints.
 set source_stage 12_route
-if {[info exists ::env(ECO_SOURCE)]} {
-  set source_stage $::env(ECO_SOURCE)
-}
 open_clocked_stage $source_stage
-puts "eco: repairing $source_stage"
 set_routing_layers -signal M2-$top_routing -clock M4-$top_routing
 file mkdir $build/reports
 

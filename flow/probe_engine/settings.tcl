@@ -156,10 +156,10 @@ set eco_port_skew  {clk 30 BUFx4_ASAP7_75t_L}
 set eco_clock_slew {58 BUFx4_ASAP7_75t_L}
 
 # The ECO's setup repair times the nets of the cells that it resizes on
-# Steiner estimates, which read 32 ps better than the reroute's extraction
-# in top run probe_engine_route_7 (+6.8 ps against -25.5 ps at SS), so it
-# repairs 20 ps above the SDC.
-set eco_setup_margin 20
+# Steiner estimates, which read better than the reroute's extraction in top
+# run probe_engine_route_7: +6.8 ps against -25.5 ps at SS with a margin of
+# 5 ps, and -15.1 ps with a margin of 20 ps. It repairs 40 ps above the SDC.
+set eco_setup_margin 40
 
 # Flat timing of both levels (scripts/flat_timing.tcl, func FF) read hold
 # into bank 0 at -32.3 ps where the top with the bank's view read -7.4 ps,
