@@ -464,7 +464,12 @@ of their clock pins, any register clock pin over 58 ps of slew at SS gets
 a buffer of its own, and any partition data input over 320 ps of slew gets
 a buffer beside it. The ECO stage then repairs slew with 20% in hand,
 since it times the nets that it changes on Steiner estimates, and repairs
-hold, 5 ps above the SDC, after any other repair.
+hold, 5 ps above the SDC, after any other repair. At the top it repairs
+setup 40 ps above the SDC for the same reason: in top run
+``probe_engine_route_7`` a margin of 5 ps read +6.8 ps on the estimates and
+-25.5 ps once rerouted and extracted. A port register over the clock-slew
+guard keeps its place on the tree, since a buffer of its own clocked one
+53.2 ps after the mean, past the port skew limit.
 
 The top's design repair, at placement, after the tree, at global route and
 in the ECO stage, also puts repeaters on nets longer than 120 um, keeps

@@ -70,3 +70,8 @@ probe_engine_route_6,probe_engine,global_route,-6.7,-38.1,16.9,0,,3919.6
 probe_engine_route_6,probe_engine,route,53.6,0.0,,,0,3919.6
 probe_engine_route_6,probe_engine,eco,7.8,0.0,2.2,,0,3961.5
 probe_engine_route_6,probe_engine,signoff,2.2,0.0,2.2,,0,3961.5
+probe_engine_route_7,probe_engine,placement,11.3,0.0,11.4,,,3381.1
+probe_engine_route_7,probe_engine,cts,12.0,0.0,-7.2,,,3764.8
+probe_engine_route_7,probe_engine,global_route,7.2,0.0,-22.7,0,,4001.7
+probe_engine_route_7,probe_engine,route,70.7,0.0,,,0,4001.7
+probe_engine_route_7,probe_engine,eco,21.9,0.0,-13.1,,0,4002.4
