@@ -12,7 +12,7 @@ macros in all.
 
 ![Routed top level](doc/images/probe_engine_routed.png)
 
-The picture is the routed top level of run 6 (`runs/probe_engine_route_6.rst`),
+The picture is the routed top level of run 7 (`runs/probe_engine_route_7.rst`),
 drawn by `make picture` from its final database: the batcher in the west
 column, the four banks in two rows about the spine, and the reorder buffer's
 eight register files in the east column. The partitions are drawn as their
@@ -29,64 +29,71 @@ register of its own for the batcher.
 
 Both partitions are signed off: `signoff run` gives SIGNOFF PASS for
 `probe_bank` and `probe_batcher` (runs/partitions_route_3.rst, flow of
-commit 3f5518e). They were run again in full after each RTL change of the
-top, the last time in run 5, with the same verdicts and figures, and a
-clean clone rebuilt both to the same verdicts (runs/release_1.rst and
-section 5 of runs/probe_engine_route_5.rst).
+commit 3f5518e), and a clean clone gave both the same verdicts and
+figures again (runs/release_2.rst).
 
-The top's latest run (runs/probe_engine_route_6.rst, flow of commit
-3f34249, from run 5's scan database) reached GDS with its ECO stage's
-repair, which rerouted with 0 router markers. Its whole sign-off run reads
-SIGNOFF OPEN: 28 checks pass, slack, clocks, DRC, LVS and IR drop
-included, and electrical is open under its pending row, with 22 pins over
-the 320 ps slew limit at SS. Run 5 (runs/probe_engine_route_5.rst, flow of
-commit cbc8f20) was rebuilt from synthesis after the second RTL change,
-and a clean clone rebuilt it to GDS with the same stage figures, but that
-clone's sign-off run was killed for want of memory, so no clean run has
-yet given the top's verdict. The function figures come from CI and from
-run 6's sign-off run.
+The top's latest run, run 7 (runs/probe_engine_route_7.rst, flows of
+commits d679a4f to 6891ab6, from run 5's scan database), fixed three
+causes found in run 6's reports. The partitions' Liberty models had been
+written without their wire parasitics, because the extraction was never
+read back; the top's tree now aims each partition's mean flop at the
+top's mean; and the top's design repair puts repeaters on long nets and
+limits fanout. Its whole sign-off run reads SIGNOFF OPEN: 28 checks pass,
+electrical, clocks, DRC, LVS and IR drop included, and slack is open under
+its pending row, with one hold miss of 5.3 ps at FF from the `fetch_ready`
+port to the batcher (run 6: electrical open, 22 pins over the slew
+limit).
+
+The release run (runs/release_2.rst) rebuilt every level from a clean
+clone of commit cab42e1, run 6's flow, with `make signoff` and `make`:
+partitions SIGNOFF PASS, top SIGNOFF OPEN (electrical open) with run 6's
+figures to the last digit, and the hand-off folder of every level. No
+clean clone has yet run run 7's flow.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
 | Probe rate, steady state | at least 99 per 100 cycles | 100 | testbench run `workload`, and the signoff runs' bench |
 | Result rate, steady state | at least 99 per 100 cycles | 100 | testbench run `workload` |
-| Lookup latency, banks 0 to 3 | at most 10, equal | 8, 8, 8, 8 | `make sim-latency`, and probe_engine_route_3 |
+| Lookup latency, banks 0 to 3 | at most 10, equal | 8, 8, 8, 8 | `make sim-latency`, and the signoff runs' bench |
 | RTL line and branch coverage | 90% | 100% and 100% at every level | `make function`, and the signoff runs |
 | Mutants caught, all / control | 85% / 70% | top 93.3% / 95%, batcher 96.7% / 95%, bank 100% / 95% | `make function` |
-| Bank sign-off | SIGNOFF PASS | PASS: setup +87.2 ps SS, hold +14.7 ps FF, clock slew 39.6 ps, IR 0.74%, 80.0 mW | partitions_route_3, again in probe_engine_route_5 |
-| Batcher sign-off | SIGNOFF PASS | PASS: setup +21.0 ps SS, hold +17.9 ps FF, clock slew 18.2 ps, IR 0.69%, 25.6 mW | partitions_route_3, again in probe_engine_route_5 |
-| Top sign-off | SIGNOFF PASS | not met, SIGNOFF OPEN: 22 pins over 320 ps slew at SS; slack (setup +2.2 ps SS, hold +2.2 ps FF), clocks, DRC, LVS, IR and the rest pass | probe_engine_route_6 |
-| Top IR drop | at most 2% per rail | VDD 1.80%, VSS 1.78% | probe_engine_route_6 |
-| Top DRC | 0 markers | 0 (258 rules) | probe_engine_route_5 and probe_engine_route_6 |
-| Top, router markers after ECO | 0 | 0 | probe_engine_route_6 |
-| Top power at TT, workload | (reported) | 434.0 mW | probe_engine_route_6 |
-| Flat timing, both levels | met | setup -80.7 ps SS (fetch_ready into the batcher); hold met in both modes | scripts/flat_timing.tcl, probe_engine_route_6 |
-| Clock across levels | skew 45 ps, slew 60 ps | skew 200.4 ps SS; slew 142.3 ps at a leaf buffer's input | scripts/clock_tree.tcl, probe_engine_route_6 |
-| Port skew, register clock-pin slew | signoff's limits | pass at every corner: 34.4 ps SS, 43.0 ps TT | signoff clocks check, probe_engine_route_6 |
-| SLVT share, bank / batcher / top | at most 28% | 10.5% / 17.9% / 1.1% | scripts/vt_share.tcl on the final databases (top of run 6) |
+| Bank sign-off | SIGNOFF PASS | PASS: setup +87.2 ps SS, hold +14.7 ps FF, clock slew 39.6 ps, IR 0.74%, 80.0 mW | partitions_route_3, again in release_2 |
+| Batcher sign-off | SIGNOFF PASS | PASS: setup +21.0 ps SS, hold +17.9 ps FF, clock slew 18.2 ps, IR 0.69%, 25.6 mW | partitions_route_3, again in release_2 |
+| Top sign-off | SIGNOFF PASS | not met, SIGNOFF OPEN: hold -5.3 ps at FF at one endpoint (fetch_ready to the batcher), setup +12.5 ps SS; electrical, clocks, DRC, LVS, IR and the rest pass | probe_engine_route_7 |
+| Top slew and capacitance | within the limits | 0 pins over at every corner (run 6: 22 at SS) | probe_engine_route_7 |
+| Top IR drop | at most 2% per rail | VDD 1.80%, VSS 1.78% | probe_engine_route_7 |
+| Top DRC | 0 markers | 0 (258 rules) | probe_engine_route_7 |
+| Top, router markers after ECO | 0 | 0 | probe_engine_route_7 |
+| Top power at TT, workload | (reported) | 434.2 mW | probe_engine_route_7 |
+| Port skew, register clock-pin slew | signoff's limits | pass: port skew 27.5 ps SS, clock-pin slew 51.5 ps TT (at result_row_id[5], which kept its leaf) | signoff clocks check, probe_engine_route_7 |
+| Flat timing, both levels | met | func SS setup -29.3 ps (fetch_ready into the batcher; run 6: -80.7 ps), func FF hold -2.4 ps and scan_shift FF hold -1.3 ps (fetch_ready); TT met | scripts/flat_timing.tcl, probe_engine_route_7 |
+| Clock across levels | skew 45 ps, slew 60 ps | skew 152.7 ps SS (run 6: 200.4 ps), partitions' mean flops 16 to 45 ps after the top's; slew 135.0 ps at a bank's macro clock buffer input | scripts/clock_tree.tcl, probe_engine_route_7 |
+| SLVT share, bank / batcher / top | at most 28% | 10.5% / 17.9% / 0.7% | scripts/vt_share.tcl on the final databases (top of run 7) |
 | Starting utilization, bank / batcher | 53% / 55% | 52.9% / 54.8% | scripts/channels.tcl |
-| Plain channels between partitions | at most 12 um | 10.758 to 10.842 um | scripts/channels.tcl on the top's final database of run 6 |
+| Plain channels between partitions | at most 12 um | 10.758 to 10.842 um | scripts/channels.tcl on the top's final database of run 7 |
 | Top outline | about 1.6:1 | 493.938 x 302.940 um, 1.63:1 | floorplan |
-| Scan shift, every chain | pass | pass, every chain of every level, through the top's ports | tests/scan on the routed netlists of run 6 |
+| Scan shift, every chain | pass | pass, every chain of every level (11,129 flops in 12 chains at the top) | tests/scan on the routed netlists of run 7 |
 | Four-state reset simulation | no unknown control output | pass | `make xcheck` |
 
 ## Open items
 
-- Top electrical: 22 pins over 320 ps at SS, at the ECO stage's buffers
-  beside partition pins, whose long nets its design repair timed on
-  Steiner estimates. Repeaters every 60 um on those nets brought the count
-  to 1 on run 5's database but cost 103.5 ps of setup, and were withdrawn.
+- Top hold at FF: -5.3 ps from the `fetch_ready` port to the batcher's
+  pin, where setup at SS is the top's worst (+12.5 ps). The batcher's
+  clock feed arrives 168 ps before the top's mean at SS but only 21 ps
+  before it at FF: its trunk is long wire, whose delay does not fall with
+  the corner as the cells' does. A hold buffer there costs about 2.5 ps of
+  setup at SS for each ps of hold at FF. The fix belongs to the tree (the
+  partitions' feeds balanced at both corners).
 - Flat timing: `fetch_ready` into the batcher's fetch queue misses setup
-  by 80.7 ps flat, where the batcher's view passes it.
-- Clock across levels: skew 200.4 ps at SS, with the partitions' flops
-  clocked after the top's mean, and 142.3 ps of slew at a leaf buffer's
-  input.
-- No clean clone has yet given the top's verdict: the release run of run
-  5's flow was killed for want of memory in the top's sign-off, and run 6
-  ran its stages by hand from run 5's scan database.
-- `make handoff` ran in the working build on run 6's databases (GDS,
-  LEF, Liberty and SPEF of each corner, netlist and SDC of every level),
-  not yet in a clean clone.
+  by 29.3 ps at SS and hold by 2.4 ps at FF, for the same reason, and the
+  partitions' models are written without the SDC's 5% derate, which flat
+  timing applies inside them.
+- Clock across levels: skew 152.7 ps at SS; the top's own flops spread
+  over 152.8 ps (437.4 to 590.2 ps), and 220 tree pins at SS are over
+  60 ps of slew, the worst inside a bank, at the input of a macro clock
+  buffer.
+- Run 7 was made by `make` with the earlier stages marked as made, not
+  from a clean clone. The release run of run 7's flow is the next one.
 - The surviving mutants and why no port shows them are in the test plan
   (`doc/testbench.rst`, section 7).
 
