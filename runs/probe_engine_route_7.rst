@@ -218,6 +218,10 @@ The scan shift simulation passes through every chain of every level
 10.842 um, and SLVT is 0.7% of the top's 29,659 cells (bank 10.5%,
 batcher 17.9%).
 
+``make handoff`` then wrote the hand-off folder of every level in the
+working build: the top's views from this run, and the partitions' models
+as written again with their wire parasitics.
+
 5 Next
 ======
 

@@ -94,6 +94,9 @@ clean clone has yet run run 7's flow.
   buffer.
 - Run 7 was made by `make` with the earlier stages marked as made, not
   from a clean clone. The release run of run 7's flow is the next one.
+  `make handoff` wrote every level's hand-off folder in the working build
+  from run 7; the clean clone's hand-off (runs/release_2.rst) is of
+  commit cab42e1, whose partition models lack their wires.
 - The surviving mutants and why no port shows them are in the test plan
   (`doc/testbench.rst`, section 7).
 
