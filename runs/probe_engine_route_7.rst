@@ -227,6 +227,16 @@ as written again with their wire parasitics.
 
 - Balance each partition's feed at both SS and FF in the top's tree, so
   that ``fetch_ready``'s window opens at both corners.
+- Meanwhile, threshold flavours differ in how their delay grows from FF
+  to SS: in a trial timing session on the sign-off database, the RVT hold
+  buffer on ``fetch_ready`` (``hold16013``) swapped to SLVT read hold
+  -8.3 ps at FF and setup +23.7 ps at SS, against -5.3 ps and +12.5 ps: 3.7
+  ps of setup for each ps of hold, where an SLVT buffer costs about 2.0.
+  One more SLVT buffer on the path (about 9.5 ps at FF, 19.5 ps at SS from
+  the same report's cells) would then leave about +1 ps of hold and +4 ps
+  of setup before its wire; this was not tried on the database. The trial
+  that inserted it in the timing session failed to connect the buffer and
+  is not counted.
 - Write the partition models with the SDC's data derate, or budget it,
   so that the top sees what flat timing sees.
 - A release run of this flow from a clean clone.
