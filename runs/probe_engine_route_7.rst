@@ -234,9 +234,34 @@ as written again with their wire parasitics.
   ps of setup for each ps of hold, where an SLVT buffer costs about 2.0.
   One more SLVT buffer on the path (about 9.5 ps at FF, 19.5 ps at SS from
   the same report's cells) would then leave about +1 ps of hold and +4 ps
-  of setup before its wire; this was not tried on the database. The trial
-  that inserted it in the timing session failed to connect the buffer and
-  is not counted.
+  of setup before its wire. Section 6 tried it on the routed database.
 - Write the partition models with the SDC's data derate, or budget it,
   so that the top sees what flat timing sees.
 - A release run of this flow from a clean clone.
+
+6 Trial: the fetch_ready hold path by hand
+==========================================
+
+In a scratch clone, the ECO stage's script was run on run 7's
+``13_eco.odb`` (copied in as ``12_route.odb``) with its repair section
+replaced by two edits, and the rest of the stage (placement of the new
+cell with every other cell locked, reroute of the changed nets, extraction)
+as committed::
+
+   set hold_buffer [$block findInst hold16013]
+   $hold_buffer swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
+   set gate [$block findInst _19275_]
+   set load [$gate findITerm B]
+   add_buffer BUFx2_ASAP7_75t_SL [list $load] [centroid [list $load]] eco_trial_hold
+
+The stage changed 4 nets, left 0 router markers, and read FF hold -7.2 ps
+with its guards (from -13.1 ps) and SS setup +15.5 ps. The final report
+stage followed, and then ``signoff run signoff/probe_engine.toml --only
+slack``: every item of slack passes, in both modes at every corner, setup
++8.2 ps at SS (``fetch_ready`` to the batcher's pin) and hold +0.1 ps at FF
+on the same path; only the pending row, now stale, failed. No other check
+was run on this database, and it is not the working build's: the run's
+verdict stays that of section 3. The edit names cells of this run only;
+a repair of the flow's own for such paths (a hold buffer of the flavour
+whose delay grows least from FF to SS) is the next step, with a whole
+sign-off run of it.

@@ -83,7 +83,11 @@ clean clone has yet run run 7's flow.
   before it at FF: its trunk is long wire, whose delay does not fall with
   the corner as the cells' does. A hold buffer there costs about 2.5 ps of
   setup at SS for each ps of hold at FF. The fix belongs to the tree (the
-  partitions' feeds balanced at both corners).
+  partitions' feeds balanced at both corners). A trial on run 7's routed
+  database that made the path's hold buffer SLVT and added one SLVT
+  buffer passed every slack item of sign-off (setup +8.2 ps SS, hold
+  +0.1 ps FF), with no other check run on it (run record, section 6); it
+  is not yet a step of the flow.
 - Flat timing: `fetch_ready` into the batcher's fetch queue misses setup
   by 29.3 ps at SS and hold by 2.4 ps at FF, for the same reason, and the
   partitions' models are written without the SDC's 5% derate, which flat
