@@ -207,6 +207,56 @@ proc repair_step {args} {
   error "eco: more than 50 nets held from repair"
 }
 
+# SLVT hold trade
+# A hold miss that the hold repair leaves at FF is one whose setup slack at
+# SS cannot pay for more delay of the buffers that it uses. In top run
+# probe_engine_route_7, fetch_ready to the batcher's pin missed hold by
+# 5.3 ps at FF with +12.5 ps of setup at SS: each ps of hold bought there
+# with the regular buffers cost about 2.5 ps of setup, with SLVT buffers
+# about 2.0 ps, and a regular hold buffer made SLVT gave back 3.7 ps of
+# setup for each ps of hold that it lost. A level that sets
+# eco_trade_setup_margin (ps) therefore has the buffers on its worst
+# failing hold paths made SLVT, and hold repair runs again with SLVT
+# buffers alone and that setup margin. The flow's dont-use list is set
+# again after.
+proc slvt_twin {master} {
+  if {[regexp {^(BUF\S+_ASAP7_75t_)(R|L)$} $master -> stem]} {
+    return ${stem}SL
+  }
+  return ""
+}
+
+proc trade_hold_delay {setup_margin} {
+  global dont_use_cells
+  set swapped {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max 0 \
+                      -group_path_count 100 -endpoint_path_count 1] {
+    foreach pin [[$path_end path] pins] {
+      set inst [$pin instance]
+      if {[$pin is_top_level_port]} continue
+      set name [sta::get_full_name $inst]
+      if {$name in $swapped} continue
+      set twin [slvt_twin [[$inst cell] name]]
+      if {$twin eq ""} continue
+      # Clock buffers, should the path's pins reach back into the tree
+      set on_clock 0
+      foreach iterm [[sta::sta_to_db_inst $inst] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { set on_clock 1 }
+      }
+      if {$on_clock} continue
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$twin] 0]
+      lappend swapped $name
+    }
+  }
+  puts "eco: hold trade, [llength $swapped] buffers on failing hold paths made SLVT: [lsort $swapped]"
+  set others [get_lib_cells {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}]
+  set_dont_use $others
+  repair_step repair_timing -hold -setup_margin $setup_margin -hold_margin 5 -verbose
+  unset_dont_use $others
+  set_dont_use $dont_use_cells
+}
+
 set clock_buffers [repair_clocks $repairs]
 if {$clock_buffers > 0} {
   check_clocks clock
@@ -233,8 +283,16 @@ if {$repairs ne ""} {
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_ports test_mode]
   repair_step repair_timing -hold -setup_margin 5 -hold_margin 5 -verbose
+  set traded [expr {[info exists eco_trade_setup_margin] && [sta::worst_slack -min -corner FF] < 0}]
+  if {$traded} {
+    trade_hold_delay $eco_trade_setup_margin
+  }
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
+  if {$traded} {
+    puts [format "eco: hold trade, functional mode on estimates, FF hold WNS %.1f ps, SS setup WNS %.1f ps" \
+      [sta::worst_slack -min -corner FF] [sta::worst_slack -max -corner SS]]
+  }
 }
 foreach net_name $held_nets {
   unset_dont_touch [get_nets $net_name]

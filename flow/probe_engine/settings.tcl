@@ -179,3 +179,11 @@ set eco_input_slew {320 BUFx4_ASAP7_75t_L}
 # that the flow reaches GDS and sign-off in one make run. In top run
 # probe_engine_route_4 the reroute left 172 markers after its first round.
 set eco_on_markers unrepaired
+
+# After hold repair, a hold miss left at FF gets the SLVT hold trade of the
+# ECO stage (eco.tcl), with hold repair by SLVT buffers down to 10 ps of
+# setup slack. On fetch_ready, the ECO stage's session of both corners read
+# setup 9.4 ps higher and hold 7.8 ps lower than the sign-off's session of
+# one corner (top run probe_engine_route_7), and 7.3 ps on each side after
+# the trial of that run's section 6: 10 ps here is about 2 ps at sign-off.
+set eco_trade_setup_margin 10
