@@ -471,6 +471,18 @@ setup 40 ps above the SDC for the same reason: in top run
 guard keeps its place on the tree, since a buffer of its own clocked one
 53.2 ps after the mean, past the port skew limit.
 
+A hold miss that the ECO stage's hold repair leaves at FF is one whose
+setup slack at SS cannot pay for more delay of the buffers that it uses.
+At the top, the buffers on such a path are then made SLVT, and hold repair
+runs again with SLVT buffers alone, down to 10 ps of setup slack. The delay
+of an SLVT buffer grows least from FF to SS: on ``fetch_ready`` into the
+batcher (top run ``probe_engine_route_7``), a ps of hold at FF cost about
+2.5 ps of setup at SS with the regular buffers and 2.0 ps with SLVT
+buffers, and a regular buffer made SLVT gave back 3.7 ps of setup for each
+ps of hold that it lost. The stage's session of both corners read that
+path's setup 7 to 9 ps higher and its hold 7 to 8 ps lower than sign-off's
+session of one corner, so the 10 ps margin is about 2 ps at sign-off.
+
 The top's design repair, at placement, after the tree, at global route and
 in the ECO stage, also puts repeaters on nets longer than 120 um, keeps
 20% of the slew limit in hand and holds every net to 32 loads. These

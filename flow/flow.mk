@@ -22,7 +22,7 @@ define flow_run
 endef
 
 FLOW_STAGES := synth.v 2_floorplan.odb 3_macros.odb 4_pins.odb 5_pdn.odb 6_scan.odb 7_global.odb 8_place.odb \
-               9_stitch.odb 10_cts.odb 11_grt.odb 12_route.odb 13_eco.odb
+               9_stitch.odb 10_cts.odb 11_grt.odb 12_route.odb 13_eco.odb 13_trim.odb
 .SECONDARY: $(foreach level,$(FLOW_LEVELS) probe_engine,$(FLOW_STAGES:%=build/$(level)/%))
 
 .PHONY: flow-synth flow-place flow-route flow-gds flow-views flow-early flow-all ci-flow \
@@ -114,7 +114,12 @@ build/%/12_route.odb: build/%/11_grt.odb flow/common/route.tcl
 build/%/13_eco.odb: build/%/12_route.odb flow/common/eco.tcl flow/common/clock_fixes.tcl $(FLOW_ROUTE_TCL)
 	$(call flow_run,$*,flow/common/eco.tcl,,13_eco)
 
-build/%/final.odb: build/%/13_eco.odb flow/common/finish.tcl
+# The last hold misses get their cells' threshold flavours trimmed, timed
+# one corner a session as sign-off times them. Only masters change.
+build/%/13_trim.odb: build/%/13_eco.odb flow/common/trim.tcl flow/common/trim_session.tcl
+	$(call flow_run,$*,flow/common/trim.tcl,,13_trim)
+
+build/%/final.odb: build/%/13_trim.odb flow/common/finish.tcl
 	$(call flow_run,$*,flow/common/finish.tcl,,14_finish)
 
 # KLayout streams the DEF with the platform's layer map and the cells'

@@ -4,7 +4,7 @@
 
 source flow/common/procs.tcl
 
-open_clocked_stage 13_eco
+open_clocked_stage 13_trim
 
 # ----------------------------------------------------------------------------
 # Fill

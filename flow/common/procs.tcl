@@ -51,6 +51,19 @@ proc read_corner {corner} {
   }
 }
 
+# Master of another threshold flavour (R, L or SL) with the same footprint
+# and pins, or "" where the kit has none
+proc flavour_master {master flavour} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem]} {
+    return ""
+  }
+  set twin ${stem}$flavour
+  if {[[ord::get_db] findMaster $twin] eq "NULL"} {
+    return ""
+  }
+  return $twin
+}
+
 # Several corners in one session, for repair at the slow and fast corner
 proc read_corners {corners} {
   global kit

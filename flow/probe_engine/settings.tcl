@@ -187,3 +187,11 @@ set eco_on_markers unrepaired
 # one corner (top run probe_engine_route_7), and 7.3 ps on each side after
 # the trial of that run's section 6: 10 ps here is about 2 ps at sign-off.
 set eco_trade_setup_margin 10
+
+# The threshold trim (trim.tcl) times the routed database as sign-off does,
+# one corner a session, and trims the flavours of the 5 cells nearest each
+# endpoint that misses hold at FF, or holds it by less than 1 ps, on its
+# worst path, 3 endpoints at most.
+set trim_hold_margin 1.0
+set trim_cells       5
+set trim_rounds      3
