@@ -165,8 +165,8 @@ four-state reset simulation in Icarus (``make xcheck``, with its twin
 its power grid, for the ``[power]`` table of the top's signoff configuration.
 It checks nothing itself, and fails when a bump finds no strap of its net.
 
-``make signoff`` rebuilds every level to GDS, with the ECO stage, runs the
-signoff command on the partitions and then the top into ``build/signoff``,
-and then every target above on the routed netlists. Each part runs to its
-end, and the target fails when a verdict is not ``SIGNOFF PASS`` or a check
-fails.
+``make signoff`` rebuilds every level to GDS, with the ECO and threshold
+trim stages, runs the signoff command on the partitions and then the top
+into ``build/signoff``, and then every target above on the routed
+netlists. Each part runs to its end, and the target fails when a verdict
+is not ``SIGNOFF PASS`` or a check fails.

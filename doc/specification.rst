@@ -480,8 +480,26 @@ batcher (top run ``probe_engine_route_7``), a ps of hold at FF cost about
 2.5 ps of setup at SS with the regular buffers and 2.0 ps with SLVT
 buffers, and a regular buffer made SLVT gave back 3.7 ps of setup for each
 ps of hold that it lost. The stage's session of both corners read that
-path's setup 7 to 9 ps higher and its hold 7 to 8 ps lower than sign-off's
-session of one corner, so the 10 ps margin is about 2 ps at sign-off.
+path's setup 7 to 10 ps higher and its hold 7 to 8 ps lower than
+sign-off's session of one corner, so the 10 ps margin is about 2 ps at
+sign-off.
+
+The stage reads its SDC before the extraction, and the SDC's port budgets
+take as reference the register nearest the mean clock arrival when it is
+read, so on the tree's estimated wires and, with both corners loaded, the
+register nearest the mean at both. At FF that register was clocked 26 ps
+after the one that sign-off chose in top run ``probe_engine_route_8``,
+which is the difference above. A threshold trim stage therefore follows
+the ECO stage at the top. It times the routed database as sign-off does,
+one mode and one corner in each session, with the ECO stage's extraction
+read before the SDC. For the worst endpoint that holds by less than 1 ps
+at FF in either mode, it times every combination of the R, L and SL
+flavours of the five cells nearest the endpoint on its worst path, and
+keeps the one whose least slack, of hold at FF in both modes and the
+design's worst setup at SS, is largest, if that is larger than now. Only
+masters change: the flavours share footprints and pins, so no wire moves.
+It trims three endpoints at most; the partitions set no trim margin and
+pass their ECO databases on unchanged.
 
 The top's design repair, at placement, after the tree, at global route and
 in the ECO stage, also puts repeaters on nets longer than 120 um, keeps

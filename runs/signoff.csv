@@ -50,19 +50,19 @@ probe_engine,bench_probe_rate_pct,100
 probe_engine,bench_result_rate_pct,100
 probe_engine,bench_steady_from_ns,4106.9
 probe_engine,bench_steady_to_ns,9015.5
-probe_engine,cell_area_um2,4002.36
+probe_engine,cell_area_um2,4002.43
 probe_engine,core_area_um2,147917
 probe_engine,die_area_um2,149634
 probe_engine,excepted_endpoints,8
 probe_engine,exceptions,6
-probe_engine,hold_slack_ns,-0.00532
+probe_engine,hold_slack_ns,0.00015
 probe_engine,lookup_latency_bank1_minus_bank0,0
 probe_engine,lookup_latency_bank2_minus_bank0,0
 probe_engine,lookup_latency_bank3_minus_bank0,0
 probe_engine,max_delays_ns,0.909
 probe_engine,period_ns,0.909
 probe_engine,power_mw,434.249
-probe_engine,setup_slack_ns,0.012514
+probe_engine,setup_slack_ns,0.002278
 probe_engine,synth_cells,19508
 probe_engine,timed_endpoints,23354
-probe_engine,wire_length_um,436258
+probe_engine,wire_length_um,436269

@@ -12,7 +12,7 @@ macros in all.
 
 ![Routed top level](doc/images/probe_engine_routed.png)
 
-The picture is the routed top level of run 7 (`runs/probe_engine_route_7.rst`),
+The picture is the routed top level of run 8 (`runs/probe_engine_route_8.rst`),
 drawn by `make picture` from its final database: the batcher in the west
 column, the four banks in two rows about the spine, and the reorder buffer's
 eight register files in the east column. The partitions are drawn as their
@@ -20,35 +20,32 @@ abstracts; supply wiring is hidden.
 
 ## Status
 
-The design is not signed off. RTL is frozen (specification, section 11),
-with the outlines fixed: top 493.938 x 302.940 um, bank 187.488 x 127.440
-um, batcher 49.302 x 120.150 um. Two RTL changes since the freeze, each
-with the report that called for it, are listed there: the west port
-registers kept apart from the distributed reset register, and a reset
-register of its own for the batcher.
+Every level is signed off: `signoff run` gives SIGNOFF PASS for the top
+`probe_engine` (run 8, runs/probe_engine_route_8.rst, flow of commit
+794a7d5) and for `probe_bank` and `probe_batcher` (runs/partitions_route_3.rst,
+flow of commit 3f5518e). Two of the project's own checks still fail, flat
+timing across the levels and the clock tree across the levels; they are
+listed under open items and in `signoff/pending`. RTL is frozen
+(specification, section 11), with the outlines fixed: top 493.938 x 302.940
+um, bank 187.488 x 127.440 um, batcher 49.302 x 120.150 um. Two RTL changes
+since the freeze, each with the report that called for it, are listed
+there: the west port registers kept apart from the distributed reset
+register, and a reset register of its own for the batcher.
 
-Both partitions are signed off: `signoff run` gives SIGNOFF PASS for
-`probe_bank` and `probe_batcher` (runs/partitions_route_3.rst, flow of
-commit 3f5518e), and a clean clone gave both the same verdicts and
-figures again (runs/release_2.rst).
+Run 8 was made in the working build from run 7's routed database, by the
+ECO stage and the new threshold trim stage run directly, then the final
+report stage and a whole sign-off run (SIGNOFF PASS, 29 passed). Its one
+miss in run 7, hold at FF from the `fetch_ready` port to the batcher, now
+meets by 0.15 ps with setup +2.3 ps at SS: the ECO stage trades regular
+hold buffers for SLVT ones, and the trim stage chooses the threshold
+flavours of the path's cells by timing every combination one corner a
+session, as sign-off does.
 
-The top's latest run, run 7 (runs/probe_engine_route_7.rst, flows of
-commits d679a4f to 6891ab6, from run 5's scan database), fixed three
-causes found in run 6's reports. The partitions' Liberty models had been
-written without their wire parasitics, because the extraction was never
-read back; the top's tree now aims each partition's mean flop at the
-top's mean; and the top's design repair puts repeaters on long nets and
-limits fanout. Its whole sign-off run reads SIGNOFF OPEN: 28 checks pass,
-electrical, clocks, DRC, LVS and IR drop included, and slack is open under
-its pending row, with one hold miss of 5.3 ps at FF from the `fetch_ready`
-port to the batcher (run 6: electrical open, 22 pins over the slew
-limit).
-
-The release run (runs/release_2.rst) rebuilt every level from a clean
+The last release run (runs/release_2.rst) rebuilt every level from a clean
 clone of commit cab42e1, run 6's flow, with `make signoff` and `make`:
 partitions SIGNOFF PASS, top SIGNOFF OPEN (electrical open) with run 6's
 figures to the last digit, and the hand-off folder of every level. No
-clean clone has yet run run 7's flow.
+clean clone has yet run run 8's flow.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
@@ -59,48 +56,46 @@ clean clone has yet run run 7's flow.
 | Mutants caught, all / control | 85% / 70% | top 93.3% / 95%, batcher 96.7% / 95%, bank 100% / 95% | `make function` |
 | Bank sign-off | SIGNOFF PASS | PASS: setup +87.2 ps SS, hold +14.7 ps FF, clock slew 39.6 ps, IR 0.74%, 80.0 mW | partitions_route_3, again in release_2 |
 | Batcher sign-off | SIGNOFF PASS | PASS: setup +21.0 ps SS, hold +17.9 ps FF, clock slew 18.2 ps, IR 0.69%, 25.6 mW | partitions_route_3, again in release_2 |
-| Top sign-off | SIGNOFF PASS | not met, SIGNOFF OPEN: hold -5.3 ps at FF at one endpoint (fetch_ready to the batcher), setup +12.5 ps SS; electrical, clocks, DRC, LVS, IR and the rest pass | probe_engine_route_7 |
-| Top slew and capacitance | within the limits | 0 pins over at every corner (run 6: 22 at SS) | probe_engine_route_7 |
-| Top IR drop | at most 2% per rail | VDD 1.80%, VSS 1.78% | probe_engine_route_7 |
-| Top DRC | 0 markers | 0 (258 rules) | probe_engine_route_7 |
-| Top, router markers after ECO | 0 | 0 | probe_engine_route_7 |
-| Top power at TT, workload | (reported) | 434.2 mW | probe_engine_route_7 |
-| Port skew, register clock-pin slew | signoff's limits | pass: port skew 27.5 ps SS, clock-pin slew 51.5 ps TT (at result_row_id[5], which kept its leaf) | signoff clocks check, probe_engine_route_7 |
-| Flat timing, both levels | met | func SS setup -29.3 ps (fetch_ready into the batcher; run 6: -80.7 ps), func FF hold -2.4 ps and scan_shift FF hold -1.3 ps (fetch_ready); TT met | scripts/flat_timing.tcl, probe_engine_route_7 |
-| Clock across levels | skew 45 ps, slew 60 ps | skew 152.7 ps SS (run 6: 200.4 ps), partitions' mean flops 16 to 45 ps after the top's; slew 135.0 ps at a bank's macro clock buffer input | scripts/clock_tree.tcl, probe_engine_route_7 |
-| SLVT share, bank / batcher / top | at most 28% | 10.5% / 17.9% / 0.7% | scripts/vt_share.tcl on the final databases (top of run 7) |
+| Top sign-off | SIGNOFF PASS | PASS, 29 passed: setup +2.3 ps SS and hold +0.15 ps FF, both on fetch_ready into the batcher (run 7: hold -5.3 ps) | probe_engine_route_8 |
+| Top slew and capacitance | within the limits | 0 pins over at every corner | probe_engine_route_8 |
+| Top IR drop | at most 2% per rail | VDD 1.80%, VSS 1.78% | probe_engine_route_8 |
+| Top DRC | 0 markers | 0 (258 rules, on the 310 of 1,550 windows that the command draws) | probe_engine_route_8 |
+| Top, router markers after ECO | 0 | 0 | probe_engine_route_8 |
+| Top power at TT, workload | (reported) | 434.2 mW | probe_engine_route_8 |
+| Port skew, register clock-pin slew | signoff's limits | pass: port skew 27.4 ps SS, clock-pin slew 51.5 ps TT (at result_row_id[5], which kept its leaf) | signoff clocks check, probe_engine_route_8 |
+| Flat timing, both levels | met | not met: func SS setup -40.2 ps, TNS -3,248 ps (fetch_ready into the batcher; run 7: -29.3 ps); hold met at every corner in both modes (run 7: -2.4 ps FF); TT met | scripts/flat_timing.tcl, probe_engine_route_8 |
+| Clock across levels | skew 45 ps, slew 60 ps | not met: skew 152.7 ps SS, partitions' mean flops 16 to 45 ps after the top's; slew 135.0 ps at a bank's macro clock buffer input, 220 pins over 60 ps | scripts/clock_tree.tcl, probe_engine_route_8 |
+| SLVT share, bank / batcher / top | at most 28% | 10.5% / 17.9% / 0.7% | scripts/vt_share.tcl on the final databases (top of run 8) |
 | Starting utilization, bank / batcher | 53% / 55% | 52.9% / 54.8% | scripts/channels.tcl |
-| Plain channels between partitions | at most 12 um | 10.758 to 10.842 um | scripts/channels.tcl on the top's final database of run 7 |
+| Plain channels between partitions | at most 12 um | 10.758 to 10.842 um | scripts/channels.tcl on the top's final database of run 8 |
 | Top outline | about 1.6:1 | 493.938 x 302.940 um, 1.63:1 | floorplan |
-| Scan shift, every chain | pass | pass, every chain of every level (11,129 flops in 12 chains at the top) | tests/scan on the routed netlists of run 7 |
+| Scan shift, every chain | pass | pass, every chain of every level (11,129 flops in 12 chains at the top) | tests/scan on the routed netlists of run 8 |
 | Four-state reset simulation | no unknown control output | pass | `make xcheck` |
 
 ## Open items
 
-- Top hold at FF: -5.3 ps from the `fetch_ready` port to the batcher's
-  pin, where setup at SS is the top's worst (+12.5 ps). The batcher's
-  clock feed arrives 168 ps before the top's mean at SS but only 21 ps
-  before it at FF: its trunk is long wire, whose delay does not fall with
-  the corner as the cells' does. A hold buffer there costs about 2.5 ps of
-  setup at SS for each ps of hold at FF. The fix belongs to the tree (the
-  partitions' feeds balanced at both corners). A trial on run 7's routed
-  database that made the path's hold buffer SLVT and added one SLVT
-  buffer passed every slack item of sign-off (setup +8.2 ps SS, hold
-  +0.1 ps FF), with no other check run on it (run record, section 6); it
-  is not yet a step of the flow.
 - Flat timing: `fetch_ready` into the batcher's fetch queue misses setup
-  by 29.3 ps at SS and hold by 2.4 ps at FF, for the same reason, and the
-  partitions' models are written without the SDC's 5% derate, which flat
-  timing applies inside them.
-- Clock across levels: skew 152.7 ps at SS; the top's own flops spread
-  over 152.8 ps (437.4 to 590.2 ps), and 220 tree pins at SS are over
-  60 ps of slew, the worst inside a bank, at the input of a macro clock
-  buffer.
-- Run 7 was made by `make` with the earlier stages marked as made, not
-  from a clean clone. The release run of run 7's flow is the next one.
-  `make handoff` wrote every level's hand-off folder in the working build
-  from run 7; the clean clone's hand-off (runs/release_2.rst) is of
-  commit cab42e1, whose partition models lack their wires.
+  by 40.2 ps at SS (TNS -3,248 ps), where the top's sign-off with the
+  partitions' models reads +2.3 ps. Flat timing takes the input's
+  reference from the mean of every flop of both levels (549.2 ps against
+  the top's 532.5 ps), and derates the batcher's cells by 5%, which its
+  model, written without derates, leaves to the top. The path's window
+  at the top is about 4 ps of setup at SS: the batcher's clock feed
+  arrives 171 ps before the reference register at SS but 21 ps before it
+  at FF. Widening it belongs to the top's tree (the partition feeds
+  balanced at both corners), the models (written with the data derate)
+  and the batcher's own input path.
+- Clock across levels: skew 152.7 ps at SS, the top's own flops spread
+  over 152.8 ps (437.3 to 590.1 ps); 220 tree pins at SS are over 60 ps of
+  slew, the worst (135.0 ps) at the inputs of a bank's macro clock
+  buffers, which hang on the bank's root clock net. The bank's tree needs
+  a driver of their own for them.
+- The ECO stage reads its SDC before its extraction, so its port budgets
+  take their reference register from estimated wires; on `fetch_ready`
+  its figures differ from sign-off's by 7 to 10 ps. The trim stage, which
+  reads the extraction first, stands behind it.
+- Run 8 was made in the working build, not from a clean clone; the
+  release run of its flow is the next one.
 - The surviving mutants and why no port shows them are in the test plan
   (`doc/testbench.rst`, section 7).
 
