@@ -79,3 +79,4 @@ probe_engine_route_7,probe_engine,signoff,12.5,0.0,-5.3,,0,4002.4
 probe_engine_route_8,probe_engine,eco,16.0,0.0,-7.7,,0,4002.4
 probe_engine_route_8,probe_engine,trim,2.3,0.0,0.2,,,4002.4
 probe_engine_route_8,probe_engine,signoff,2.3,0.0,0.15,,0,4002.4
+release_3,probe_engine,signoff,2.3,0.0,0.15,,0,4002.4

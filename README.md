@@ -41,11 +41,14 @@ hold buffers for SLVT ones, and the trim stage chooses the threshold
 flavours of the path's cells by timing every combination one corner a
 session, as sign-off does.
 
-The last release run (runs/release_2.rst) rebuilt every level from a clean
-clone of commit cab42e1, run 6's flow, with `make signoff` and `make`:
-partitions SIGNOFF PASS, top SIGNOFF OPEN (electrical open) with run 6's
-figures to the last digit, and the hand-off folder of every level. No
-clean clone has yet run run 8's flow.
+The release run (runs/release_3.rst) rebuilt every level from a clean
+clone of commit 794a7d5, run 8's flow, with `make signoff` and `make` in
+220 minutes: SIGNOFF PASS at all three levels, with run 8's figures to the
+last digit, the own checks as above (flat timing and the clock tree
+across the levels fail, the rest pass), and the hand-off folder of every
+level (GDS, LEF, Liberty and SPEF of each corner, netlist, SDC of both
+modes). Later commits changed only records, documents, the pending list
+and the layout picture.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
@@ -54,9 +57,9 @@ clean clone has yet run run 8's flow.
 | Lookup latency, banks 0 to 3 | at most 10, equal | 8, 8, 8, 8 | `make sim-latency`, and the signoff runs' bench |
 | RTL line and branch coverage | 90% | 100% and 100% at every level | `make function`, and the signoff runs |
 | Mutants caught, all / control | 85% / 70% | top 93.3% / 95%, batcher 96.7% / 95%, bank 100% / 95% | `make function` |
-| Bank sign-off | SIGNOFF PASS | PASS: setup +87.2 ps SS, hold +14.7 ps FF, clock slew 39.6 ps, IR 0.74%, 80.0 mW | partitions_route_3, again in release_2 |
-| Batcher sign-off | SIGNOFF PASS | PASS: setup +21.0 ps SS, hold +17.9 ps FF, clock slew 18.2 ps, IR 0.69%, 25.6 mW | partitions_route_3, again in release_2 |
-| Top sign-off | SIGNOFF PASS | PASS, 29 passed: setup +2.3 ps SS and hold +0.15 ps FF, both on fetch_ready into the batcher (run 7: hold -5.3 ps) | probe_engine_route_8 |
+| Bank sign-off | SIGNOFF PASS | PASS: setup +87.2 ps SS, hold +14.7 ps FF, clock slew 39.6 ps, IR 0.74%, 80.0 mW | partitions_route_3, again in release_2 and release_3 |
+| Batcher sign-off | SIGNOFF PASS | PASS: setup +21.0 ps SS, hold +17.9 ps FF, clock slew 18.2 ps, IR 0.69%, 25.6 mW | partitions_route_3, again in release_2 and release_3 |
+| Top sign-off | SIGNOFF PASS | PASS, 29 passed: setup +2.3 ps SS and hold +0.15 ps FF, both on fetch_ready into the batcher (run 7: hold -5.3 ps) | probe_engine_route_8, again in release_3 |
 | Top slew and capacitance | within the limits | 0 pins over at every corner | probe_engine_route_8 |
 | Top IR drop | at most 2% per rail | VDD 1.80%, VSS 1.78% | probe_engine_route_8 |
 | Top DRC | 0 markers | 0 (258 rules, on the 310 of 1,550 windows that the command draws) | probe_engine_route_8 |
@@ -84,7 +87,8 @@ clean clone has yet run run 8's flow.
   arrives 171 ps before the reference register at SS but 21 ps before it
   at FF. Widening it belongs to the top's tree (the partition feeds
   balanced at both corners), the models (written with the data derate)
-  and the batcher's own input path.
+  and the batcher's own input path. Until then the top's sign-off meets
+  this path with 0.15 ps of hold and 2.3 ps of setup to spare.
 - Clock across levels: skew 152.7 ps at SS, the top's own flops spread
   over 152.8 ps (437.3 to 590.1 ps); 220 tree pins at SS are over 60 ps of
   slew, the worst (135.0 ps) at the inputs of a bank's macro clock
@@ -94,8 +98,6 @@ clean clone has yet run run 8's flow.
   take their reference register from estimated wires; on `fetch_ready`
   its figures differ from sign-off's by 7 to 10 ps. The trim stage, which
   reads the extraction first, stands behind it.
-- Run 8 was made in the working build, not from a clean clone; the
-  release run of its flow is the next one.
 - The surviving mutants and why no port shows them are in the test plan
   (`doc/testbench.rst`, section 7).
 
