@@ -4,7 +4,7 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 38000
+cells = 7000
 
 [limits]
 ir_drop_pct = 1.0
@@ -32,3 +32,12 @@ name           = "clk"
 modes          = ["scan_shift"]
 period_ns      = 5.0
 uncertainty_ns = [0.008, 0.027]
+
+# -----------------------------------------------------------------------------
+# Outline, fixed at RTL freeze: 187.488 x 127.440 um
+# -----------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+min    = 23880
+max    = 23900

@@ -4,7 +4,7 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 38000
+cells = 70000
 
 [limits]
 ir_drop_pct = 1.0

@@ -138,3 +138,12 @@ figure = "lookup_latency_bank3_minus_bank0"
 value  = "bench_lookup_latency_bank3 - bench_lookup_latency_bank0"
 min    = 0
 max    = 0
+
+# -----------------------------------------------------------------------------
+# Outline, fixed at RTL freeze: 493.938 x 302.940 um
+# -----------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+min    = 149600
+max    = 149670
