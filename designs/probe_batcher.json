@@ -46,6 +46,7 @@
       "rtl/engine_config.sv",
       "rtl/engine_counters.sv",
       "rtl/engine_dispatch.sv",
+      "rtl/engine_fetch_buffer.sv",
       "rtl/engine_fill.sv",
       "rtl/engine_order_queue.sv",
       "rtl/engine_registers.sv",
@@ -72,7 +73,9 @@
       "+test=reg_reset",
       "+test=reset_min",
       "+test=window",
-      "+test=registers"
+      "+test=registers",
+      "+test=drain",
+      "+test=fetch_port"
     ]
   },
   "spec": "doc/specification.rst",

@@ -14,7 +14,12 @@ The implementation plan was reviewed before design work by reviewers who had
 only the requirements and the plan, and who reported faults that they could
 show with a failing case. A second reading of the plan and the requirements
 added cases S1 to S4. Rows D1 onwards were found while the specification and
-the models were written. Each row below gives the failing case, its severity,
+the models were written. The revision of the plan after the first full pass
+(window depth, fetch port, clock across the levels) was reviewed in the same
+way, by a reviewer who had only the requirements and the revised plan
+(rows V1 to V5). Rows P1 to P7 were found by reading the first full pass
+(top run ``probe_engine_route_8`` and release run 3), the specification and
+the RTL. Each row below gives the failing case, its severity,
 the fix or the reason for none, and the test or run that covers it. Run
 names are the ``+test`` runs of the top-level testbench.
 
@@ -128,3 +133,102 @@ The findings are listed in the table below.
      - A slot is taken only at a reference count of zero, and the count
        falls only when a lookup of the slot has finished.
      - fills and the slot protocol model
+   * - V1
+     - At depth 64 an empty window has drained bucket 0, then probe P of
+       bucket 5,000 is followed by buckets 1, 2, 3 and so on. If the age
+       trigger only ended the sweep, every newcomer would sort ahead of P
+       until a bank's 128 credits ran out, about 511 drains.
+     - major
+     - Once the age trigger closes a sweep, every arriving probe takes the
+       sweep bit, whatever its bucket, until the closed sweep has drained,
+       so P leaves within 3 x 64 drains.
+     - drain, window
+   * - V2
+     - The batcher's flops are 171 ps early at SS and 21 ps early at FF. A
+       feed delay matched at SS removes 57 to 86 ps at FF, so the batcher
+       lands 36 to 65 ps late there.
+     - major
+     - Each partition has one root buffer at its clock pin, its macro
+       clock buffers hang below the root net, and every tree buffer is
+       sized to 50 ps of slew at SS. The top's trunk and feeds use the same
+       buffer cells as the partitions' trees. Skew across the levels is to
+       be 45 ps at SS and no larger at TT and FF.
+     - clock tree check across the levels at SS, TT and FF, and flat
+       timing of hold at FF in both modes
+   * - V3
+     - Depth 64 adds about 16,000 cells, doubles the insertion compares,
+       reopens the batcher outline and still leaves the engine about 30%
+       under 108,000 cells.
+     - major
+     - No change. The requirements name the window depth as the parameter
+       that moves size, 16 to 64 accepted. Every entry serves the function
+       and every probe-buffer entry becomes reachable. Nothing is padded.
+     - batcher placement timing at SS with its SLVT share, and the
+       workload run's rates at depth 64
+   * - V4
+     - Insertion was described as comparing keys. Ordered by the 64-bit
+       key, probes of one bucket could drain apart and refetch a reused
+       slot.
+     - minor
+     - Insertion compares the sort key {sweep bit, bucket number}.
+     - window
+   * - V5
+     - With 35,000 cells at 55% and the two register files, a 200 um
+       batcher would start at about 47% and fail the floorplan check.
+     - minor
+     - The height is derived from the synthesized cell area and the
+       register files at 55% (specification, section 6).
+     - outline check of the batcher in CI
+   * - P1
+     - At ``WINDOW_DEPTH`` 17 the engine places about 60,000 cells against
+       108,000, and 44 of the 64 probe-buffer entries are never used.
+     - major
+     - Depth 64. Insertion and the drain decision close in one cycle at
+       SS in the RTL as placed. Cell counts are restated against the
+       corrected estimates (specification, section 10).
+     - batcher synthesis, placement and sign-off; window, drain
+   * - P2
+     - ``fetch_ready`` drives 373 ps of the batcher's fetch queue behind a
+       380 ps outside budget: flat timing -40.2 ps at SS.
+     - major
+     - Two-entry fetch output buffer at the top's west port registers.
+       ``fetch_ready`` moves only its pointers and the batcher sees a
+       registered ready.
+     - fetch_port, and flat timing across the levels
+   * - P3
+     - The top's flops are clocked from 437.3 to 590.1 ps at SS, and each
+       bank's twelve macro clock buffers hang on its root net at 135.0 ps
+       of slew.
+     - major
+     - As V2, with the macro buffers one level below the root net.
+     - clock tree check across the levels
+   * - P4
+     - The top signs off by +2.3 ps of setup and +0.15 ps of hold on one
+       path, held by an SLVT hold trade and a threshold trim.
+     - major
+     - P2 and P3 remove the window on that path. Each run record states
+       what the ECO and trim stages did.
+     - each level's run record
+   * - P5
+     - The ECO stage reads its SDC before its extraction, so its port
+       budgets take another reference register than sign-off, 7 to 10 ps
+       off on ``fetch_ready``.
+     - minor
+     - The ECO stage reads the extraction first, as the trim stage does.
+     - the top's ECO figures against its sign-off run
+   * - P6
+     - The batcher's model carries no data derate in its setup and hold
+       values, so the top's sign-off read +2.3 ps where flat timing read
+       -40.2 ps on one path.
+     - major
+     - The models' setup and hold values are computed again with the
+       partition's own derates.
+     - the comparison of models and flat timing in the top's run record
+   * - P7
+     - Nothing checks that the top meets the partitions' budgets, or that
+       one bank budget set holds at all four placements.
+     - major
+     - Own check of the budgets at ``u_bank0`` to ``u_bank3`` and
+       ``u_batcher`` on flat timing of the routed netlists, run by
+       ``make signoff``, shown failing on a cut budget.
+     - budgets check

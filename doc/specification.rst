@@ -131,7 +131,8 @@ of the slot. A count can rise and fall in one cycle.
 
 Fetch issue. A fetch enters an eight-entry fetch queue in the cycle in which
 its allocating probe leaves on ``disp_valid``, never before. The queue drives
-``fetch_request`` from a register. No fetch is offered while ``fetch_hold`` is
+its ``fetch_request`` pin from a register and hands the request to the top's
+fetch output buffer (section 2.7). No fetch is offered while ``fetch_hold`` is
 high. A probe in the directory stage, hit or miss, is held while the fetch queue
 is full at the start of the cycle, and the drain stalls behind it, so a miss
 never finds the queue without room.
@@ -139,7 +140,7 @@ never finds the queue without room.
 2.4 Sort window
 ---------------
 
-The window holds up to ``WINDOW_DEPTH`` entries (parameter, default 17, range
+The window holds up to ``WINDOW_DEPTH`` entries (parameter, 64, range
 16 to 64) of {sweep bit, bucket number, probe-buffer index, age}. Entries are
 kept sorted by {sweep bit, bucket number}, oldest first among equal keys. In
 one cycle the window can take one new entry and give up its head.
@@ -236,6 +237,18 @@ of its bank (section 5). Fill beats pass the bucket input register and fill
 spine registers with at least as many stages as the dispatch path to the same
 bank. Releases and results return through the return spine.
 
+Fetch output buffer. A fetch leaves the engine through two entries beside
+the west pins. ``fetch_valid`` and ``fetch_request`` come from the entry at
+the read pointer, and ``fetch_ready`` moves only the two pointers, the count
+and a registered ready. The batcher's ``fetch_ready`` pin is that register,
+high while the buffer has a free entry in the next cycle, so the batcher
+never waits on the fabric's ready within a cycle. ``fetch_hold`` gates the
+buffer's ``fetch_valid`` and leaves its entries in place. The port reset
+(section 4.1) empties the buffer. A fetch taken from the batcher in cycle n
+is offered at the port from cycle n + 1, one cycle later than without the
+buffer, and the buffer sustains one fetch a cycle. The beat tracker counts a
+fetch when it is taken at the port.
+
 Beat tracker. Counts the beats still owed by the fabric: 128 for each
 accepted fetch, less one for each beat accepted. It is cleared only by a full
 reset. It also keeps, for each of the 32 bank slots, whether a fetch is
@@ -315,11 +328,13 @@ the engine.
 
 Every ready and valid output behind a domain in reset is low from the third
 edge of the domain's clock after the reset pin falls until the third edge
-after it rises. The top's port registers are reset from the synchronizer
-output, one edge ahead of the distributed reset. The batcher's ``probe_ready``
-and ``fetch_valid``, which come from the distributed reset, are gated at the
-top with such a register, and ``probe_ready`` also with the registered
-ENABLE, so that no probe is taken in the cycle in which ENABLE falls.
+after it rises. The top's port registers, the fetch output buffer among them, are reset
+from the synchronizer output, one edge ahead of the distributed reset. The
+batcher's ``probe_ready``, which comes from the distributed reset, is gated
+at the top with such a register, together with the registered ENABLE, so
+that no probe is taken in the cycle in which ENABLE falls. The fetch output
+buffer's ready to the batcher is low while it is in reset, so no fetch moves
+from the batcher while either is in reset.
 
 4.2 Minimum lengths
 -------------------
@@ -335,9 +350,12 @@ reset alone assumes the other domain is already defined.
 
 The first transfer after a reset can take place at the fourth edge of the
 domain's clock after the pin rises for ports driven by the top, and at the
-fifth edge for ``probe_ready`` and ``fetch_valid``, which the batcher drives
-from the distributed reset. A source that offers a transfer through the end
-of a reset is served by the fifth edge, ``probe_ready`` also needing ENABLE.
+fifth edge for ``probe_ready``, which the batcher drives from the
+distributed reset. A source that offers a transfer through the end of a
+reset is served by the fifth edge, ``probe_ready`` also needing ENABLE.
+``fetch_valid`` comes from the fetch output buffer, which the port reset
+empties, so the first fetch after a core reset is offered only once a probe
+taken after the reset has been dispatched.
 
 5 Clocks and modes
 ==================
@@ -395,9 +413,14 @@ Every port of the top has a port buffer, those facing the batcher's pins
 included.
 
 The bank outline is 187.488 x 127.440 um, from its ten macros (11,798 um2)
-and its cells at the starting utilization of 53%. The batcher outline is
-49.302 x 120.150 um at 55%, tall and narrow to fit the west column beside
-the two bank rows.
+and its cells at the starting utilization of 53%. The batcher keeps
+the width of its first outline (49.302 um), so that it stands in the west
+column beside the two bank rows, and its height follows its synthesized
+cells (4,530 um2 at a window depth of 64) and its two register files
+(468 um2) at 55%: 4,998 um2 / 0.55 over a core 47.142 um wide gives a core
+192.780 um high and an outline of 49.302 x 194.940 um. Centred on the
+spine, it reaches from 54.0 to 248.9 um, which leaves the bucket pins
+above it and the clock, reset and scan pins below it on the west edge.
 
 7 Power
 =======
@@ -433,8 +456,15 @@ cross the macros' M4 supply rails and meet the core's M6 straps.
 8 Clock tree
 ============
 
-The partitions are clocked by the tree builder, with each macro clock pin on
-a buffer of its own fed from the register tree. The top's flops lie in four
+The partitions are clocked by the tree builder from one root buffer at
+the clock pin, with each macro clock pin on a buffer of its own fed from
+the register tree one level above the leaf buffers' drivers. Fed two
+levels above them, the twelve macro buffers of a bank hung on its root net
+beside the four second-level buffers, at 135.0 ps of slew (top run
+``probe_engine_route_8``). At every level, a tree buffer whose net is over
+50 ps of slew at SS on placement parasitics is then sized up, one drive
+strength at a time, which leaves room for the routed wires under the
+60 ps limit. The top's flops lie in four
 regions (west of the banks, the west and east halves of the spine, and the
 east column), which a single tree over the die reached 260 ps apart. The top
 therefore has a trunk of BUFx16f buffers from the ``clk`` pin up the channel
@@ -484,13 +514,13 @@ path's setup 7 to 10 ps higher and its hold 7 to 8 ps lower than
 sign-off's session of one corner, so the 10 ps margin is about 2 ps at
 sign-off.
 
-The stage reads its SDC before the extraction, and the SDC's port budgets
-take as reference the register nearest the mean clock arrival when it is
-read, so on the tree's estimated wires and, with both corners loaded, the
-register nearest the mean at both. At FF that register was clocked 26 ps
-after the one that sign-off chose in top run ``probe_engine_route_8``,
-which is the difference above. A threshold trim stage therefore follows
-the ECO stage at the top. It times the routed database as sign-off does,
+The SDC's port budgets take as reference the register nearest the mean
+clock arrival when the SDC is read. Up to top run ``probe_engine_route_8``
+the ECO stage read its SDC before the extraction, so on the tree's
+estimated wires, and at FF that register was clocked 26 ps after the one
+that sign-off chose, which is the difference above. The stage now reads
+the extraction of the routed database first. A threshold trim stage
+follows the ECO stage at the top. It times the routed database as sign-off does,
 one mode and one corner in each session, with the ECO stage's extraction
 read before the SDC. For the worst endpoint that holds by less than 1 ps
 at FF in either mode, it times every combination of the R, L and SL
@@ -508,7 +538,7 @@ limits are the flow's own; the SDC sets none of them.
 
 Each partition's views are written from its routed database, one corner
 a session: the abstract, and a Liberty model from an SDC without driving
-cells or derates. The parasitics are extracted with OpenRCX, with the
+cells. The parasitics are extracted with OpenRCX, with the
 kit's resistance for each cut, which its technology LEF leaves out, and
 the SPEF is read back before the model is written. Beside each model a
 file gives the mean, first and last clock arrival of the partition's
@@ -520,6 +550,23 @@ the batcher's model gave 113.9 ps of clock insertion, the partitions'
 flops were clocked 57 to 80 ps after the top's, and the flat timing of
 ``fetch_ready`` into the batcher read -80.7 ps at SS where the top's
 sign-off with the models read +19.5 ps.
+
+OpenSTA treats the two kinds of arc in a model differently. A
+clock-to-output or combinational arc is a cell delay, which the top's own
+cell derate scales as in flat timing. A setup or hold arc is a timing
+check, which only a cell-check derate would scale, and the SDCs set none.
+``write_timing_model`` sets every derate of the SDC aside while it times
+the arcs, so the model is written underated. The delay arcs are kept so,
+and the setup and hold values are then written again under the
+partition's own derates (5%, and 10% on its register files). For each
+input and edge, setup is the late data arrival from the pin less the
+early clock latency of the register, plus its setup time, and hold the
+late clock latency less the early data arrival, plus its hold time, at
+the worst register behind the pin. The top's SDC keeps one derate for
+every cell, so no part of a partition is derated twice or left out. Two
+differences from flat timing remain. A path from a partition's register
+file to its outputs takes 5% at the top, not 10%, and the constraints are
+scalars taken at an ideal transition on the partition's pin.
 
 With the slow and fast corners loaded in one session, OpenSTA gives
 ``reg_clk`` a source latency taken from the slow corner for late arrivals
@@ -582,16 +629,18 @@ whole engine places about 60,000 cells (four banks of 4,844, the batcher's
 11 RTL freeze
 =============
 
-The RTL is frozen from the commit that adds this section. The routed runs
-of every level, through sign-off, called for no RTL change: the misses
-that they found are in the layout (timing, clock tree and supply grid) and
-are closed or listed by the flow. From the freeze on, an RTL change needs a
-reason from a report, a review finding or a failing test, named in its
-commit, and the function checks that CI runs (testbench, line and branch
-coverage, mutants) must pass on it.
+The RTL was first frozen once the routed runs of every level, through
+sign-off, called for no RTL change. The full pass that followed (top run
+``probe_engine_route_8``) called for two: the window depth, so that the
+engine comes nearest its planned size, and the fetch port, whose flat
+timing missed. The RTL is frozen again from the commit that adds them.
+From the freeze on, an RTL change needs a reason from a report, a review
+finding or a failing test, named in its commit, and the function checks
+that CI runs (testbench, line and branch coverage, mutants) must pass on
+it.
 
-RTL changes after the freeze are listed below with the report that called
-for each.
+The RTL changes since the first freeze are listed below with the report
+that called for each.
 
 ======================================= ============================================
 Change                                  Reason
@@ -608,14 +657,26 @@ kept apart (``keep``) and placed beside setup -83.1 ps at SS from ``core_reset_n
 the pin; it takes the same input as     through 664 ps of the top's reset tree into
 ``core_reset_n`` and changes with it    the batcher's directory; the top's global
                                         route read -64.1 ps at ``u_batcher/rst_n``
+``WINDOW_DEPTH`` 64 (was 17)            The engine placed about 60,000 cells
+                                        against the planned 108,000 (section 10);
+                                        the depth is the parameter that the
+                                        requirements name for size, and at 17,
+                                        44 of the 64 probe-buffer entries were
+                                        never allocated
+Fetch output buffer of two entries at   Flat timing of the routed netlists (own
+the west port registers; the batcher's  check, top run ``probe_engine_route_8``):
+``fetch_ready`` pin is a register, and  setup -40.2 ps at SS from the
+``core_open`` is removed                ``fetch_ready`` port through 373 ps of the
+                                        batcher's fetch queue
 ======================================= ============================================
 
-The outlines are fixed at the freeze:
+The outlines are fixed at the freeze. The batcher keeps its width and is
+as tall as its synthesized cells and register files need at 55%.
 
 ================= ================== =========================
 Level             Outline (um)       Placement at the top
 ================= ================== =========================
 ``probe_engine``  493.938 x 302.940  --
 ``probe_bank``    187.488 x 127.440  R0 north (banks 0, 1), MX south (2, 3)
-``probe_batcher`` 49.302 x 120.150   R0, west column
+``probe_batcher`` 49.302 x 194.940   R0, west column, centred on the spine
 ================= ================== =========================

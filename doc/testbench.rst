@@ -33,7 +33,8 @@ therefore exact to the cycle. The bench contains these agents:
   ``fetch_ready`` and returns exactly 128 beats for every accepted fetch, in
   order per bucket, with the request's bank and slot. Beats of different
   buckets are sent oldest first, in strict rotation or at random, with
-  optional gaps. The fabric also sends beats for slots that are not filling.
+  optional gaps. The fabric also sends beats for slots that are not filling,
+  at random or for a chosen bank and slot.
 * a result sink with random or held ``result_ready``.
 * an AXI4-Lite master that acts once per ``reg_clk`` cycle, with random
   delays on address, data and response, and one write and one read at a
@@ -95,6 +96,7 @@ Fetch page equals base plus bucket  Interface 2.3, 3
 No fetch for a slot still filling   Interface 2.4
 Every fetch serves a probe in use   Specification 2.3
 No fetch while beats are owed       Specification 4.1
+Fetch held through ``reg_rst_n``    Interface 1, specification 4.1
 AXI outputs move at reg_clk edges   Interface 2.6
 Responses OKAY, none unrequested    Interface 2.6
 Write response after the write      Interface 2.6
@@ -170,12 +172,13 @@ first two.
        and traffic are checked after each.
      - resets
    * - window
-     - The fetch-queue stall of section 4.3. Then the fetch queue held full,
-       the window filled behind it, and 300 probes of one resident key.
-       Every old entry must leave within 3 x ``WINDOW_DEPTH`` drains, and
-       intake must keep up once the backlog has cleared. Then an
-       ascending stream of new buckets with one low bucket behind the sweep,
-       counting its wait in fetches. Then the sort cases of section 4.1.
+     - The fetch-queue stall of section 4.3. Then the fetch queue and the
+       fetch output buffer held full, the window filled behind them, and
+       300 probes of one resident key. Every old entry must leave within
+       3 x ``WINDOW_DEPTH`` drains, and intake must keep up once the backlog
+       has cleared. Then an ascending stream of new buckets with one low
+       bucket behind the sweep, counting its wait in fetches. Then the sort
+       cases of section 4.1.
      - R5, D1, comparator, models 6.2
    * - registers
      - Reset values, every register under random strobes, offsets 0x00B and
@@ -186,6 +189,15 @@ first two.
        and TABLE_BITS 31. Six CLEAR writes in full-rate traffic, each
        followed by a counter check.
      - S1, S2, S4
+   * - drain
+     - The full probe buffer and the ascending stream of section 4.4.
+       Prints ``starved_probe_drains``.
+     - probe buffer, drain bound
+   * - fetch_port
+     - The fetch output buffer cases of section 4.5: back-pressure, owed
+       beats after ``rst_n`` alone, and each reset alone with one and two
+       fetches parked in the buffer.
+     - fetch buffer, resets
 
 The cases named "models" are the two findings of the Probe Engine Protocol
 Models (sections 6.1 and 6.2).
@@ -195,32 +207,48 @@ Models (sections 6.1 and 6.2).
 
 The sort cases run at TABLE_BITS 27 and check the order of the window
 through the order of fetches, which leave the fetch queue in drain order.
-Every case starts from a flush and a random TABLE_BASE, so the page sum
-also meets many operands. Eight new buckets of bank 0 are fetched while the
-fabric holds their beats back, so every slot of bank 0 is in use, and a
-ninth new bucket of bank 0 (bucket 40) then waits in the drain register.
+Every case starts from a full reset and a random TABLE_BASE, so the page
+sum also meets many operands. Eight new buckets of bank 0 are fetched while
+the fabric holds their beats back, so every slot of bank 0 is in use, and a
+ninth new bucket of bank 0 (bucket 40) then waits in the directory stage.
 The window takes every later probe without a drain. The case first sends p
-probes of bucket 41, which take window positions 0 to p-1, then its own new
-buckets. Once the fabric is released, the fetches must come exactly in the
+probes of a filler bucket (41 unless stated), which take window positions 0
+to p-1, then its own new buckets. The fetches must come exactly in the
 order that section 2.4 of the specification gives: bucket 40, then the
 buckets above 40 in ascending order, then those at or below it in
 ascending order. An entry at or below 40 waits for the next sweep only
 while the head belongs to the current one.
 
-A new entry is compared with every entry already in the window, so the k-th
-bucket of a case after the first is judged at positions p to p+k-1. The
-cases are listed below. The first three kinds are started at every
-position from 0 to ``WINDOW_DEPTH`` - 2, with as many buckets as the window
-holds, so that every bit and bit group is judged at every position that
-decides an insertion. The last position never does, because a full window
-takes no entry.
+Fill beats have priority over lookups, and a slot is free only once its
+probe has looked up, so after the release the fabric sends only the fills
+that free the slots the case needs, in fetch order, and then stops. Most
+cases end once their fetches are seen, and the next full reset drops the
+fills still owed. The bit pairs also complete every fill and check every
+result, because a wrong compare away from the insertion point does not
+move the new entry but loses or repeats an entry behind it.
+
+The probe in the directory stage keeps its probe-buffer entry while the
+drain is stalled, so the window then holds at most 63 entries (section
+4.4), and positions 0 to 61 are those that decide an insertion. A new entry
+is compared with every entry already in the window, so the k-th bucket of
+a case after the first is judged at positions p to p+k-1. The cases are
+listed below. The bit pairs judge every bit at every deciding position.
+The other kinds start at positions 0, 1, 2, 3, 18, 35, 44, 53, 59, 60 and
+61 (chains) or 0, 1, 2, 25, 48, 49, 60 and 61 (groups), with as many
+buckets as the window holds, so that every bit and bit group is judged at
+the head, in the middle and at the tail of the window.
 
 =================== =========================================================
 Kind                Buckets after the first
 =================== =========================================================
+Bit pairs           62 probes of one bucket fill positions 0 to 61, and one
+                    bucket follows that differs from it first in bit b, with
+                    the lower bits opposite (bits 1:0 kept off bank 0). For
+                    every bit, above and below, with the higher bits all
+                    ones or alternating (27 x 4 cases, less the two that
+                    coincide at bit 26)
 Descending chain    Start at all ones and clear bits 0, 1, 2 and so on, one
-                    bit per bucket; further chains from position 0 clear the
-                    16 bits that end at each of bits 16 to 26
+                    bit per bucket
 Ascending groups    Start at 0x1555555 (or 0x2AAAAAA) and raise one two-bit
                     group per bucket, clearing every group below it; bucket
                     45 follows where it fits and must be fetched first
@@ -254,15 +282,98 @@ before its fill would return that payload ahead of the fill.
 4.3 Fetch-queue stall
 ---------------------
 
-After a full reset at TABLE_BITS 7 and with the window empty, nine probes of
-buckets 112 to 120 (three in bank 0, two in each other bank, none resident)
-are offered back to back with ``fetch_ready`` held low. They must be taken
-in nine consecutive cycles. Eight fetches fill the queue and the ninth probe
-waits in the directory stage, and no result may appear in the 200 cycles
-that follow. Once ``fetch_ready`` rises, exactly nine fetches must be taken,
-for the nine buckets in ascending order, each bank filling its slots from 0
-upward, and the nine results must retire in probe order with their
+After a full reset at TABLE_BITS 7 and with the window empty, eleven probes
+of buckets 112 to 122 (three in banks 0, 1 and 2, two in bank 3, none
+resident) are offered back to back with ``fetch_ready`` held low. They must
+be taken in eleven consecutive cycles. Ten fetches fill the fetch output
+buffer (two) and the fetch queue (eight), the eleventh probe waits in the
+directory stage, and no result may appear in the 200 cycles that follow.
+Once ``fetch_ready`` rises, exactly eleven fetches must be taken, for the
+eleven buckets in ascending order, each bank filling its slots from 0
+upward, and the eleven results must retire in probe order with their
 payloads. A flush then empties the directory for the rest of the run.
+
+4.4 Full probe buffer and drain bound
+-------------------------------------
+
+Both cases block bank 0 as the sort cases do, with eight held fills and one
+more bank-0 probe stalled in the directory stage.
+
+Full buffer. At TABLE_BITS 8, with buckets 5 to 19 of banks 1 to 3
+resident, 87 probes are offered behind the stall: hits and misses of the
+resident buckets and six new buckets of banks 1 to 3 (121 down to 102) in
+descending order. The engine must take 70 or 71 of them: the 64 entries of
+the probe buffer, less the one that the stalled probe may still hold, and
+the seven stages ahead of allocation. No result may leave while the drain
+is stalled. Once the fabric is released, every result must arrive, and the
+fetches must be the stalled bucket and then the six new buckets in
+ascending order, each exactly once.
+
+Ascending stream. At TABLE_BITS 13, bank 0 is blocked with buckets 8000 to
+8028, and the stalled probe is of bucket 0. It drains after the sweep
+ends, so the last drained bucket is 0 and the window is empty. Probe P of
+bucket 5000 follows, then one probe of each of buckets 1 to 256. Every one
+of them is above the last drained bucket and, but for P, below P, so only
+the age of P can close the sweep. Every bucket is new, so each drain gives
+one fetch in drain order. P must leave within 3 x ``WINDOW_DEPTH`` (192)
+drains of its insertion, counted as the fetches from that of bucket 0 to
+that of P. Once the result of P has left, no more than 1,024 cycles (eight
+fills) may pass without a result until all have left.
+
+4.5 Fetch output buffer
+-----------------------
+
+The fetch run starts at TABLE_BITS 8.
+
+Back-pressure. With ``fetch_ready`` held low, twelve probes of new buckets
+100 to 111 park ten fetches in the buffer and the queue, and one probe in
+the directory stage. FETCH_COUNT must then read 0 and STATUS.OWED 0, and a
+beat for the bank and slot of the parked fetch must be dropped, because no
+fetch of that slot has been taken at the port. Once ``fetch_ready`` is held
+high, the first ten fetches must be taken in ten consecutive cycles and all
+twelve in bucket order. Then 60 new buckets (120 to 179), each probed one
+to three times in a row, pass with ``fetch_ready`` high 40% of the time and
+held low for up to 30 cycles at random. Last, after a flush, 32 new
+buckets (200 to 231) fill every slot with ``fetch_ready`` high, and their
+fetches must be taken in 32 consecutive cycles. Each part must give every
+bucket's fetch exactly once, in bucket order, and the counters are checked
+after each.
+
+Stale head. Once two fetches have left and none waits, the buffer's head
+shows the first of them again, with ``fetch_valid`` low. After a flush, new
+buckets 64 and 65 are probed, and then one more new bucket (66 to 96) each
+time a fill completes, so every one of the 32 slots fills while its own
+request stands at the head. Once all are filled, a beat for each of the 32
+slots must be dropped.
+
+Owed beats. A fill of bucket 240 is stopped at beat 20 and ``rst_n`` alone
+is held low for 4 cycles, so 108 beats are owed. Six probes of new buckets
+then wait 300 cycles, in which no fetch may be valid at the port and
+STATUS.OWED must read 1. The owed beats are then sent with gaps, and the
+first fetch must be offered within 8 cycles of the last owed beat. The six
+fetches must follow in bucket order.
+
+Resets. Each trial parks one or two fetches in the buffer with
+``fetch_ready`` low, so ``fetch_valid`` is high with a transfer pending, and
+then asserts one reset alone at its minimum length:
+
+* ``rst_n`` with ``fetch_ready`` held low. ``fetch_valid`` must be low at the
+  third edge after the fall. The parked fetches are dropped, so STATUS.OWED
+  must read 0 after the reset, and the only fetch that may follow is that
+  of a new bucket, whose probe is offered through the end of the reset and
+  must be taken at the fifth edge after the rise. The fabric is ready from
+  the first cycle after the reset.
+* ``rst_n`` with ``fetch_ready`` rising with the reset pin. Fetches taken
+  before ``fetch_valid`` falls are owed, so the fabric sends their beats,
+  which are dropped, and the fetch of the new bucket must wait for them.
+  The fetches must be a prefix of the parked ones, each once, then the new
+  bucket.
+* ``reg_rst_n`` alone. The fetch port belongs to the core, so ``fetch_valid``
+  and ``fetch_request`` must hold through the reset. An AXI write and read
+  are offered and ``fetch_ready`` rises in the first cycle after the reset;
+  the accesses must be taken at the fourth ``reg_clk`` edge after the rise
+  and the parked fetch in the cycle after ``fetch_ready`` rises. The parked
+  fetches must leave exactly once, in order, and their probes complete.
 
 5 Rules the bench fixes
 =======================
@@ -273,13 +384,12 @@ the reading below.
 * A cycle after a pin changes is counted from the first edge after the
   change, so a pin that falls in cycle f is first sampled at edge f.
 * The top's ready and valid outputs are low from the third edge after
-  ``rst_n`` falls. The batcher's outputs (``probe_ready``, ``fetch_valid``)
-  are held to the same edge, because the core logic is in reset in the cycle
-  that follows it and no port may take a transfer then (Probe Engine
-  Interface, section 1). Section 4.1 of the specification lets them fall one
-  edge later, and the bench reports that as a failure. They may rise one
-  edge later than the top's, so a probe offered through the end of a core
-  reset is taken at the fifth edge after the rise.
+  ``rst_n`` falls, ``probe_ready`` and ``fetch_valid`` included, because the
+  core logic is in reset in the cycle that follows it and no port may take
+  a transfer then (Probe Engine Interface, section 1). These two may rise
+  one edge later than the others, because the batcher behind them leaves
+  reset one edge later, so a probe offered through the end of a core reset
+  is taken at the fifth edge after the rise.
 * AXI outputs follow the same rule in ``reg_clk`` edges, and the first AXI
   transfer after ``reg_rst_n`` is at the fourth ``reg_clk`` edge after the
   rise.
@@ -303,6 +413,12 @@ the reading below.
   which its write response turns valid. Events between may fall either
   way, and so may a miss of a probe still in flight, because a miss is
   counted when it retires, which no port shows.
+* Fetches taken at the port before ``fetch_valid`` falls in a core reset
+  are owed by the fabric. Fetches still in the output buffer are dropped.
+* After the last beat owed after a core reset, the next fetch is offered
+  within 8 cycles. The specification gives no figure.
+* The probe buffer frees an entry at an unspecified point after the drain,
+  so a stalled drain may leave the window one entry short of the buffer.
 * With the result port held off, a bank takes its 128 credits of probes. It
   may take eight more: the result waiting at the port has already returned
   its credit, and seven probes wait ahead of allocation (input register,
@@ -311,23 +427,25 @@ the reading below.
 6 Running
 =========
 
-``make -f tb/tb.mk sim`` builds the bench with Verilator under
-``build/tb/`` and runs all ten runs, and ``sim-NAME`` runs one (``SEED=N``
-picks another seed). The model of the clock gate cell is read from the
-installed ASAP7 platform of the flow. All ten runs take about 3.5 s of
-simulation, more than half of it in the window run. A run stops after 30 failures,
-and port rules are reported once between resets, so one fault does not
-hide the rest of a run. The watchdog ends the window run after 400,000
-cycles and every other run after 150,000. Runs that fail on the current
-RTL are listed in ``signoff/pending`` with their cause; none fails now.
+``make sim`` builds the bench with Verilator under ``build/tb/``
+(``TB_BUILD`` moves it) and runs all twelve runs, and ``sim-NAME`` runs one
+(``SEED=N`` picks another seed). The model of the clock gate cell is read
+from the installed ASAP7 platform of the flow. All twelve runs take about
+4.7 s of simulation, 2.5 s of it in the window run (310,023 cycles at seed
+1). A run stops after 30
+failures, and port rules are reported once between resets, so one fault
+does not hide the rest of a run. The watchdog ends the window run after
+400,000 cycles and every other run after 150,000. Runs that fail on the
+current RTL are listed in ``signoff/pending`` with their cause; none fails
+now.
 
 7 Surviving mutants
 ===================
 
-The sign-off mutation runs of commit 50167db (default draw) leave the
-mutants below alive. Each changes nothing that a port shows, for the reason
-given; none is covered by any run, and each stays listed here until a test
-or a proof settles it.
+The sign-off mutation runs with the default draw (``signoff run
+signoff/LEVEL.toml --only lock,design,bench,coverage,mutants``) leave the
+mutants below alive. Each changes nothing that a port shows, for the
+reason given, and stays listed here until a test or a proof settles it.
 
 .. list-table::
    :header-rows: 1
@@ -337,32 +455,41 @@ or a proof settles it.
      - Mutant
      - Why no port shows it
    * - top
-     - ``batcher_probe_buffer.sv:100``, ``free_map_kept[17]`` inverted in
-       the free-entry OR
-     - The OR changes only with 63 or 64 probe-buffer entries in use. With a
-       window of 17, at most about 20 entries are ever in use.
-   * - top, bank
-     - ``bank_line_store.sv:32``, a line-store enable stuck at 1
+     - ``bank_line_store.sv:32``, the read enable stuck at 1 in the enable
+       of macro 5
      - The extra reads change the macro output only in cycles with no
-       lookup; the compare and result registers then hold undefined data
-       with their valid low.
+       lookup. The compare register has taken the last lookup's data at
+       the edge of the extra read, and its valid is low after it.
+   * - bank
+     - ``bank_line_store.sv:32``, the write enable of macro 1 stuck at 1 in
+       its enable
+     - The write pin keeps its own enable, so the change only adds reads,
+       as in the row above.
    * - top
-     - ``engine_beat_tracker.sv:103``, the clear of a slot's beat count on
-       a new fetch stuck at 0
-     - It shows only if a beat of a slot is accepted in the cycle in which a
-       new fetch of the same slot is captured, which needs two fetches of
-       one slot outstanding. The batcher never fetches such a slot.
+     - ``engine_beat_tracker.sv:103``, the clear of slot 8's beat count on
+       a new fetch losing its priority over a beat of that slot
+     - It shows only if a beat of the slot is accepted in the cycle in which
+       a new fetch of the slot is captured. A beat is accepted only while the
+       slot has a fetch outstanding, and the batcher never fetches a slot
+       whose fill is incomplete. A core reset clears every outstanding
+       flag, and beats owed then are dropped.
    * - batcher
-     - ``batcher_probe_buffer.sv:86``, ``returned_map[19]`` stuck at 1
-     - Entries 19 to 63 are never allocated at a window depth of 17, so the
-       bit is already 1.
+     - ``batcher_allocate.sv:49``, the window-full term of the grant stuck
+       at 1
+     - The probe in the directory stage keeps its probe-buffer entry, so
+       the window never holds more than 63 entries. In the drain run the
+       engine takes 70 probes behind a stalled drain: 63 in the window and
+       seven ahead of allocation.
    * - batcher
      - ``batcher_directory.sv:268``, the dispatch register load enable
        stuck at 1
      - The dispatch payload changes only while ``disp_valid`` is low, where
        the interface leaves it undefined and nothing stores it.
 
-The first and fourth rows also show that the probe buffer's 64 entries, set
-by its two 64x64 macros, are not all reachable at a window depth of 17, and
-that window position 16 never decides an insertion, because a full window
-takes no new entry.
+The earlier list, drawn at a window depth of 17, named two probe-buffer
+mutants (``free_map_kept[17]`` inverted and ``returned_map[19]`` stuck at 1)
+that no run could reach. With every probe-buffer entry in use, the core
+reset and fetch runs now catch them. A comparator mutant of window
+position 59 (``differ[18]`` stuck at 0) and a slot-4 mutant of the beat
+tracker's count clear were caught by the bit pairs and the stale head case
+once those were added.

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module probe_batcher #(
-  parameter int WINDOW_DEPTH = 17
+  parameter int WINDOW_DEPTH = 64
 ) (
   input  logic        clk,
   input  logic        rst_n,

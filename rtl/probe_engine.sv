@@ -74,7 +74,6 @@ module probe_engine (
   logic             cfg_flush;
   logic             flush_busy;
   logic             batcher_idle;
-  logic             core_open;
   logic             intake_open;
   logic             cfg_enable_next;
   logic             batcher_idle_seen;
@@ -82,6 +81,7 @@ module probe_engine (
   logic             batcher_probe_ready;
   logic             batcher_fetch_valid;
   logic             batcher_fetch_ready;
+  logic [63:0]      batcher_fetch_request;
 
   // counters and status
   logic [31:0]      probe_count;
@@ -244,25 +244,18 @@ module probe_engine (
   // Batcher
   // ==========================================================================
 
-  // The batcher's registered ready and valid fall one edge after the top's
-  // port registers at a core reset, and its ready lags ENABLE by one cycle.
-  // Both handshakes are gated here by two registers beside the west pins:
-  // core_open follows the port reset, and intake_open also follows ENABLE in
-  // step with cfg_enable, so no probe or fetch moves while the core is in
-  // reset and no probe is taken in the cycle in which ENABLE falls.
-  (* keep *)
-  always_ff @(posedge clk) begin
-    core_open   <= core_port_reset_n;
-  end
-
+  // The batcher's registered ready falls one edge after the top's port
+  // registers at a core reset, and it lags ENABLE by one cycle. The probe
+  // handshake is gated here by a register beside the west pins that follows
+  // the port reset and ENABLE in step with cfg_enable, so no probe moves
+  // while the core is in reset and none is taken in the cycle in which
+  // ENABLE falls.
   always_ff @(posedge clk) begin
     intake_open <= core_port_reset_n && cfg_enable_next;
   end
 
   assign batcher_probe_valid = probe_valid && intake_open;
   assign probe_ready         = batcher_probe_ready && intake_open;
-  assign fetch_valid         = batcher_fetch_valid && core_open;
-  assign batcher_fetch_ready = fetch_ready && core_open;
 
   // batcher status, registered beside the batcher
   always_ff @(posedge clk) begin
@@ -285,7 +278,7 @@ module probe_engine (
     .probe_row_id   (probe_row_id),
     .fetch_valid    (batcher_fetch_valid),
     .fetch_ready    (batcher_fetch_ready),
-    .fetch_request  (fetch_request),
+    .fetch_request  (batcher_fetch_request),
     .order_valid    (order_valid),
     .order_bank     (order_bank),
     .disp_valid     (disp_valid),
@@ -308,6 +301,21 @@ module probe_engine (
   // ==========================================================================
   // Fetch and fill
   // ==========================================================================
+
+  // The fetch leaves through two entries beside the west pins, so the
+  // fabric's late fetch_ready reaches only their pointers and the batcher
+  // sees a registered ready. The port reset empties them.
+  engine_fetch_buffer u_fetch_buffer (
+    .clk          (clk),
+    .port_reset_n (core_port_reset_n),
+    .fetch_hold   (fetch_hold),
+    .in_valid     (batcher_fetch_valid),
+    .in_ready     (batcher_fetch_ready),
+    .in_request   (batcher_fetch_request),
+    .out_valid    (fetch_valid),
+    .out_ready    (fetch_ready),
+    .out_request  (fetch_request)
+  );
 
   assign fetch_taken = fetch_valid && fetch_ready;
 

@@ -12,12 +12,23 @@ module probe_engine_tb;
   // Constants
   // ==========================================================================
 
-  localparam int          WINDOW_DEPTH     = 17;
+  localparam int          WINDOW_DEPTH     = 64;
   localparam int          MAX_FAILURES     = 30;
   localparam int          NEVER            = 32'h3FFFFFFF;
   localparam int          BUCKET_DELAY_MIN = 1;
   localparam int          LOOKUP_LATENCY   = 8;
   localparam int          CREDITS          = 128;
+  localparam int          PROBE_BUFFER     = 64;
+
+  // Fetches that wait for the fabric: the batcher's fetch queue and the
+  // two entries of the top's fetch output buffer
+  localparam int          FETCH_QUEUE      = 8;
+  localparam int          FETCH_BUFFER     = 2;
+  localparam int          FETCH_PARKED     = FETCH_QUEUE + FETCH_BUFFER;
+
+  // probes held ahead of allocation: input register, skid buffer, two hash
+  // stages
+  localparam int          INTAKE_STAGES    = 7;
 
   // Probes taken beyond the credits of a bank while its results are held:
   // one result waiting at the port has returned its credit, and seven wait
@@ -627,6 +638,7 @@ module probe_engine_tb;
     static int          table_bits_zero_at     = NEVER;
     static int          last_completed_bank    = 0;
     static int          last_completed_slot    = 0;
+    static int          beat_target            = -1;
 
     static function int stale_beats();
       int total;
@@ -764,6 +776,18 @@ module probe_engine_tb;
       beat_index   = -1;
     endfunction
 
+    // one beat for a chosen bank and slot that has no accepted fetch
+    static function void present_target_beat();
+      drive_bucket_valid = 1'b1;
+      drive_bucket_bank  = 2'(beat_target >> 3);
+      drive_bucket_slot  = 3'(beat_target);
+      drive_bucket_data  = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+      beat_pending = 1'b1;
+      beat_is_bad  = 1'b1;
+      beat_index   = -1;
+      beat_target  = -1;
+    endfunction
+
     static function void fabric_step();
       int index;
 
@@ -786,7 +810,9 @@ module probe_engine_tb;
       // bucket port
       if (!beat_pending) begin
         drive_bucket_valid = 1'b0;
-        if (!core_resetting(cycle) && stale_beats() == 0 && chance(bad_beat_pct)) begin
+        if (beat_target >= 0) begin
+          present_target_beat();
+        end else if (!core_resetting(cycle) && stale_beats() == 0 && chance(bad_beat_pct)) begin
           present_bad_beat();
         end else if (!beats_paused && beats_allowed != 0 && outstanding.size() >= fabric_min_outstanding
                      && !chance(beat_gap_pct)) begin
@@ -2561,9 +2587,10 @@ module probe_engine_tb;
       return -1;
     endfunction
 
-    // Nine new buckets drain into an eight-entry fetch queue that the fabric
-    // does not serve. The ninth waits in the directory stage until a fetch
-    // leaves, so every one is fetched once, into its own slot.
+    // New buckets drain into the fetch queue and the fetch output buffer,
+    // which the fabric does not serve. Once both are full the next one waits
+    // in the directory stage until a fetch leaves, so every one is fetched
+    // once, into its own slot.
     static task window_fetch_stall();
       logic [26:0] buckets[$];
       int          rows[$];
@@ -2574,11 +2601,11 @@ module probe_engine_tb;
       bit          pair_seen[int];
       bank_fetches = '{0, 0, 0, 0};
       configure(7, 32'h0700_0000, make_table(seed, 7, 192, 1'b0));
-      for (int i = 0; i < 9; i++) begin
+      for (int i = 0; i < FETCH_PARKED + 1; i++) begin
         buckets.push_back(bucket_in_bank(i % BANKS, 28 + i / BANKS));
       end
 
-      // nine misses back to back, fetches held
+      // misses back to back, fetches held
       fetch_ready_forced_low = 1'b1;
       results_held           = 1'b1;
       fetch_base             = fetch_log.size();
@@ -2597,23 +2624,25 @@ module probe_engine_tb;
         end
       end
       if (!fetch_valid) begin
-        fail("no fetch offered with nine buckets waiting");
+        fail($sformatf("no fetch offered with %0d buckets waiting", buckets.size()));
       end
 
       // fabric released
       results_held           = 1'b0;
       fetch_ready_forced_low = 1'b0;
       drain();
-      if (total_results != results_before + 9) begin
-        fail($sformatf("%0d results for the nine probes of the fetch stall", total_results - results_before));
+      if (total_results != results_before + buckets.size()) begin
+        fail($sformatf("%0d results for the %0d probes of the fetch stall", total_results - results_before,
+                       buckets.size()));
       end
-      if (fetch_log.size() != fetch_base + 9) begin
-        fail($sformatf("%0d fetches for the nine buckets of the fetch stall", fetch_log.size() - fetch_base));
+      if (fetch_log.size() != fetch_base + buckets.size()) begin
+        fail($sformatf("%0d fetches for the %0d buckets of the fetch stall", fetch_log.size() - fetch_base,
+                       buckets.size()));
       end
 
       // Buckets rise with probe order, so they drain and are fetched in that
       // order, and each bank takes its free slots from the lowest.
-      for (int i = 0; i < 9 && fetch_base + i < fetch_log.size(); i++) begin
+      for (int i = 0; i < buckets.size() && fetch_base + i < fetch_log.size(); i++) begin
         fetch_log_t entry;
         entry = fetch_log[fetch_base + i];
         if (entry.bucket != buckets[i]) begin
@@ -2655,14 +2684,14 @@ module probe_engine_tb;
       end
       drain();
 
-      // fetch queue full, window filled behind it
+      // fetch queue and output buffer full, window filled behind them
       fetch_ready_forced_low = 1'b1;
-      for (int i = 0; i < 9; i++) begin
+      for (int i = 0; i < FETCH_PARKED + 1; i++) begin
         push_probe(hit_key(active_table, bucket_in_bank(1 + i % 3, 24 + i / 3)));
       end
       tick(60);
       fetch_base = fetch_log.size();
-      for (int i = 0; i < 12; i++) begin
+      for (int i = 0; i < 9; i++) begin
         logic [26:0] bucket;
         bucket = bucket_in_bank(1 + i % 3, 8 + i / 3);
         old_buckets.push_back(bucket);
@@ -2810,21 +2839,30 @@ module probe_engine_tb;
       return order;
     endfunction
 
-    // Fillers of SORT_FILLER take the window positions below the first case
-    // bucket, so the compares of that bucket happen at a chosen position.
-    // The fetches after the release must then come in drain order. Every
-    // case takes a random TABLE_BASE, so the page sum meets many operands.
-    static int sort_cases = 0;
+    // Fillers take the window positions below the first case bucket, so the
+    // compares of that bucket happen at a chosen position. The fetches after
+    // the release must then come in drain order. Every case starts from a
+    // full reset with a random TABLE_BASE, so the page sum meets many
+    // operands. Most cases end once their fetches are seen, and the next
+    // full reset drops the fills still owed, which keeps a case to the fills
+    // that free the slots its buckets need.
+    static int     sort_cases = 0;
+    static table_t sort_table;
 
-    static task sort_case(input string name, input int fillers, input bucket_list_t buckets);
+    static task sort_case(input string name, input int fillers, input bucket_list_t buckets,
+                          input logic [26:0] filler = SORT_FILLER, input bit all_results = 1'b0);
       int           fetch_base;
       int           release_base;
+      int           start;
+      int           fills;
+      int           count;
+      logic [1:0]   banks[$];
       bucket_list_t expected;
 
-      // empty directory
-      axi_write(ADDR_CONTROL, 32'h3);
-      wait_flush_done("before a sort case");
-      set_table_base($urandom);
+      // fresh engine
+      full_reset();
+      quiet_ports();
+      configure(27, $urandom, sort_table);
 
       // every bank-0 slot held by a fill that is kept back
       beats_paused = 1'b1;
@@ -2840,24 +2878,54 @@ module probe_engine_tb;
 
       // window filled without a drain
       for (int i = 0; i < fillers; i++) begin
-        push_probe(hit_key(active_table, SORT_FILLER));
+        push_probe(hit_key(active_table, filler));
       end
       foreach (buckets[i]) begin
         push_probe(hit_key(active_table, buckets[i]));
       end
-      wait_queue_empty();
+      wait_queue_empty(1000);
       tick(16);
 
       // drained in bucket order
-      release_base = fetch_log.size();
-      beats_paused = 1'b0;
-      drain(20000);
-      sort_cases++;
       if (fillers > 0) begin
-        buckets.push_front(SORT_FILLER);
+        buckets.push_front(filler);
       end
       expected = drain_order(buckets);
       expected.push_front(SORT_STALL);
+      // Fill beats have priority over lookups, and a slot is free only once
+      // its probe has looked up, so the fabric sends only the fills that
+      // free the slots the case needs, and then stops. Fills are served in
+      // fetch order, the held bank-0 fills first. A bucket that finds every
+      // slot of its bank taken needs the fill of the bank's bucket eight
+      // fetches back.
+      fills = 0;
+      banks.delete();
+      for (int index = 0; index < SLOTS; index++) begin
+        banks.push_back(2'd0);
+      end
+      foreach (expected[i]) begin
+        banks.push_back(expected[i][1:0]);
+      end
+      for (int index = SLOTS; index < banks.size(); index++) begin
+        count = 0;
+        for (int back = index - 1; back >= 0; back--) begin
+          if (banks[back] == banks[index]) begin
+            count++;
+            if (count == SLOTS && back + 1 > fills) fills = back + 1;
+          end
+        end
+      end
+      release_base  = fetch_log.size();
+      beats_allowed = BEATS * fills;
+      beats_paused  = 1'b0;
+      start         = cycle;
+      while (fetch_log.size() - release_base < expected.size()
+             && cycle - start < 400 + (BEATS + 40) * fills + 4 * expected.size()) begin
+        tick(1);
+      end
+      tick(16);
+      beats_allowed = -1;
+      sort_cases++;
       if (fetch_log.size() - release_base != expected.size()) begin
         fail($sformatf("sort case %s: %0d fetches, expected %0d", name, fetch_log.size() - release_base,
                        expected.size()));
@@ -2869,7 +2937,42 @@ module probe_engine_tb;
           break;
         end
       end
+
+      // A wrong compare away from the insertion point shows as a lost or
+      // repeated entry, which only the results reveal.
+      if (all_results) begin
+        drain(20000);
+      end
     endtask
+
+    // One bucket against a window full of another that differs from it
+    // first in bit b, with every lower bit opposite. Bit b decides the
+    // compare at every position at once, and every result is checked. Bits
+    // 1:0 stay off bank 0 where they decide nothing, so only the stall
+    // bucket waits for a fill.
+    static function bucket_list_t bit_pair(input int b, input bit above, input bit alternate);
+      bucket_list_t pair;
+      logic [26:0]  high;
+      logic [26:0]  low_ones;
+      logic [26:0]  low_zeros;
+      logic [26:0]  decide;
+      decide    = 27'd1 << b;
+      low_ones  = decide - 27'd1;
+      low_zeros = (b >= 2) ? 27'd1 : 27'd0;
+      high      = (alternate ? 27'h2AA_AAAA : {27{1'b1}}) & ~(decide | low_ones);
+      if (b < 2) begin
+        high[1:0] = 2'b11 & ~(decide[1:0] | low_ones[1:0]);
+        high[1]   = (b == 0) ? 1'b1 : high[1];
+      end
+      if (above) begin
+        pair.push_back(high | low_ones);
+        pair.push_back(high | decide | low_zeros);
+      end else begin
+        pair.push_back(high | decide | low_zeros);
+        pair.push_back(high | low_ones);
+      end
+      return pair;
+    endfunction
 
     // Each bucket is the one before with one bit cleared, so every new entry
     // is placed below the previous one, which differs from it in that bit
@@ -2937,54 +3040,74 @@ module probe_engine_tb;
 
     // A new entry is compared with every entry already in the window, so the
     // k-th bit of a chain, or the k-th group, is tested at the k positions
-    // from the first case bucket up. Started at every position, the cases
-    // reach every bit and group at every position that decides an insertion.
-    // The last position never does, because a full window takes no entry.
+    // from the first case bucket up. The stalled probe keeps its buffer
+    // entry, so the window holds at most PROBE_BUFFER - 1 entries while the
+    // drain is stalled, and positions 0 to PROBE_BUFFER - 3 decide an
+    // insertion. Chains and groups start at chosen positions among them, so
+    // that every bit and group is judged at the head, in the middle and at
+    // the tail. The bit pairs judge every bit at every such position.
     static task window_sort_cases();
-      int          room;
-      int          count;
-      int          chain[$];
+      int           room;
+      int           count;
+      int           chain[$];
+      int           chain_starts[$];
+      int           group_starts[$];
       bucket_list_t buckets;
-      room = WINDOW_DEPTH - 1;
-      configure(27, 32'h0C00_0000, make_table(seed + 5, 27, 192, 1'b0));
+      bucket_list_t pair;
+      string        name;
+      room         = PROBE_BUFFER - 2;
+      sort_table   = make_table(seed + 5, 27, 192, 1'b0);
+      chain_starts = '{0, 1, 2, 3, 18, 35, 44, 53, 59, 60, 61};
+      group_starts = '{0, 1, 2, 25, 48, 49, 60, 61};
+
+      // every bit at every position
+      for (int b = 0; b < BUCKET_WIDTH; b++) begin
+        for (int kind = 0; kind < 4; kind++) begin
+          if (b == BUCKET_WIDTH - 1 && kind >= 2) begin
+            continue;
+          end
+          pair = bit_pair(b, kind[0], kind[1]);
+          buckets.delete();
+          buckets.push_back(pair[1]);
+          name = $sformatf("bit %0d", b);
+          name = {name, kind[0] ? " above" : " below"};
+          name = {name, kind[1] ? ", alternate groups" : ""};
+          sort_case(name, room, buckets, pair[0], 1'b1);
+        end
+      end
 
       // descending chains
-      for (int position = 0; position < room; position++) begin
+      foreach (chain_starts[s]) begin
         chain.delete();
-        for (int bit_index = 0; bit_index < room - position && bit_index < BUCKET_WIDTH; bit_index++) begin
+        for (int bit_index = 0; bit_index < room - chain_starts[s] && bit_index < BUCKET_WIDTH; bit_index++) begin
           chain.push_back(bit_index);
         end
-        sort_case($sformatf("bits 0 to %0d at %0d", chain.size() - 1, position), position, descending_chain(chain));
-      end
-      for (int top = room; top < BUCKET_WIDTH; top++) begin
-        chain.delete();
-        for (int bit_index = top - room + 1; bit_index <= top; bit_index++) begin
-          chain.push_back(bit_index);
-        end
-        sort_case($sformatf("bits %0d to %0d at 0", top - room + 1, top), 0, descending_chain(chain));
+        sort_case($sformatf("bits 0 to %0d at %0d", chain.size() - 1, chain_starts[s]), chain_starts[s],
+                  descending_chain(chain));
       end
 
       // ascending groups, with SORT_GUARD last where it fits
-      for (int position = 0; position < room; position++) begin
+      foreach (group_starts[s]) begin
         for (int parity = 0; parity < 2; parity++) begin
-          count   = room - position;
+          count   = room - group_starts[s];
           count   = (count > 13 + parity) ? 13 + parity : count;
           buckets = ascending_groups(parity == 1 ? 27'h2AA_AAAA : 27'h155_5555, parity == 1, count);
-          if (position + buckets.size() < WINDOW_DEPTH) begin
+          if (group_starts[s] + buckets.size() <= room) begin
             buckets.push_back(SORT_GUARD);
           end
-          sort_case($sformatf("%s groups at %0d", parity == 1 ? "odd" : "even", position), position, buckets);
+          sort_case($sformatf("%s groups at %0d", parity == 1 ? "odd" : "even", group_starts[s]), group_starts[s],
+                    buckets);
         end
       end
 
       // ascending groups over equal groups
-      for (int position = 0; position < room; position++) begin
+      foreach (group_starts[s]) begin
         for (int parity = 0; parity < 2; parity++) begin
-          count = room - position;
+          count = room - group_starts[s];
           count = (count > 13) ? 13 : count;
-          sort_case($sformatf("%s sparse groups at %0d", parity == 1 ? "odd" : "even", position), position,
-                    sparse_groups(parity == 1 ? 27'h2AA_AAAA : 27'h155_5555, parity == 1, count,
-                                  position + 7 * parity));
+          sort_case($sformatf("%s sparse groups at %0d", parity == 1 ? "odd" : "even", group_starts[s]),
+                    group_starts[s], sparse_groups(parity == 1 ? 27'h2AA_AAAA : 27'h155_5555, parity == 1, count,
+                                                   group_starts[s] + 7 * parity));
         end
       end
 
@@ -2997,6 +3120,12 @@ module probe_engine_tb;
         sort_case($sformatf("two sweeps at %0d", fillers), fillers, buckets);
       end
       note($sformatf("%0d sort cases", sort_cases));
+
+      // engine back in traffic
+      full_reset();
+      configure(7, 32'h0C00_0000, make_table(seed + 6, 7, 192, 1'b0));
+      push_random_traffic(200, 7, 20);
+      drain();
     endtask
 
     static task run_window();
@@ -3006,6 +3135,551 @@ module probe_engine_tb;
       check_counters();
       window_sort_cases();
       check_counters();
+    endtask
+
+    // ========================================================================
+    // Run: drain
+    // ========================================================================
+
+    // Bank 0 is blocked as in the sort cases: its eight slots wait for fills
+    // that are held back, and the stall bucket waits in the directory stage.
+    static task block_bank_zero(input logic [26:0] first, input logic [26:0] stall);
+      int fetch_base;
+      beats_paused = 1'b1;
+      fetch_base   = fetch_log.size();
+      for (int index = 0; index < SLOTS; index++) begin
+        push_probe(hit_key(active_table, first + 27'(4 * index)));
+      end
+      while (fetch_log.size() < fetch_base + SLOTS && cycle < watchdog - 10) begin
+        tick(1);
+      end
+      push_probe(hit_key(active_table, stall));
+      tick(20);
+    endtask
+
+    // A full probe buffer behind a stalled drain. The intake must fill the
+    // buffer and the stages ahead of allocation, and every probe must drain
+    // once the stall ends. The stalled probe may still hold its buffer
+    // entry, so the window then holds one entry less than the buffer.
+    static task drain_full_buffer();
+      logic [26:0] resident[$];
+      logic [26:0] fresh[$];
+      logic [26:0] expected[$];
+      logic [26:0] stall;
+      int          taken;
+      int          results_before;
+      int          fetch_base;
+      int          release_cycle;
+      full_reset();
+      quiet_ports();
+      configure(8, 32'h0D00_0000, make_table(seed + 30, 8, 192, 1'b0));
+      for (int bank = 1; bank < BANKS; bank++) begin
+        for (int index = 1; index <= 4; index++) begin
+          resident.push_back(bucket_in_bank(bank, index));
+        end
+      end
+      warm(resident);
+
+      // drain stalled
+      stall = bucket_in_bank(0, 20);
+      block_bank_zero(bucket_in_bank(0, 40), stall);
+
+      // More probes than the window holds. The new buckets come in
+      // descending order above the stall bucket, so they must be fetched in
+      // ascending order.
+      for (int index = 30; index > 24; index--) begin
+        fresh.push_back(bucket_in_bank(1 + index % 3, index));
+      end
+      results_before = total_results;
+      taken          = total_probes;
+      for (int i = 0; i < PROBE_BUFFER + INTAKE_STAGES + 16; i++) begin
+        if (i % 12 == 5 && fresh.size() > 0) begin
+          expected.push_front(fresh[0]);
+          push_probe(hit_key(active_table, fresh.pop_front()));
+        end else if (chance(20)) begin
+          push_probe(miss_key(active_table, resident[$urandom_range(0, resident.size() - 1)]));
+        end else begin
+          push_probe(hit_key(active_table, resident[$urandom_range(0, resident.size() - 1)]));
+        end
+      end
+      tick(300);
+      taken = total_probes - taken;
+      note($sformatf("full buffer: %0d probes taken behind the stalled drain", taken));
+      if (taken < PROBE_BUFFER - 1 + INTAKE_STAGES || taken > PROBE_BUFFER + INTAKE_STAGES) begin
+        fail($sformatf("%0d probes taken behind a stalled drain, expected %0d to %0d", taken,
+                       PROBE_BUFFER - 1 + INTAKE_STAGES, PROBE_BUFFER + INTAKE_STAGES));
+      end
+      if (total_results != results_before) begin
+        fail("a result left while every probe waited behind the stalled drain");
+      end
+
+      // drain released
+      expected.push_front(stall);
+      fetch_base    = fetch_log.size();
+      release_cycle = cycle;
+      beats_paused  = 1'b0;
+      drain(20000);
+      note($sformatf("full buffer: drained in %0d cycles after the release", cycle - release_cycle));
+      void'(fetches_are(fetch_base, expected, "fetches after the full buffer"));
+      check_counters();
+    endtask
+
+    // The last drained bucket is 0 and the window is empty when probe P of
+    // a high bucket arrives, followed by buckets 1, 2, 3 and so on. Every
+    // later bucket is above the last drained one and below P, so only the
+    // age of P can close the sweep. P must leave within 3 x WINDOW_DEPTH
+    // drains of its insertion. Every bucket is new, so the fetches give the
+    // drain order.
+    localparam logic [26:0] STARVED_BUCKET = 27'd5000;
+    localparam int          STREAM_LENGTH  = 4 * WINDOW_DEPTH;
+
+    static task drain_ascending_bound();
+      int starved_row;
+      int fetch_base;
+      int zero_index;
+      int starved_index;
+      int drains;
+      int start;
+      int gap;
+      int longest_gap;
+      int results_seen;
+      full_reset();
+      quiet_ports();
+      configure(13, 32'h0E00_0000, make_table(seed + 31, 13, 192, 1'b0));
+
+      // bucket 0 drained last, then stalled in the directory stage
+      block_bank_zero(27'd8000, 27'd0);
+
+      // P, then the ascending stream
+      push_probe(hit_key(active_table, STARVED_BUCKET));
+      starved_row = last_row_id;
+      for (int bucket = 1; bucket <= STREAM_LENGTH; bucket++) begin
+        push_probe(hit_key(active_table, 27'(bucket)));
+      end
+      tick(200);
+
+      // released
+      fetch_base   = fetch_log.size();
+      beats_paused = 1'b0;
+      start        = cycle;
+      while (fetch_cycle_of(STARVED_BUCKET, fetch_base) < 0 && cycle - start < 200 * STREAM_LENGTH) begin
+        tick(1);
+      end
+      zero_index    = -1;
+      starved_index = -1;
+      for (int i = fetch_base; i < fetch_log.size(); i++) begin
+        if (fetch_log[i].bucket == 27'd0 && zero_index < 0) zero_index = i;
+        if (fetch_log[i].bucket == STARVED_BUCKET && starved_index < 0) starved_index = i;
+      end
+      if (zero_index < 0 || starved_index < 0) begin
+        fail($sformatf("bucket %0d not fetched in %0d cycles (bucket 0 %s)", STARVED_BUCKET, cycle - start,
+                       zero_index < 0 ? "not fetched" : "fetched"));
+      end else begin
+        drains = starved_index - zero_index;
+        note($sformatf("bucket %0d drained at the %0dth drain after its insertion", STARVED_BUCKET, drains));
+        $display("FIGURE starved_probe_drains %0d", drains);
+        if (drains > 3 * WINDOW_DEPTH) begin
+          fail($sformatf("bucket %0d drained at the %0dth drain after its insertion, bound %0d", STARVED_BUCKET,
+                         drains, 3 * WINDOW_DEPTH));
+        end
+      end
+
+      // results keep leaving
+      while (!result_cycle_of.exists(starved_row) && cycle - start < 200 * STREAM_LENGTH) begin
+        tick(1);
+      end
+      longest_gap  = 0;
+      gap          = 0;
+      results_seen = total_results;
+      while ((hits_pending > 0 || probe_queue.size() > 0) && cycle - start < 200 * STREAM_LENGTH) begin
+        tick(1);
+        gap++;
+        if (total_results != results_seen) begin
+          results_seen = total_results;
+          gap          = 0;
+        end
+        if (gap > longest_gap) longest_gap = gap;
+      end
+      note($sformatf("ascending stream: longest wait between results %0d cycles", longest_gap));
+      if (longest_gap > 8 * BEATS) begin
+        fail($sformatf("no result for %0d cycles in the ascending stream", longest_gap));
+      end
+      drain();
+      check_counters();
+    endtask
+
+    static task run_drain();
+      drain_full_buffer();
+      drain_ascending_bound();
+    endtask
+
+    // ========================================================================
+    // Run: fetch port
+    // ========================================================================
+
+    static function bit fetches_are(input int base, input bucket_list_t expected, input string name);
+      if (fetch_log.size() - base != expected.size()) begin
+        fail($sformatf("%s: %0d fetches, expected %0d", name, fetch_log.size() - base, expected.size()));
+        return 1'b0;
+      end
+      foreach (expected[i]) begin
+        if (fetch_log[base + i].bucket != expected[i]) begin
+          fail($sformatf("%s: fetch %0d is bucket %0d, expected %0d", name, i, fetch_log[base + i].bucket,
+                         expected[i]));
+          return 1'b0;
+        end
+      end
+      return 1'b1;
+    endfunction
+
+    static task wait_fetch_count(input int count, input int timeout);
+      int start;
+      start = cycle;
+      while (fetch_log.size() < count && cycle - start < timeout) begin
+        tick(1);
+      end
+    endtask
+
+    static function void expect_consecutive(input int base, input int count, input string name);
+      for (int i = base + 1; i < base + count && i < fetch_log.size(); i++) begin
+        if (fetch_log[i].cycle != fetch_log[i - 1].cycle + 1) begin
+          fail($sformatf("%s: fetch %0d taken %0d cycles after the one before", name, i - base,
+                         fetch_log[i].cycle - fetch_log[i - 1].cycle));
+          return;
+        end
+      end
+    endfunction
+
+    static task fetch_back_pressure();
+      bucket_list_t buckets;
+      int           base;
+      logic [31:0]  status;
+
+      // queue and buffer full, one more waiting in the directory stage
+      fetch_ready_forced_low = 1'b1;
+      base = fetch_log.size();
+      for (int bucket = 100; bucket < 100 + FETCH_PARKED + 2; bucket++) begin
+        buckets.push_back(27'(bucket));
+        push_probe(hit_key(active_table, 27'(bucket)));
+      end
+      wait_queue_empty();
+      tick(60);
+      if (!fetch_valid || fetch_request[58:32] != 27'd100) begin
+        fail($sformatf("parked fetch: fetch_valid %0d bucket %0d, expected bucket 100", fetch_valid,
+                       fetch_request[58:32]));
+      end
+
+      // Nothing was taken at the port, so nothing is counted, and a beat for
+      // the parked fetch's bank and slot has no accepted fetch to join.
+      expect_counter(ADDR_FETCHES, 3, "FETCH_COUNT with fetches parked");
+      beat_target = {fetch_request[63:62], fetch_request[61:59]};
+      tick(8);
+      axi_read(ADDR_STATUS, status);
+      if (status[STATUS_OWED]) begin
+        fail("STATUS.OWED is 1 with fetches parked and none taken");
+      end
+
+      // released with fetch_ready high
+      fetch_ready_forced_low = 1'b0;
+      wait_fetch_count(base + buckets.size(), 400);
+      expect_consecutive(base, FETCH_PARKED, "parked fetches after the release");
+      void'(fetches_are(base, buckets, "parked fetches"));
+      drain();
+      check_counters();
+
+      // Random and held fetch_ready. Each bucket is probed several times in
+      // a row and never again, so the fetches are the buckets in order.
+      set_back_pressure(10, 80, 40, 5, 10);
+      fabric_mode = MODE_RANDOM;
+      buckets.delete();
+      base = fetch_log.size();
+      for (int bucket = 120; bucket < 180; bucket++) begin
+        buckets.push_back(27'(bucket));
+        repeat ($urandom_range(1, 3)) begin
+          if (chance(20)) push_probe(miss_key(active_table, 27'(bucket)));
+          else push_probe(hit_key(active_table, 27'(bucket)));
+        end
+      end
+      drain();
+      void'(fetches_are(base, buckets, "fetches under random fetch_ready"));
+      check_counters();
+
+      // one fetch a cycle into every free slot
+      quiet_ports();
+      axi_write(ADDR_CONTROL, 32'h3);
+      wait_flush_done("before the sustained fetches");
+      buckets.delete();
+      base = fetch_log.size();
+      for (int bucket = 200; bucket < 200 + BANKS * SLOTS; bucket++) begin
+        buckets.push_back(27'(bucket));
+        push_probe(hit_key(active_table, 27'(bucket)));
+      end
+      wait_fetch_count(base + buckets.size(), 400);
+      expect_consecutive(base, buckets.size(), "fetches with fetch_ready high");
+      void'(fetches_are(base, buckets, "sustained fetches"));
+      drain();
+      check_counters();
+    endtask
+
+    // Once two fetches have left and none waits, the buffer's head shows the
+    // first of them again, with fetch_valid low. A new bucket is probed each
+    // time a fill completes, so every slot fills while its own request
+    // stands at the head. Its beats must still be counted, so that a beat
+    // for the slot after the fill is dropped.
+    static task fetch_stale_head();
+      int base;
+      int fills_before;
+      int start;
+      bit seen[BANKS][SLOTS];
+      axi_write(ADDR_CONTROL, 32'h3);
+      wait_flush_done("before the stale head case");
+      quiet_ports();
+
+      // every slot fetched in turn
+      base         = fetch_log.size();
+      fills_before = fill_log.size();
+      push_probe(hit_key(active_table, 27'd64));
+      push_probe(hit_key(active_table, 27'd65));
+      for (int bucket = 66; bucket <= 64 + BANKS * SLOTS; bucket++) begin
+        start = cycle;
+        while (fill_log.size() - fills_before < bucket - 65 && cycle - start < 4 * BEATS) begin
+          tick(1);
+        end
+        push_probe(hit_key(active_table, 27'(bucket)));
+      end
+      drain();
+      for (int i = base; i < fetch_log.size(); i++) begin
+        seen[fetch_log[i].bank][fetch_log[i].slot] = 1'b1;
+      end
+
+      // a beat for every slot after its fill
+      for (int bank = 0; bank < BANKS; bank++) begin
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          if (!seen[bank][slot]) begin
+            fail($sformatf("bank %0d slot %0d not fetched in the stale head case", bank, slot));
+          end
+          beat_target = bank * SLOTS + slot;
+          tick(3);
+        end
+      end
+      tick(8);
+      check_counters();
+    endtask
+
+    // After rst_n alone with beats owed, fetch_valid stays low at the port
+    // until the last owed beat has arrived, and the fetches then resume.
+    localparam int FETCH_RESUME = 8;
+
+    static task fetch_hold_owed();
+      bucket_list_t buckets;
+      logic [31:0]  status;
+      int           base;
+      int           owed_end;
+      int           start;
+
+      // a fill begun
+      beats_allowed = 20;
+      push_probe(hit_key(active_table, 27'd240));
+      start = cycle;
+      while ((outstanding.size() == 0 || outstanding[0].next_beat < 20) && cycle - start < 400) begin
+        tick(1);
+      end
+      beats_paused  = 1'b1;
+      beats_allowed = -1;
+      tick(2);
+
+      // rst_n alone
+      core_reset_request = 1'b1;
+      tick(4);
+      core_reset_request = 1'b0;
+      wait_core_ready();
+
+      // fetches wait for the owed beats
+      base = fetch_log.size();
+      for (int bucket = 241; bucket < 247; bucket++) begin
+        buckets.push_back(27'(bucket));
+        push_probe(hit_key(active_table, 27'(bucket)));
+      end
+      tick(300);
+      axi_read(ADDR_STATUS, status);
+      if (!status[STATUS_OWED]) begin
+        fail($sformatf("STATUS.OWED is 0 with %0d beats owed", stale_beats()));
+      end
+      if (fetch_log.size() != base) begin
+        fail("a fetch was taken while beats were owed");
+      end
+
+      // owed beats sent with gaps
+      beat_gap_pct = 60;
+      beats_paused = 1'b0;
+      start        = cycle;
+      while (stale_beats() > 0 && cycle - start < 2000) begin
+        tick(1);
+      end
+      owed_end = cycle;
+      while (!fetch_valid && cycle - owed_end < 200) begin
+        tick(1);
+      end
+      note($sformatf("fetches resumed %0d cycles after the last owed beat", cycle - owed_end));
+      if (!fetch_valid) begin
+        fail("no fetch offered after the owed beats arrived");
+      end else if (cycle - owed_end > FETCH_RESUME) begin
+        fail($sformatf("fetches resumed %0d cycles after the last owed beat, expected at most %0d", cycle - owed_end,
+                       FETCH_RESUME));
+      end
+      beat_gap_pct = 0;
+      drain();
+      void'(fetches_are(base, buckets, "fetches after the owed beats"));
+      check_counters();
+    endtask
+
+    // A reset alone while the port holds a fetch valid that the fabric does
+    // not take, with one or two fetches in the output buffer. With taken
+    // set, fetch_ready rises as rst_n falls, so the fetches that leave
+    // before fetch_valid falls are owed.
+    static int reset_bucket = 20;
+
+    static task fetch_reset_trial(input bit core, input int parked, input bit taken);
+      bucket_list_t buckets;
+      bucket_list_t after;
+      logic [26:0]  next_bucket;
+      logic [31:0]  data;
+      logic [31:0]  status;
+      bit           completed;
+      int           base;
+      int           prefix;
+      int           release_cycle;
+      string        reset_name;
+      string        ready_name;
+      if (core) reset_name = "rst_n";
+      else reset_name = "reg_rst_n";
+      if (taken) ready_name = "rising with the reset";
+      else ready_name = "low";
+      note($sformatf("%s alone with %0d fetches in the output buffer, fetch_ready %s", reset_name, parked,
+                     ready_name));
+
+      // fetches parked
+      quiet_ports();
+      fetch_ready_forced_low = 1'b1;
+      for (int i = 0; i < parked; i++) begin
+        buckets.push_back(27'(reset_bucket));
+        push_probe(hit_key(active_table, 27'(reset_bucket)));
+        reset_bucket++;
+      end
+      next_bucket = 27'(reset_bucket);
+      reset_bucket++;
+      wait_queue_empty();
+      tick(40);
+      if (!fetch_valid || fetch_request[58:32] != buckets[0]) begin
+        fail($sformatf("fetch_valid %0d bucket %0d before the reset, expected bucket %0d", fetch_valid,
+                       fetch_request[58:32], buckets[0]));
+      end
+      base = fetch_log.size();
+
+      if (core) begin
+        // rst_n alone at its minimum length
+        core_reset_request     = 1'b1;
+        fetch_ready_forced_low = !taken;
+        tick(4);
+        core_reset_request = 1'b0;
+        if (fetch_valid) begin
+          fail("fetch_valid still high at the third edge after rst_n fell");
+        end
+
+        // Offered through the end of the reset and taken at the fifth edge.
+        // The fabric is ready from the first cycle after the reset.
+        push_probe(hit_key(active_table, next_bucket));
+        tick(1);
+        fetch_ready_forced_low = 1'b0;
+        while (cycle < core_rise + 4) begin
+          tick(1);
+        end
+        tick(1);
+        if (last_accept_cycle != core_rise + 4) begin
+          fail($sformatf("probe offered through rst_n not taken at the fifth edge (cycle %0d)", core_rise + 4));
+        end
+        if (!taken) begin
+          axi_read(ADDR_STATUS, status);
+          if (status[STATUS_OWED]) begin
+            fail("STATUS.OWED is 1 after rst_n although no parked fetch was taken");
+          end
+        end
+        wait_fetch_count(base + 1 + (taken ? parked : 0), 400 + parked * BEATS * 2);
+        tick(40);
+
+        // The taken fetches come first, each once, then the new bucket.
+        // Fetches left in the buffer are dropped by the reset.
+        prefix = fetch_log.size() - base - 1;
+        for (int i = 0; i < prefix && i < parked; i++) begin
+          after.push_back(buckets[i]);
+        end
+        after.push_back(next_bucket);
+        if (prefix > (taken ? parked : 0) || prefix < 0) begin
+          fail($sformatf("%0d fetches around rst_n ahead of the new bucket, at most %0d taken", prefix,
+                         taken ? parked : 0));
+        end else begin
+          void'(fetches_are(base, after, "fetches around rst_n"));
+        end
+        for (int i = base; i < fetch_log.size() && i < base + prefix; i++) begin
+          if (fetch_log[i].cycle >= core_fall + 3) begin
+            fail($sformatf("fetch of bucket %0d taken at edge %0d after rst_n fell", fetch_log[i].bucket,
+                           fetch_log[i].cycle - core_fall));
+          end
+        end
+      end else begin
+        // reg_rst_n alone at its minimum length; the fetch stays valid
+        reg_reset_request = 1'b1;
+        tick(8);
+        reg_reset_request = 1'b0;
+        while (reg_rise == NEVER || reg_edges < reg_rise + 2) begin
+          tick(1);
+        end
+
+        // fabric and AXI master in the first cycle after the reset
+        fetch_ready_forced_low = 1'b0;
+        release_cycle          = cycle;
+        axi_random_delays      = 0;
+        fork
+          axi_write_try(ADDR_TABLE_BASE, 32'h0F00_0000, 4'hF, completed);
+          axi_read(ADDR_TABLE_BITS, data);
+        join
+        axi_random_delays = 1;
+        model_table_base  = 32'h0F00_0000;
+        if (!completed || last_write_reg_edge != reg_rise + 3) begin
+          fail($sformatf("write after reg_rst_n taken at reg_clk edge %0d, expected %0d", last_write_reg_edge,
+                         reg_rise + 3));
+        end
+        if (data != 32'd0) begin
+          fail($sformatf("TABLE_BITS reads %h after reg_rst_n", data));
+        end
+        wait_fetch_count(base + parked, 200);
+        if (fetch_log.size() > base && fetch_log[base].cycle != release_cycle + 1) begin
+          fail($sformatf("parked fetch taken %0d cycles after fetch_ready rose at the end of reg_rst_n",
+                         fetch_log[base].cycle - release_cycle));
+        end
+        void'(fetches_are(base, buckets, "parked fetches across reg_rst_n"));
+        set_table_bits(8);
+        set_enable(1'b1);
+        base = fetch_log.size();
+        push_probe(hit_key(active_table, next_bucket));
+        wait_fetch_count(base + 1, 400);
+        after.push_back(next_bucket);
+        void'(fetches_are(base, after, "fetch after reg_rst_n"));
+      end
+      drain();
+      check_counters();
+    endtask
+
+    static task run_fetch_port();
+      configure(8, 32'h0F00_0000, make_table(seed + 40, 8, 192, 1'b0));
+      fetch_back_pressure();
+      fetch_stale_head();
+      fetch_hold_owed();
+      for (int parked = 1; parked <= FETCH_BUFFER; parked++) begin
+        fetch_reset_trial(1'b1, parked, 1'b0);
+        fetch_reset_trial(1'b1, parked, 1'b1);
+        fetch_reset_trial(1'b0, parked, 1'b0);
+      end
     endtask
 
     // ========================================================================
@@ -3309,6 +3983,8 @@ module probe_engine_tb;
         "reset_min":   run_reset_min();
         "window":      run_window();
         "registers":   run_registers();
+        "drain":       run_drain();
+        "fetch_port":  run_fetch_port();
         default:       fail($sformatf("unknown test %s", test_name));
       endcase
       finish_run();

@@ -18,7 +18,7 @@ TB_SOURCES     := model/macros/fakeram_256x128.sv \
                   tb/probe_engine_tb.sv
 
 TB_RUNS        := workload latency fills interleave backlog core_reset \
-                  reg_reset reset_min window registers
+                  reg_reset reset_min window registers drain fetch_port
 
 TB_BINARY      := $(TB_BUILD)/obj/Vprobe_engine_tb
 
