@@ -232,3 +232,14 @@ The findings are listed in the table below.
        ``u_batcher`` on flat timing of the routed netlists, run by
        ``make signoff``, shown failing on a cut budget.
      - budgets check
+   * - P8
+     - At depth 64 the window holds at most 63 entries: a probe stalled in
+       the directory stage keeps its probe-buffer entry, so a full window
+       and a full probe buffer never occur together, position 63 is never
+       written, and the ``!window_full`` term of the allocation grant
+       survives as a mutant.
+     - minor
+     - No change yet. The depth stays at the top of its range, as the plan
+       asks, and the surviving mutant is listed with this reason in the
+       test plan.
+     - drain (a full probe buffer behind a stalled drain, 70 probes taken)
