@@ -5,7 +5,7 @@
 SHELL  := /bin/bash
 LEVELS := probe_bank probe_batcher probe_engine
 
-.PHONY: all test function bench early physical check-bank-floorplan model clean \
+.PHONY: all test function bench early physical check-bank-floorplan check-batcher-outline model clean \
         signoff signoff-runs signoff-checks handoff picture
 
 all: handoff
@@ -50,11 +50,25 @@ early-probe_engine: build/probe_engine/synth.v
 # Floorplan and scan targets of the placed bank, and the check's own failure
 # on a bad copy of the settings
 check-bank-floorplan: build/probe_bank/8_place.odb
-	LEVEL=probe_bank DATABASE=$< $(FLOW_OPENROAD) scripts/check_floorplan.tcl | grep check_floorplan
+	LEVEL=probe_bank DATABASE=$< $(FLOW_OPENROAD) scripts/check_floorplan.tcl | grep check_floorplan; \
+	  test $${PIPESTATUS[0]} = 0
 	$(MAKE) --no-print-directory check-floorplan-fails
-	LEVEL=probe_bank DESIGN=$< $(FLOW_OPENROAD) scripts/vt_share.tcl | grep vt_share
+	LEVEL=probe_bank DESIGN=$< $(FLOW_OPENROAD) scripts/vt_share.tcl | grep vt_share; \
+	  test $${PIPESTATUS[0]} = 0
 
-physical: ci-flow check-bank-floorplan early
+# The batcher's outline against the frozen one, on its floorplan, and the
+# check's own failure on the outline before the window grew to 64
+check-batcher-outline: build/probe_batcher/2_floorplan.odb
+	LEVEL=probe_batcher DATABASE=$< OUTLINE_ONLY=1 $(FLOW_OPENROAD) scripts/check_floorplan.tcl | grep check_floorplan; \
+	  test $${PIPESTATUS[0]} = 0
+	@if LEVEL=probe_batcher DATABASE=$< OUTLINE_ONLY=1 OUTLINE="49.302 120.150" \
+	    $(FLOW_OPENROAD) scripts/check_floorplan.tcl > build/probe_batcher/outline_fails.log 2>&1; then \
+	  echo "check-batcher-outline: the old outline passed"; exit 1; \
+	fi
+	@grep "check_floorplan: FAIL outline" build/probe_batcher/outline_fails.log
+	@echo "check-batcher-outline: the old outline was rejected, as expected"
+
+physical: ci-flow check-bank-floorplan check-batcher-outline early
 
 # -----------------------------------------------------------------------------
 # Continuous integration

@@ -10,12 +10,13 @@ Probe Engine Own Sign-off Checks
 1 Scope
 =======
 
-The signoff command judges each level alone. Four targets of the
-requirements lie outside it: flat timing across both levels, the width of
-the plain channels between partitions with the partitions' starting
-utilization, the clock tree across both levels, and a scan shift through
-every chain. Each has a script of its own, run from the project root by a
-target in ``scripts/checks.mk``. Each target fails on any miss, on a missing
+The signoff command judges each level alone. Five targets of the
+requirements lie outside it: flat timing across both levels, the
+partitions' port budgets at every placement, the width of the plain
+channels between partitions with the partitions' starting utilization, the
+clock tree across both levels, and a scan shift through every chain. Each
+has a script of its own, run from the project root by a target in
+``scripts/checks.mk``. Each target fails on any miss, on a missing
 input and on a crash, and each has a ``-fails`` twin that passes only when
 its script rejects a deliberately bad input made under ``build/checks/``.
 
@@ -29,16 +30,17 @@ stage are estimates, because no routed parasitics exist there.
 
 The targets are listed below.
 
-======================= ======================== ================================
-Target                  Script                   Pass line
-======================= ======================== ================================
-``flat-timing``         ``flat_timing.tcl``      ``flat-timing: PASS``
-``channels``            ``channels.tcl``         ``channels: PASS``
-``clock-tree``          ``clock_tree.tcl``       ``clock-tree: PASS``
-``scan-shift``          ``tests/scan/scan.mk``   ``scan-shift: PASS``
-======================= ======================== ================================
+======================= ========================== ================================
+Target                  Script                     Pass line
+======================= ========================== ================================
+``flat-timing``         ``flat_timing.tcl``        ``flat-timing: PASS``
+``budgets``             ``partition_budgets.tcl``  ``budgets: PASS``
+``channels``            ``channels.tcl``           ``channels: PASS``
+``clock-tree``          ``clock_tree.tcl``         ``clock-tree: PASS``
+``scan-shift``          ``tests/scan/scan.mk``     ``scan-shift: PASS``
+======================= ========================== ================================
 
-``make -j 3 checks`` runs all four and ``make checks-fails`` all the
+``make -j 3 checks`` runs all five and ``make checks-fails`` all the
 failure demonstrations.
 
 2 Flat timing
@@ -68,7 +70,58 @@ hold is a false path. Its log and ``MODE_CORNER.rpt`` hold the worst paths
 and the parasitic annotation. ``flat-timing-fails`` runs the functional
 mode at SS with a copy of the SDC at a 600 ps clock.
 
-3 Channels and starting utilization
+3 Partition budgets
+===================
+
+Each partition is closed to its own SDC, whose input and output delays give
+the outside share of every port path, its budget. ``partition_budgets.tcl``
+checks that the top keeps to those budgets at ``u_bank0`` to ``u_bank3``
+and ``u_batcher``, so the one bank budget set is checked at all four
+placements. It reads the same netlists, parasitics, top SDC and Liberty as
+the flat timing, in one sta session for each corner. Each partition's
+functional SDC is read in a separate Tcl interpreter for its port groups,
+delays, clock period and uncertainty alone, and a command there that the
+script does not know stops the check.
+
+Every budget counts from the clock arrival at the partition's register that
+``at_mean_arrival`` chooses, which is the flop nearest the mean clock arrival
+of the partition's flops. The script finds that register again in the flat
+tree of each instance. As OpenSTA does with a reference pin, it takes the
+register's late arrival against a latest input and an earliest output, and
+its early arrival otherwise. The net at the partition pin is counted whole
+to the outside, so an input is read at its loads inside the partition and an
+output at its driver. The figures are defined in the table below.
+
+================ ================================================= =====================
+Check            Outside delay                                     Passes when
+================ ================================================= =====================
+Setup, input     Latest arrival, less the reference's late         At most the ``-max``
+                 arrival                                           input delay
+Setup, output    Period and reference's early arrival, less the    At most the ``-max``
+                 setup uncertainty and the required time           output delay
+Hold, input      Earliest arrival, less the reference's early      At least the ``-min``
+                 arrival                                           input delay
+Hold, output     Reference's late arrival and the hold             At least the ``-min``
+                 uncertainty, less the hold required time          output delay
+================ ================================================= =====================
+
+Setup is judged at SS, and hold at SS and FF. Clock reconvergence
+pessimism removal is turned off, because neither side's budget may count on
+the clock path that the top and the partition share. The flat timing keeps
+that credit, so a group can miss its budget where the flat paths meet
+timing.
+
+The log lists the reference register of each instance, then the worst pin
+of every instance and port group with its budget, and one ``FAIL`` line for
+each group over its budget. ``MODE_CORNER.rpt`` holds the figure of every
+pin. A pin held constant by case analysis, or without loads, is counted and
+not judged. A pin without a path of the partition's clock, one reached by
+another clock, and a partition pin that no delay covers fail the run.
+``budgets-fails`` runs SS with a copy of the bank SDC in which every 500 ps
+maximum delay is 50 ps, and passes only when all four banks fail on their
+inputs.
+
+4 Channels and starting utilization
 ===================================
 
 ``channels.tcl`` runs in openroad on the top's placed database. Every pair
@@ -94,7 +147,7 @@ Partition         Target   Tolerance
 ``channels-fails`` moves ``u_bank1`` 3 um east in a copy of the database,
 which widens the channel from bank 0 to 13.8 um.
 
-4 Clock tree
+5 Clock tree
 ============
 
 ``clock_tree.tcl`` links the same flat netlist as the timing script, with
@@ -120,7 +173,7 @@ corner because the tree is built to meet it at the slow one. The skew limit
 is 5% of the ``clk`` period. ``clock-tree-fails`` moves every clock pin of a
 copy of the top netlist back onto ``clk``.
 
-5 Scan shift
+6 Scan shift
 ============
 
 ``tests/scan/scan_tb.sv`` drives ``clk`` at 200 MHz with ``scan_en`` and
@@ -140,7 +193,7 @@ an odd length. The lengths must add up to the scan flops of the netlist.
 The last line of the log is ``SCAN PASS`` or ``SCAN FAIL``.
 ``scan-shift-fails`` ties every scan input of a copy of the bank netlist low.
 
-6 Clock-domain crossings
+7 Clock-domain crossings
 ========================
 
 ``reg_clk`` is ``clk`` through the clock gate and ``reg_phase`` is timed
@@ -149,7 +202,7 @@ the only asynchronous inputs. Each reset has a ``reset`` entry in the top's
 configuration for the functional mode, where it enters its synchronizer.
 Shift mode is not searched, since it only shifts the chains.
 
-7 Other targets and the sign-off run
+8 Other targets and the sign-off run
 ====================================
 
 Three further targets come from scripts that run outside ``scripts/checks.mk``.

@@ -37,6 +37,42 @@ set target_utilization [dict get $targets $level utilization]
 set target_routing     [dict get $targets $level top_routing]
 set utilization_growth 0.15
 
+# Outlines fixed at the RTL freeze, die width and height in um
+set outlines {
+  probe_bank    {187.488 127.440}
+  probe_batcher {49.302  194.940}
+}
+set target_outline [dict get $outlines $level]
+if {[info exists ::env(OUTLINE)]} {
+  set target_outline $::env(OUTLINE)
+}
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+set die [$block getDieArea]
+set die_width  [microns [$die dx]]
+set die_height [microns [$die dy]]
+puts [format "check_floorplan: outline %.3f x %.3f um, frozen %.3f x %.3f um" \
+  $die_width $die_height {*}$target_outline]
+if {abs($die_width - [lindex $target_outline 0]) > 0.001 || abs($die_height - [lindex $target_outline 1]) > 0.001} {
+  fail [format "outline %.3f x %.3f um differs from the frozen %.3f x %.3f um" \
+    $die_width $die_height {*}$target_outline]
+}
+
+# Ahead of placement only the outline can be judged.
+if {[info exists ::env(OUTLINE_ONLY)]} {
+  if {[llength $failures]} {
+    foreach failure $failures {
+      puts "check_floorplan: FAIL $failure"
+    }
+    exit 1
+  }
+  puts "check_floorplan: PASS outline of $level"
+  exit 0
+}
+
 # ----------------------------------------------------------------------------
 # Utilization
 # ----------------------------------------------------------------------------

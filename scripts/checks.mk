@@ -12,12 +12,12 @@ CHECKS_OPENROAD := openroad -no_init -no_splash -exit -threads 1
 CHECKS_NLDM     := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CHECKS_MACROS   := fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64
 
-.PHONY: checks checks-fails flat-timing flat-timing-fails channels channels-fails \
-        clock-tree clock-tree-fails
+.PHONY: checks checks-fails flat-timing flat-timing-fails budgets budgets-fails \
+        channels channels-fails clock-tree clock-tree-fails
 
-checks: flat-timing channels clock-tree scan-shift
+checks: flat-timing budgets channels clock-tree scan-shift
 
-checks-fails: flat-timing-fails channels-fails clock-tree-fails scan-shift-fails
+checks-fails: flat-timing-fails budgets-fails channels-fails clock-tree-fails scan-shift-fails
 
 # -----------------------------------------------------------------------------
 # Netlists and parasitics
@@ -138,6 +138,51 @@ flat-timing-fails: $(FLAT_INPUTS)
 	@grep -q "^flat_timing: func SS FAIL negative slack" $(FLAT_BAD)/func.SS.log \
 	  || { echo "flat-timing-fails: the run failed for another reason"; exit 1; }
 	@echo "flat-timing-fails: the 600 ps clock was rejected, as expected"
+
+# -----------------------------------------------------------------------------
+# Partition budgets
+# -----------------------------------------------------------------------------
+
+# Setup is judged at SS, hold at SS and FF, in one sta session a corner.
+BUDGETS_CORNERS := SS FF
+BUDGETS_BUILD   := $(CHECKS_BUILD)/budgets/$(CHECKS_SOURCE)
+BUDGETS_RUNS    := $(BUDGETS_CORNERS:%=$(BUDGETS_BUILD)/func.%.log)
+BUDGETS_INPUTS  := scripts/partition_budgets.tcl flow/probe_bank/func.sdc flow/probe_batcher/func.sdc \
+                   $(filter-out scripts/flat_timing.tcl,$(FLAT_INPUTS))
+BUDGETS_FLAT    = FLAT_NETLISTS="$(CHECKS_NETLISTS)" FLAT_PARASITICS="$(CHECKS_PARASITICS)" \
+                  FLAT_CLOCKS=$(CHECKS_CLOCKS) FLAT_SEQUENTIAL_LIBERTY=$(CHECKS_LIBERTY)
+
+$(BUDGETS_BUILD)/%.log: $(BUDGETS_INPUTS)
+	@mkdir -p $(@D)
+	@echo "partition_budgets.tcl $*"
+	@MODE=$(basename $*) CORNER=$(subst .,,$(suffix $*)) $(BUDGETS_FLAT) BUDGETS_REPORTS=$(@D) \
+	  $(CHECKS_STA) scripts/partition_budgets.tcl > $@ 2>&1 || true
+
+budgets: $(BUDGETS_RUNS)
+	@grep -h "^budgets: .* \(reference\|instance\|setup\|hold\|PASS\|FAIL\)" $^ || true
+	@for log in $^; do \
+	  grep -q "^budgets: .* PASS$$" $$log || { echo "budgets: FAIL, see $$log"; exit 1; }; \
+	done
+	@echo "budgets: PASS, $(CHECKS_SOURCE) netlists, clocks $(CHECKS_CLOCKS)"
+
+# A copy of the bank constraints with 50 ps outside in place of 500 ps must
+# fail on setup at all four banks.
+BUDGETS_BAD := $(CHECKS_BUILD)/budgets/bad
+
+budgets-fails: $(BUDGETS_INPUTS)
+	@mkdir -p $(BUDGETS_BAD)
+	sed 's/-max 500 /-max 50 /' flow/probe_bank/func.sdc > $(BUDGETS_BAD)/probe_bank.sdc
+	@! cmp -s flow/probe_bank/func.sdc $(BUDGETS_BAD)/probe_bank.sdc
+	@if MODE=func CORNER=SS BUDGETS_SDCS="probe_bank=$(BUDGETS_BAD)/probe_bank.sdc" $(BUDGETS_FLAT) \
+	    BUDGETS_REPORTS=$(BUDGETS_BAD) $(CHECKS_STA) scripts/partition_budgets.tcl > $(BUDGETS_BAD)/func.SS.log 2>&1; then \
+	  echo "budgets-fails: the 50 ps bank budget passed"; exit 1; \
+	fi
+	@grep "^budgets: .* FAIL" $(BUDGETS_BAD)/func.SS.log
+	@for bank in u_bank0 u_bank1 u_bank2 u_bank3; do \
+	  grep -q "^budgets: func SS FAIL $$bank bank_inputs setup .* budget of 50 ps" $(BUDGETS_BAD)/func.SS.log \
+	    || { echo "budgets-fails: $$bank was not rejected on its 50 ps budget"; exit 1; }; \
+	done
+	@echo "budgets-fails: the 50 ps bank budget was rejected at all four banks, as expected"
 
 # -----------------------------------------------------------------------------
 # Channels and starting utilization

@@ -164,6 +164,7 @@ while {[llength $nets]} {
 set worst_slew 0.0
 set worst_pin  ""
 set over       0
+set over_pins  {}
 dict for {name pin} $network {
   set slew [get_property $pin slew_max]
   if {$slew > $worst_slew} {
@@ -172,10 +173,26 @@ dict for {name pin} $network {
   }
   if {$slew > $slew_limit} {
     incr over
+    lappend over_pins [list $slew $name]
   }
 }
 puts [format "%s worst clock slew %.1f ps at %s, %d of %d pins over %.1f ps" \
   $label $worst_slew $worst_pin $over [dict size $network] $slew_limit]
+
+# Pins over the limit by level, with the three worst of each
+set over_levels {}
+foreach entry [lsort -real -decreasing -index 0 $over_pins] {
+  set name [lindex $entry 1]
+  set level probe_engine
+  regexp {^(u_[a-z]+[0-9]*)/} $name -> level
+  dict lappend over_levels $level $entry
+}
+dict for {level entries} $over_levels {
+  puts [format "%s %-12s %5d clock pins over %.1f ps" $label $level [llength $entries] $slew_limit]
+  foreach entry [lrange $entries 0 2] {
+    puts [format "%s   %6.1f ps at %s" $label {*}$entry]
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Verdict

@@ -39,10 +39,26 @@ proc clock_registers {clock} {
 # Registers on port paths: fed from a data input or feeding an output.
 # Clock, reset, scan and test ports are left out.
 proc port_registers {clock} {
-  set inputs [get_ports -filter "direction == input" \
-    {probe_* fetch_* bucket_* result_* axi_* reg_phase}]
-  set outputs [get_ports -filter "direction == output" \
-    {probe_* fetch_* bucket_* result_* axi_*}]
+  set excluded {clk rst_n reg_rst_n scan_en test_mode scan_in*}
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    set name [get_full_name $port]
+    set kept 1
+    foreach pattern $excluded {
+      if {[string match $pattern $name]} {
+        set kept 0
+      }
+    }
+    if {$kept} {
+      lappend inputs $port
+    }
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if {![string match scan_out* [get_full_name $port]]} {
+      lappend outputs $port
+    }
+  }
   set names {}
   foreach pin [get_fanout -from $inputs -endpoints_only -flat -trace_arcs timing] {
     if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL"} continue

@@ -172,12 +172,14 @@ foreach net [$block getNets] {
 }
 
 # A macro clock pin loads a net like some fifty flops (25 fF), so each one
-# gets a BUFx12 of its own beside it. The buffer is fed from the tree two
-# levels above the net that feeds the nearest leaf buffer, so that the long
-# wire to a line-store macro far from the flops is driven from there. The
-# macros are then clocked with the flops or up to 70 ps ahead of them,
-# which their 50 ps of hold needs. Fed one level up, with a BUFx4, they were
-# clocked 100 ps after the flops, and hold repair ran out of buffers.
+# gets a BUFx12 of its own beside it. The buffer is fed from the tree
+# macro_feed_levels above the net that feeds the nearest leaf buffer, so
+# that the long wire to a line-store macro far from the flops is driven
+# from there, and the macros are clocked ahead of the flops, which their
+# 50 ps of hold needs. Fed one level up with a BUFx4, they were clocked
+# 100 ps after the flops. Fed two levels up, the twelve macro buffers of a
+# bank sat on its root net beside the four second-level buffers, at 135 ps
+# of slew (top run probe_engine_route_8, clock tree check).
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 foreach iterm $macro_clocks {
   lassign [$iterm getAvgXY] found x y
@@ -195,7 +197,7 @@ foreach iterm $macro_clocks {
   lassign $best net driver
 
   set feed [[$driver findITerm A] getNet]
-  for {set step 0} {$step < 2} {incr step} {
+  for {set step 0} {$step < $macro_feed_levels} {incr step} {
     foreach feed_iterm [$feed getITerms] {
       if {[$feed_iterm isOutputSignal]} {
         set feed [[[$feed_iterm getInst] findITerm A] getNet]
@@ -516,6 +518,49 @@ if {[llength $late_clocks] > 0} {
     puts [format "cts: %s/%s fed from %s through %d repeaters, %.1f ps from its target of %.1f ps" \
       [$inst getName] [[$iterm getMTerm] getName] [$net getName] [llength $points] $error $target]
   }
+}
+
+# ----------------------------------------------------------------------------
+# Clock slew
+# ----------------------------------------------------------------------------
+
+# Tree buffers whose net is over the slew target at SS are sized up one
+# step at a time, so that every tree pin stays within 60 ps once routed.
+# The target leaves room for the routed wires, which load a net more than
+# the placement estimate.
+set_propagated_clock [all_clocks]
+set upsizes {
+  BUFx4_ASAP7_75t_L   BUFx8_ASAP7_75t_L
+  BUFx8_ASAP7_75t_L   BUFx12_ASAP7_75t_L
+  BUFx12_ASAP7_75t_L  BUFx16f_ASAP7_75t_L
+  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+}
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  set resized 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {$pin ne "NULL"} {
+        set slew [get_property $pin slew_max]
+        if {[string is double -strict $slew]} {
+          set worst [expr {max($worst, $slew)}]
+        }
+      }
+    }
+    if {$driver eq "" || $worst <= $clock_slew_target} continue
+    set master [[$driver getMaster] getName]
+    if {![dict exists $upsizes $master]} continue
+    $driver swapMaster [[ord::get_db] findMaster [dict get $upsizes $master]]
+    incr resized
+  }
+  puts "cts: slew round $round, $resized tree buffers sized up"
+  if {$resized == 0} break
 }
 
 # ----------------------------------------------------------------------------

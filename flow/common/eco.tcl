@@ -13,9 +13,52 @@ if {[info exists ::env(BUILD)]} {
 # GlobalRouter::addDirtyNet, from swapMaster) at the first resize, as it
 # did on 12_route itself once the resizer met more than a few endpoints.
 set source_stage 12_route
-open_clocked_stage $source_stage
-set_routing_layers -signal M2-$top_routing -clock M4-$top_routing
 file mkdir $build/reports
+
+# ----------------------------------------------------------------------------
+# Extraction and constraints
+# ----------------------------------------------------------------------------
+
+# Extraction rewrites the wires it reads and drops the router's patches, so
+# it runs in a second openroad on the written database. This session keeps
+# the routed wires intact for the router and for the database it writes.
+proc extract_stage {name} {
+  global build kit
+  set spef $build/reports/$name.spef
+  set log  $build/reports/${name}_rcx.log
+  file delete -force $spef
+  set commands [join [list \
+    "read_db $build/$name.odb" \
+    {*}[cut_resistance_commands] \
+    "define_process_corner -ext_model_index 0 X" \
+    "extract_parasitics -ext_model_file $kit/rcx_patterns.rules" \
+    "write_spef $spef"] "\n"]
+  if {[catch {exec openroad -no_init -no_splash -exit -threads [ord::thread_count] \
+                << $commands >& $log} message] || ![file exists $spef]} {
+    error "eco: extraction of $name failed, see $log"
+  }
+
+  # One read for each corner, as in the final report
+  read_spef -corner SS $spef
+  read_spef -corner FF $spef
+}
+
+# The extraction is read ahead of the SDC, because the port budgets take
+# their reference register from the clock arrivals when the SDC is read.
+# With the SDC first, the register was chosen on estimated wires, 26 ps at
+# FF from the one that sign-off takes, and this stage's figures on
+# fetch_ready stood 7 to 10 ps from sign-off's (top run
+# probe_engine_route_8).
+read_db $build/$source_stage.odb
+read_corners {SS FF}
+extract_stage $source_stage
+set ::clock_tree_built 1
+read_sdc flow/$level/func.sdc
+source $kit/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use_cells
+set_flow_fanout_limit
+set_routing_layers -signal M2-$top_routing -clock M4-$top_routing
 
 # Trial hold margin
 # ECO_EXTRA_HOLD_PS widens every hold uncertainty of the SDC, to provoke
@@ -42,32 +85,8 @@ apply_partition_hold_guard eco
 exclude_hold_corner_clocks eco
 
 # ----------------------------------------------------------------------------
-# Extraction and checks
+# Checks
 # ----------------------------------------------------------------------------
-
-# Extraction rewrites the wires it reads and drops the router's patches, so
-# it runs in a second openroad on the written database. This session keeps
-# the routed wires intact for the router and for the database it writes.
-proc extract_stage {name} {
-  global build kit
-  set spef $build/reports/$name.spef
-  set log  $build/reports/${name}_rcx.log
-  file delete -force $spef
-  set commands [join [list \
-    "read_db $build/$name.odb" \
-    {*}[cut_resistance_commands] \
-    "define_process_corner -ext_model_index 0 X" \
-    "extract_parasitics -ext_model_file $kit/rcx_patterns.rules" \
-    "write_spef $spef"] "\n"]
-  if {[catch {exec openroad -no_init -no_splash -exit -threads [ord::thread_count] \
-                << $commands >& $log} message] || ![file exists $spef]} {
-    error "eco: extraction of $name failed, see $log"
-  }
-
-  # One read for each corner, as in the final report
-  read_spef -corner SS $spef
-  read_spef -corner FF $spef
-}
 
 # Slack and limit violations, as a dict, with one line for the run log
 proc check_corners {label} {
@@ -106,7 +125,6 @@ proc violations {figures} {
 set fix_label eco
 source flow/common/clock_fixes.tcl
 
-extract_stage $source_stage
 set before [check_corners before]
 set repairs [violations $before]
 set repairs [concat $repairs [check_clocks before]]

@@ -30,9 +30,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 set site_width  0.054
 set row_height  0.270
 set core_area   [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width  [expr {sqrt($core_area / $core_aspect)}]
-set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width * $core_aspect / $row_height) * $row_height}]
+if {[info exists core_width_fixed]} {
+  set core_width  [expr {round($core_width_fixed / $site_width) * $site_width}]
+  set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+} else {
+  set core_width  [expr {sqrt($core_area / $core_aspect)}]
+  set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
+  set core_height [expr {ceil($core_width * $core_aspect / $row_height) * $row_height}]
+}
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 

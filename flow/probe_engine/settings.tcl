@@ -102,13 +102,16 @@ set boundary_offset    10800
 # Clock tree
 # -----------------------------------------------------------------------------
 
-# Trunk buffers as {name parent x y}, in um: from the clk pin up the channel
-# beside the batcher and east along the spine centre (151.5 um) to the
-# middle of the die, then out west and east. Each region of flops, by its x
-# range, gets a tap fed from one trunk node.
+# Trunk buffers as {name parent x y}, in um: from the clk pin below the
+# batcher up the channel beside it and east along the spine centre
+# (151.5 um) to the middle of the die, then out west and east. Each region
+# of flops, by its x range, gets a tap fed from one trunk node. The batcher
+# reaches down to 54 um, so the channel node west_a splits the 158 um from
+# the pin to the spine.
 set clock_trunk {
-  {pin    {}     3.0   89.3}
-  {west_0 pin    61.2  151.5}
+  {pin    {}     3.0   51.0}
+  {west_a pin    61.2  100.0}
+  {west_0 west_a 61.2  151.5}
   {west_1 west_0 160.0 151.5}
   {root   west_1 259.5 151.5}
   {west_2 root   160.0 148.8}
@@ -129,6 +132,11 @@ set clock_regions {
 set hold_corner        FF
 set hold_corner_clocks {reg_clk}
 set hold_margin        20
+
+# Macro clock buffers hang one level above the nets of the leaf buffers'
+# drivers, and tree buffers are sized up to 50 ps of slew at SS.
+set macro_feed_levels 1
+set clock_slew_target 50.0
 
 # -----------------------------------------------------------------------------
 # ECO
