@@ -289,8 +289,13 @@ if {$clock_buffers > 0} {
 if {"limits" in $repairs || "input_slew" in $repairs} {
   repair_step repair_design -slew_margin 20 {*}[design_repair_options 0]
 }
+# Buffer removal is left out on the routed database: its slew estimate
+# builds a buffered net from the global routes, and OpenROAD crashed there
+# (signal 11 in GlobalRouter::getPinGridPositions, from UnbufferMove) on
+# the batcher's routed database in partitions_route_4.
 if {"setup" in $repairs} {
-  repair_step repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose {*}[setup_repair_options]
+  repair_step repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose \
+    -skip_buffer_removal
 }
 
 # The scan pins are freed for hold repair, as in the flow's earlier stages.

@@ -59,11 +59,15 @@ exclude_hold_corner_clocks grt
 apply_partition_hold_guard grt
 
 # Legalizing the repair buffers moves wires, so the repair runs twice, each
-# time on the guides of the round before.
+# time on the guides of the round before. Setup is repaired 5 ps above the
+# SDC unless the level's settings give grt_setup_margin.
+if {![info exists grt_setup_margin]} {
+  set grt_setup_margin 5
+}
 proc repair_round {round} {
-  global build
+  global build grt_setup_margin
   repair_design {*}[design_repair_options]
-  repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose {*}[setup_repair_options]
+  repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -verbose {*}[setup_repair_options]
 
   # The scan pins are freed for hold repair, as after the tree. The margin
   # covers the fast corner's hold, which read 15 ps worse after extraction

@@ -79,3 +79,14 @@ set clock_slew_target 50.0
 # sign-off run of partitions_route_4. Those more than 30 ps early at SS,
 # with derates, get a delay buffer ahead of their clock pins.
 set eco_port_skew {clk 30 BUFx4_ASAP7_75t_L}
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# The window's insertion paths read 43 ps worse once routed and extracted
+# than on the global routes (+4.1 ps after repair at global route, -38.8 ps
+# at SS after extraction, partitions_route_4), and the ECO stage's setup
+# repair crashed on that many endpoints. Setup is repaired 40 ps above the
+# SDC at global route.
+set grt_setup_margin 40
