@@ -70,49 +70,16 @@ set spine_centre [expr {($spine_bottom + $spine_top) / 2}]
 # West edge, probes and fetches
 # -----------------------------------------------------------------------------
 
-# The batcher pin on a net, looking through the logic that the top puts
-# between a port and the batcher (ENABLE gates probe_valid and probe_ready,
-# and the fetch output buffer holds two entries). The search runs
-# downstream from an input port and upstream to an output, breadth first,
-# so the pin with the fewest cells between it and the port is found.
-proc batcher_pin {net downstream depth} {
-  set front [list $net]
-  set seen [dict create [$net getName] 1]
-  for {set step 0} {$step <= $depth} {incr step} {
-    set next {}
-    foreach current $front {
-      foreach iterm [$current getITerms] {
-        if {[[$iterm getInst] getName] eq "u_batcher"} {
-          return $iterm
-        }
-      }
-      foreach iterm [$current getITerms] {
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] isBlock]} continue
-        if {$downstream != [$iterm isInputSignal]} continue
-        foreach other [$inst getITerms] {
-          if {$downstream ? ![$other isOutputSignal] : ![$other isInputSignal]} continue
-          set other_net [$other getNet]
-          if {$other_net eq "NULL" || [dict exists $seen [$other_net getName]]} continue
-          if {[$other_net getSigType] in {POWER GROUND CLOCK}} continue
-          dict set seen [$other_net getName] 1
-          lappend next $other_net
-        }
-      }
-    }
-    set front $next
-  }
-  return ""
-}
-
-# Each probe and fetch pin faces the batcher pin that it feeds or that
-# drives it, so these nets run straight across the margin.
+# Each probe and fetch pin faces the batcher pin of the same name, which it
+# feeds or which drives it through the top's port logic (ENABLE gates the
+# probe handshake, and the fetch output buffer holds two entries), so these
+# nets run straight across the margin.
+set batcher [$block findInst u_batcher]
 set taken {}
 foreach name [ports_of {probe_* fetch_*}] {
-  set bterm  [$block findBTerm $name]
-  set facing [batcher_pin [$bterm getNet] [expr {[$bterm getIoType] eq "INPUT"}] 6]
-  if {$facing eq ""} {
-    error "pins: $name does not reach u_batcher"
+  set facing [$batcher findITerm $name]
+  if {$facing eq "NULL"} {
+    error "pins: u_batcher has no pin $name"
   }
   lassign [$facing getAvgXY] found x y
   set position [on_track [expr {$y / double($dbu)}]]
