@@ -80,3 +80,14 @@ probe_engine_route_8,probe_engine,eco,16.0,0.0,-7.7,,0,4002.4
 probe_engine_route_8,probe_engine,trim,2.3,0.0,0.2,,,4002.4
 probe_engine_route_8,probe_engine,signoff,2.3,0.0,0.15,,0,4002.4
 release_3,probe_engine,signoff,2.3,0.0,0.15,,0,4002.4
+partitions_route_4,probe_bank,placement,129.6,0.0,,,,655.2
+partitions_route_4,probe_bank,cts,95.9,0.0,13.9,,,799.6
+partitions_route_4,probe_bank,global_route,73.2,0.0,17.5,0,,859.3
+partitions_route_4,probe_bank,eco,89.9,0.0,8.8,,0,859.3
+partitions_route_4,probe_bank,signoff,92.0,0.0,9.0,,0,859.3
+partitions_route_4,probe_batcher,synthesis,,,,,,4530.0
+partitions_route_4,probe_batcher,placement,1.7,0.0,,,,5074.6
+partitions_route_4,probe_batcher,cts,12.4,0.0,13.2,,,5249.7
+partitions_route_4,probe_batcher,global_route,4.1,0.0,16.3,0,,5393.6
+partitions_route_4,probe_batcher,eco,-38.8,-6808.1,17.0,,0,5393.6
+partitions_route_4,probe_batcher,signoff,-38.8,-6808.1,17.1,,0,5393.6

@@ -6,20 +6,21 @@ probe_bank,bench_lookup_latency_bank2,8
 probe_bank,bench_lookup_latency_bank3,8
 probe_bank,bench_probe_rate_pct,100
 probe_bank,bench_result_rate_pct,100
+probe_bank,bench_starved_probe_drains,127
 probe_bank,bench_steady_from_ns,4106.9
 probe_bank,bench_steady_to_ns,9015.5
-probe_bank,cell_area_um2,845.319
+probe_bank,cell_area_um2,859.301
 probe_bank,core_area_um2,23217.9
 probe_bank,die_area_um2,23893.5
 probe_bank,excepted_endpoints,0
 probe_bank,exceptions,4
-probe_bank,hold_slack_ns,0.014674
+probe_bank,hold_slack_ns,0.009008
 probe_bank,period_ns,0.909
-probe_bank,power_mw,79.9947
-probe_bank,setup_slack_ns,0.087214
+probe_bank,power_mw,80.1862
+probe_bank,setup_slack_ns,0.091976
 probe_bank,synth_cells,3341
 probe_bank,timed_endpoints,5834
-probe_bank,wire_length_um,152471
+probe_bank,wire_length_um,154001
 probe_batcher,bench_cycles,10289
 probe_batcher,bench_lookup_latency_bank0,8
 probe_batcher,bench_lookup_latency_bank1,8
@@ -27,20 +28,21 @@ probe_batcher,bench_lookup_latency_bank2,8
 probe_batcher,bench_lookup_latency_bank3,8
 probe_batcher,bench_probe_rate_pct,100
 probe_batcher,bench_result_rate_pct,100
+probe_batcher,bench_starved_probe_drains,127
 probe_batcher,bench_steady_from_ns,4106.9
 probe_batcher,bench_steady_to_ns,9015.5
-probe_batcher,cell_area_um2,3077.14
-probe_batcher,core_area_um2,5562.28
-probe_batcher,die_area_um2,5923.64
+probe_batcher,cell_area_um2,5393.58
+probe_batcher,core_area_um2,9088.03
+probe_batcher,die_area_um2,9610.93
 probe_batcher,excepted_endpoints,0
 probe_batcher,exceptions,4
-probe_batcher,hold_slack_ns,0.017867
+probe_batcher,hold_slack_ns,0.01705
 probe_batcher,period_ns,0.909
-probe_batcher,power_mw,25.6086
-probe_batcher,setup_slack_ns,0.021023
-probe_batcher,synth_cells,19016
-probe_batcher,timed_endpoints,14140
-probe_batcher,wire_length_um,96422
+probe_batcher,power_mw,31.0268
+probe_batcher,setup_slack_ns,-0.038826
+probe_batcher,synth_cells,33348
+probe_batcher,timed_endpoints,22172
+probe_batcher,wire_length_um,230454
 probe_engine,bench_cycles,10289
 probe_engine,bench_lookup_latency_bank0,8
 probe_engine,bench_lookup_latency_bank1,8
