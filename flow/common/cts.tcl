@@ -181,6 +181,7 @@ foreach net [$block getNets] {
 # bank sat on its root net beside the four second-level buffers, at 135 ps
 # of slew (top run probe_engine_route_8, clock tree check).
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set delay_master  [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 foreach iterm $macro_clocks {
   lassign [$iterm getAvgXY] found x y
   set best ""
@@ -305,7 +306,6 @@ if {[info exists clock_trunk]} {
     set target [expr {max($target, [tap_arrival [lindex $tap 0]])}]
   }
 
-  set delay_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
   foreach tap $taps {
     lassign $tap name tap_inst tap_net feed_net
     set arrival [tap_arrival $name]
@@ -406,8 +406,8 @@ proc repeater_points {from_x from_y to_x to_y} {
 
 # A chain of repeaters from net to the buffer's input, as a list of
 # {instance net} pairs; the buffer's input moves to the chain's end.
-proc build_repeaters {net buffer points name} {
-  global block buffer_master
+proc build_repeaters {net buffer points name {delays 0}} {
+  global block buffer_master delay_master
   set chain {}
   set source $net
   set index 0
@@ -422,6 +422,29 @@ proc build_repeaters {net buffer points name} {
     lappend chain [list $repeater $output]
     set source $output
     incr index
+  }
+
+  # Delay buffers stand beside the last repeater, or beside the net's
+  # driver where the chain has none.
+  if {[llength $points]} {
+    set place [lindex $points end]
+  } else {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set place [[$iterm getInst] getLocation]
+      }
+    }
+  }
+  for {set step 0} {$step < $delays} {incr step} {
+    set delay [odb::dbInst_create $block $delay_master "${name}_delay$step"]
+    $delay setLocation [lindex $place 0] [expr {[lindex $place 1] + 270 * ($step + 1)}]
+    $delay setPlacementStatus PLACED
+    [$delay findITerm A] connect $source
+    set output [odb::dbNet_create $block "${name}_delay${step}_net"]
+    $output setSigType CLOCK
+    [$delay findITerm Y] connect $output
+    lappend chain [list $delay $output]
+    set source $output
   }
   set input [$buffer findITerm A]
   $input disconnect
@@ -500,23 +523,40 @@ if {[llength $late_clocks] > 0} {
       error "cts: no tree net can reach [$inst getName] around the blocks"
     }
 
-    set best ""
-    foreach candidate [lrange [lsort -real -index 0 $candidates] 0 7] {
-      lassign $candidate order net points
-      set chain [build_repeaters $net $buffer $points $name]
-      estimate_parasitics -placement
-      set error [expr {[mean_arrival $measured] - $target}]
-      if {$best eq "" || abs($error) < abs([lindex $best 0])} {
-        set best [list $error $net $points]
+    # The estimate reads long repeater chains short: in top run
+    # probe_engine_route_9 the batcher's feed, chosen among the eight
+    # nearest estimates, was clocked 86.6 ps after its target. The 24
+    # nearest estimates and every trunk net are therefore timed.
+    set trials [lrange [lsort -real -index 0 $candidates] 0 23]
+    foreach candidate $candidates {
+      if {[string match clknet_trunk_* [[lindex $candidate 1] getName]] && [lsearch -exact $trials $candidate] < 0} {
+        lappend trials $candidate
       }
-      remove_repeaters $chain $buffer
     }
-    lassign $best error net points
-    build_repeaters $net $buffer $points $name
+    # A chain that arrives early is tried again with up to four delay
+    # buffers. In top run probe_engine_route_9 the batcher's clock pin,
+    # 100 um up its north edge from the trunk, could be reached either
+    # about 100 ps early or 86.6 ps late.
+    set best ""
+    foreach candidate $trials {
+      lassign $candidate order net points
+      for {set delays 0} {$delays <= 4} {incr delays} {
+        set chain [build_repeaters $net $buffer $points $name $delays]
+        estimate_parasitics -placement
+        set error [expr {[mean_arrival $measured] - $target}]
+        remove_repeaters $chain $buffer
+        if {$best eq "" || abs($error) < abs([lindex $best 0])} {
+          set best [list $error $net $points $delays]
+        }
+        if {$error >= 0} break
+      }
+    }
+    lassign $best error net points delays
+    build_repeaters $net $buffer $points $name $delays
     estimate_parasitics -placement
     set error [expr {[mean_arrival $measured] - $target}]
-    puts [format "cts: %s/%s fed from %s through %d repeaters, %.1f ps from its target of %.1f ps" \
-      [$inst getName] [[$iterm getMTerm] getName] [$net getName] [llength $points] $error $target]
+    puts [format "cts: %s/%s fed from %s through %d repeaters and %d delay buffers, %.1f ps from its target of %.1f ps" \
+      [$inst getName] [[$iterm getMTerm] getName] [$net getName] [llength $points] $delays $error $target]
   }
 }
 
