@@ -73,12 +73,18 @@ if {[info exists clock_trunk]} {
 
   # Taps at the centre of their flops, each behind a feed buffer at its
   # trunk node that drives the wire to the tap
+  # A region is an x range, and a y range where one is given. The first
+  # region that holds a sink takes it.
   set region_sinks {}
   foreach iterm $clock_sinks {
-    set x [lindex [$iterm getAvgXY] 1]
+    lassign [$iterm getAvgXY] found x y
     foreach region $clock_regions {
-      lassign $region name west east
-      if {$x >= $west * $dbu && $x < $east * $dbu} {
+      lassign $region name west east node south north
+      if {$south eq ""} {
+        set south 0.0
+        set north 1e6
+      }
+      if {$x >= $west * $dbu && $x < $east * $dbu && $y >= $south * $dbu && $y < $north * $dbu} {
         dict lappend region_sinks $name $iterm
         break
       }

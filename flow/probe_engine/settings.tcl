@@ -105,13 +105,19 @@ set boundary_offset    10800
 # Trunk buffers as {name parent x y}, in um: from the clk pin below the
 # batcher up the channel beside it and east along the spine centre
 # (151.5 um) to the middle of the die, then out west and east. Each region
-# of flops, by its x range, gets a tap fed from one trunk node. The batcher
-# reaches down to 54 um, so the channel node west_a splits the 158 um from
-# the pin to the spine.
+# of flops, by its x range and optional y range, gets a tap fed from one
+# trunk node. The batcher reaches down to 54 um, so the channel node
+# west_a splits the 158 um from the pin to the spine. The top's flops west
+# of the banks stand on three sides of the batcher: a single tap in the
+# channel reached those on its west edge around it, and on the global
+# routes of top run probe_engine_route_9 they were clocked 189 ps after
+# the rest. The flops above the batcher and those along its west edge
+# therefore have taps of their own.
 set clock_trunk {
   {pin    {}     3.0   51.0}
   {west_a pin    61.2  100.0}
   {west_0 west_a 61.2  151.5}
+  {west_n west_0 61.2  251.0}
   {west_1 west_0 160.0 151.5}
   {root   west_1 259.5 151.5}
   {west_2 root   160.0 148.8}
@@ -120,6 +126,8 @@ set clock_trunk {
   {east_2 east_1 457.0 151.5}
 }
 set clock_regions {
+  {west_north 0.0   61.2   west_n 249.0 1000.0}
+  {west_edge  0.0   6.5    pin    0.0   249.0}
   {west       0.0   61.2   west_3}
   {spine_west 61.2  259.5  west_2}
   {spine_east 259.5 457.0  east_1}
