@@ -91,3 +91,8 @@ partitions_route_4,probe_batcher,cts,12.4,0.0,13.2,,,5249.7
 partitions_route_4,probe_batcher,global_route,4.1,0.0,16.3,0,,5393.6
 partitions_route_4,probe_batcher,eco,-38.8,-6808.1,17.0,,0,5393.6
 partitions_route_4,probe_batcher,signoff,-38.8,-6808.1,17.1,,0,5393.6
+probe_engine_route_9,probe_engine,placement,32.9,0.0,11.1,,,3512.7
+probe_engine_route_9,probe_engine,cts,-18.6,-18.6,9.3,,,3939.8
+probe_engine_route_9,probe_engine,global_route,-36.1,-549.5,20.0,0,,4320.3
+probe_engine_route_9,probe_engine,eco,-0.3,-0.3,2.2,,0,4326.3
+probe_engine_route_9,probe_engine,trim,0.9,0.0,-0.3,,,4326.3
