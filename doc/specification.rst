@@ -150,6 +150,8 @@ by comparing its key with every entry at once through the MSB-first
 parallel-prefix magnitude comparator described in "A 65nm Parallel Prefix
 High Speed Tree based 64-Bit Binary Comparator" (Section III), with two-bit
 groups. Entries behind the insertion point move one place toward the tail.
+The allocation register keeps the new bucket in four copies, one for the
+compares of each quarter of the window.
 
 Sweeps. The window records the bucket of the last drained entry of the
 current sweep. A new entry gets its sweep bit set when its bucket is at or
@@ -661,6 +663,10 @@ the west port registers; the batcher's  check, top run ``probe_engine_route_8``)
 ``fetch_ready`` pin is a register, and  setup -40.2 ps at SS from the
 ``core_open`` is removed                ``fetch_ready`` port through 373 ps of the
                                         batcher's fetch queue
+Four copies of the allocation register  Sign-off of ``partitions_route_4``: setup
+that holds the new bucket, one for the  -38.8 ps at SS on the window's insertion
+compares of each quarter of the window  paths, 164 ps of them in the buffers that
+(``keep``)                              carried one register to all 64 compares
 ======================================= ============================================
 
 The outlines are fixed at the freeze. The batcher keeps its width and is

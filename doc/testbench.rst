@@ -474,7 +474,7 @@ reason given, and stays listed here until a test or a proof settles it.
        whose fill is incomplete. A core reset clears every outstanding
        flag, and beats owed then are dropped.
    * - batcher
-     - ``batcher_allocate.sv:49``, the window-full term of the grant stuck
+     - ``batcher_allocate.sv:50``, the window-full term of the grant stuck
        at 1
      - The probe in the directory stage keeps its probe-buffer entry, so
        the window never holds more than 63 entries. In the drain run the

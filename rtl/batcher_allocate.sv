@@ -26,6 +26,7 @@ module batcher_allocate (
   input  logic         window_full,
   output logic         insert_valid,
   output logic [26:0]  insert_bucket,
+  output logic [3:0][26:0] compare_bucket,
   output logic [5:0]   insert_index
 );
 
@@ -145,6 +146,19 @@ module batcher_allocate (
     if (grant) begin
       insert_bucket <= in_bucket;
       insert_index  <= free_index;
+    end
+  end
+
+  // Each quarter of the window compares against a register copy of its
+  // own, which can stand beside it. One register drove all 64 compares
+  // through 164 ps of buffers, and the insertion paths missed setup by
+  // 38.8 ps at SS once routed (partitions_route_4).
+  for (genvar copy = 0; copy < 4; copy++) begin : g_compare_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (grant) begin
+        compare_bucket[copy] <= in_bucket;
+      end
     end
   end
 

@@ -10,6 +10,7 @@ module batcher_window #(
 
   input  logic        insert_valid,
   input  logic [26:0] insert_bucket,
+  input  logic [3:0][26:0] compare_bucket,
   input  logic [5:0]  insert_index,
   output logic        full,
 
@@ -69,7 +70,7 @@ module batcher_window #(
       .WIDTH (27)
     ) u_compare (
       .a       (entry[position].bucket),
-      .b       (insert_bucket),
+      .b       (compare_bucket[position * 4 / WINDOW_DEPTH]),
       .greater (entry_greater[position]),
       .less    (entry_less[position])
     );

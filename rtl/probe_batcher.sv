@@ -79,6 +79,7 @@ module probe_batcher #(
   logic         window_full;
   logic         insert_valid;
   logic [26:0]  insert_bucket;
+  logic [3:0][26:0] compare_bucket;
   logic [5:0]   insert_index;
   logic         pop;
   logic         head_valid;
@@ -160,6 +161,7 @@ module probe_batcher #(
     .window_full    (window_full),
     .insert_valid   (insert_valid),
     .insert_bucket  (insert_bucket),
+    .compare_bucket (compare_bucket),
     .insert_index   (insert_index)
   );
 
@@ -186,6 +188,7 @@ module probe_batcher #(
     .rst_n            (rst_n),
     .insert_valid     (insert_valid),
     .insert_bucket    (insert_bucket),
+    .compare_bucket   (compare_bucket),
     .insert_index     (insert_index),
     .full             (window_full),
     .pop              (pop),

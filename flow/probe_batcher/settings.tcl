@@ -87,6 +87,7 @@ set eco_port_skew {clk 30 BUFx4_ASAP7_75t_L}
 # The window's insertion paths read 43 ps worse once routed and extracted
 # than on the global routes (+4.1 ps after repair at global route, -38.8 ps
 # at SS after extraction, partitions_route_4), and the ECO stage's setup
-# repair crashed on that many endpoints. Setup is repaired 40 ps above the
-# SDC at global route.
-set grt_setup_margin 40
+# repair crashed on that many endpoints. Setup is repaired 15 ps above the
+# SDC at global route. At 40 ps the repair had not finished after 12
+# minutes, with 2,984 endpoints under the margin.
+set grt_setup_margin 15
