@@ -77,9 +77,19 @@ run above therefore come from the routed database of the first run, with
 the ECO stage's repair switched off (``ECO_REPAIR=0``), so that the top
 could be built on them.
 
-A copy of the batcher with four copies of the compare register, one per
-quarter of the window, is being tried in a separate build; it is not part
-of this commit. The window path is open (``signoff/pending``).
+A trial build of the batcher, from synthesis in a separate clone, kept the
+new bucket in four copies of the allocation register, one for the compares
+of each quarter of the window, and repaired setup 15 ps above the SDC at
+global route. It synthesized to 33,230 cells, placed at +0.2 ps, left
+global route at +15.1 ps after repair, and read, routed and extracted::
+
+   eco: before SS setup WNS    -2.9 ps TNS     -15.0 ps  SS hold WNS    41.7 ps TNS       0.0 ps  FF hold WNS    15.9 ps TNS       0.0 ps  slew 0  cap 0
+
+Bench, coverage and mutants pass on it at the batcher and the top. The RTL
+change and the margin are in commit 5b9865e. That batcher has not been
+through the ECO stage, its views or sign-off, so the figures below are of
+the build without the copies, and the window path stays open
+(``signoff/pending``).
 
 4 Figures
 =========

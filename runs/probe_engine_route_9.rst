@@ -118,10 +118,12 @@ Clock tree             skew 169.1 ps SS, 146.3 ps TT, 135.9 ps FF;      FAIL
                        129 pins over 60 ps at SS, worst 300.6 ps
 Partition budgets      12 groups over at SS, 5 under hold at FF         FAIL
 Channels               8 plain channels, widest 10.842 um               PASS
+Scan shift             12 chains at the top (13,270 flops), 2 in the    PASS
+                       batcher (5,380), every chain of every level
 ====================== ================================================ =========
 
-The scan shift simulation through every chain and the last part of the
-sign-off run are given in the final section.
+The last part of the sign-off run, the DRC, is given in the final
+section.
 
 6 Before and after
 ==================

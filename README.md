@@ -31,10 +31,12 @@ misses hold by 0.26 ps, nine slew limits, port skew and one clock-pin slew.
 Each miss stands in `signoff/pending` with its figure and cause.
 
 The figures below come from partitions run 4 and top run 9, made in the
-working build with the flow of commit b4b2a7e. Two flow changes made after
-them, tried on run 9's databases and not yet run through a whole level,
-are in commit d0949c0 (clock regions bounded in y at the top) and in the
-record of run 9. The last release run (`runs/release_3.rst`) is of the
+working build with the RTL of commit f5db62f and the flow of commit
+b4b2a7e. Two changes made after them have been tried but not run through
+a whole level and sign-off: clock regions bounded in y at the top (commit
+d0949c0, tree stage and global route of run 9's placement) and the
+window's register copies (commit 5b9865e, a batcher trial built to
+routing). The last release run (`runs/release_3.rst`) is of the
 design at window depth 17 and no longer describes it.
 
 | Target | Requirement | Measured | Source |
@@ -55,17 +57,20 @@ design at window depth 17 and no longer describes it.
 | Starting utilization, bank / batcher | 53% / 55% | 52.9% / 55.0% | scripts/channels.tcl |
 | Plain channels between partitions | at most 12 um | 10.758 to 10.842 um | scripts/channels.tcl, probe_engine_route_9 |
 | Outlines | frozen | top 493.938 x 302.940 um, bank 187.488 x 127.440 um, batcher 49.302 x 194.940 um | floorplan, and the outline checks |
+| Scan shift, every chain | pass | pass, every chain of every level (13,270 flops in 12 chains at the top) | tests/scan on the routed netlists of run 9 |
 | Four-state reset simulation | no unknown control output | pass | `make xcheck` |
 
 ## Open items
 
 - The batcher's window insertion at depth 64: the allocation register
-  reaches the 64 compares through 164 ps of buffers, and global route
-  reads the paths 43 ps better than the extraction. A copy of the compare
-  register for each quarter of the window is under trial, with setup
-  repaired 15 ps above the SDC at global route. The ECO stage cannot help
-  here: its setup repair crashes on a routed database with hundreds of
-  failing endpoints.
+  reached the 64 compares through 164 ps of buffers, and global route
+  reads the paths 43 ps better than the extraction. Commit 5b9865e keeps
+  the new bucket in four register copies, one per quarter of the window,
+  and repairs setup 15 ps above the SDC at global route; a trial build
+  read -2.9 ps at SS routed and extracted (TNS -15.0 ps, against -6,808
+  ps), and has not been through sign-off. The ECO stage cannot help with
+  many misses: its setup repair crashes on a routed database with
+  hundreds of failing endpoints.
 - The top's clock: the flops west of the banks stand on three sides of
   the taller batcher, and the tap in the channel reached those on its west
   edge around it (300.6 ps of slew, 189 ps late on the global routes).
