@@ -420,7 +420,9 @@ the width of its first outline (49.302 um), so that it stands in the west
 column beside the two bank rows, and its height follows its synthesized
 cells (4,530 um2 at a window depth of 64) and its two register files
 (468 um2) at 55%: 4,998 um2 / 0.55 over a core 47.142 um wide gives a core
-192.780 um high and an outline of 49.302 x 194.940 um. Centred on the
+192.780 um high and an outline of 49.302 x 194.940 um, which is frozen
+with the RTL. With the register copies of the window's compares the
+synthesized cells take 4,547 um2, and the batcher starts at 55.2%. Centred on the
 spine, it reaches from 54.0 to 248.9 um, which leaves the bucket pins
 above it and the clock, reset and scan pins below it on the west edge.
 

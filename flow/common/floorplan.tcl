@@ -30,7 +30,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 set site_width  0.054
 set row_height  0.270
 set core_area   [expr {($cell_area + $macro_area) / $core_utilization}]
-if {[info exists core_width_fixed]} {
+if {[info exists core_width_fixed] && [info exists core_height_fixed]} {
+  set core_width  [expr {round($core_width_fixed / $site_width) * $site_width}]
+  set core_height [expr {round($core_height_fixed / $row_height) * $row_height}]
+} elseif {[info exists core_width_fixed]} {
   set core_width  [expr {round($core_width_fixed / $site_width) * $site_width}]
   set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
 } else {

@@ -9,9 +9,12 @@ set macro_masters {fakeregfile_64x64}
 # ----------------------------------------------------------------------------
 
 # The width is kept from the first outline, so the batcher grows along the
-# west column beside the two bank rows and its height follows the area.
-set core_utilization 0.55
-set core_width_fixed 47.142
+# west column beside the two bank rows. The height was derived from the
+# synthesized area at depth 64 at 55% (192.780 um of core) and is frozen
+# with the RTL, so that the outline no longer follows the netlist.
+set core_utilization  0.55
+set core_width_fixed  47.142
+set core_height_fixed 192.780
 set core_margin      1.08
 
 # ----------------------------------------------------------------------------
