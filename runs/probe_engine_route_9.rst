@@ -24,10 +24,19 @@ signoff/probe_engine.toml -j 10 --record``). It is not signed off::
          fail port_skew/func/SS/clk: 0.089096 ns (at most 0.04545), u_counters.event_captured[0]$_SDFF_PN0_/CLK at 0.6239, mean 0.5348; 4 of 505 port registers over
          fail slew/func/TT: 230.33 ps (at most 60), u_fill.beat_data[233]$_DFF_P_/CLK; 1 of 4774 pins over
 
-Setup meets at SS. Equivalence, the bench, coverage, mutants, gate-level
-simulation, crossings, the grid, IR drop, routing and LVS pass. The levels
-check reads the batcher's failing verdict. The final section gives the
-DRC and the rest of the run.
+The verdict, 41 minutes later at ten jobs::
+
+   SIGNOFF FAIL probe_engine (not signed off): 25 passed; failed: slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup meets at SS (+0.9 ps). Equivalence, the bench, coverage, mutants,
+gate-level simulation, crossings, the grid, routing, LVS and the goals (the
+frozen outline among them) pass. IR drop is 1.81% on VDD and 1.78% on VSS
+(limit 2%), power 442.8 mW, wire 465,580 um. DRC passes with 0 markers in
+the judged rules, on the 310 of 1,550 windows that the command draws
+(438,180 markers in 16 rules that stock blocks break too are not judged).
+The levels check failed on the batcher's verdict and, because the run
+ended after commit 5b9865e changed the batcher's RTL, on both partitions'
+reports being older than their RTL.
 
 2 Fetch port
 ============
@@ -133,13 +142,16 @@ The table below compares this run with run 8 (window depth 17).
 =========================== ===================== =====================
 Figure                      Run 8                 Run 9
 =========================== ===================== =====================
-Top setup WNS, SS           +2.3 ps               met (sign-off)
+Top setup WNS, SS           +2.3 ps               +0.9 ps
 Top hold WNS, FF            +0.15 ps              -0.26 ps
 Flat timing, func SS setup  -40.2 ps (fetch_ready) -38.8 ps (batcher)
 Skew across the levels, SS  152.7 ps              169.1 ps
 Worst clock-tree slew, SS   135.0 ps (bank root)  300.6 ps (west tap)
 Partitions' mean after top  16 to 45 ps           4.0 to 24.8 ps
 Top cells, final            29,660                32,626
+IR drop, VDD / VSS          1.80% / 1.78%         1.81% / 1.78%
+Power (workload, TT)        434.2 mW              442.8 mW
+DRC (judged rules)          0                     0
 SLVT share, top             0.7%                  0.7%
 =========================== ===================== =====================
 
@@ -148,6 +160,8 @@ SLVT share, top             0.7%                  0.7%
 
 - The y-bounded clock regions (commit d0949c0) have been run through the
   tree stage and a global route only.
+- DRC was judged on the command's own draw of 310 windows, not on the
+  whole die.
 - The batcher's window paths (``signoff/pending``), and with them the
   levels check and flat timing's setup.
 - The partition budgets: the bank's fill and scan inputs and the batcher's

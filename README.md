@@ -27,8 +27,9 @@ range, and a two-entry fetch output buffer at the west port, which took
 the bank signs off (SIGNOFF PASS, `runs/partitions_route_4.rst`), the
 batcher misses setup at SS by 38.8 ps on its window's insertion paths and
 passes every other check, and the top (run 9, `runs/probe_engine_route_9.rst`)
-misses hold by 0.26 ps, nine slew limits, port skew and one clock-pin slew.
-Each miss stands in `signoff/pending` with its figure and cause.
+misses hold by 0.26 ps, nine slew limits, port skew and one clock-pin slew,
+and passes DRC, LVS, IR drop and its frozen outline. Each miss stands in
+`signoff/pending` with its figure and cause.
 
 The figures below come from partitions run 4 and top run 9, made in the
 working build with the RTL of commit f5db62f and the flow of commit
@@ -49,7 +50,10 @@ design at window depth 17 and no longer describes it.
 | Mutants caught, all / control | 85% / 70% | top 96.7% / 95%, batcher 100% / 90%, bank 100% / 95% | the same runs |
 | Bank sign-off | SIGNOFF PASS | PASS, 28 passed: setup +92.0 ps SS, hold +9.0 ps FF, clock-pin slew 43.4 ps, port skew 25.2 ps, IR 0.74%, 80.2 mW | partitions_route_4 |
 | Batcher sign-off | SIGNOFF PASS | not met: setup -38.8 ps SS (667 endpoints); hold +17.1 ps FF, clock-pin slew 29.7 ps, IR 0.68%, 31.0 mW pass | partitions_route_4 |
-| Top sign-off | SIGNOFF PASS | not met: hold -0.26 ps FF, 9 slew pins (442 ps), port skew 89.1 ps, clock-pin slew 230.3 ps; setup met at SS | probe_engine_route_9 |
+| Top sign-off | SIGNOFF PASS | not met (25 passed): hold -0.26 ps FF, 9 slew pins (442 ps), port skew 89.1 ps, clock-pin slew 230.3 ps, levels; setup +0.9 ps SS | probe_engine_route_9 |
+| Top IR drop | at most 2% per rail | VDD 1.81%, VSS 1.78% | probe_engine_route_9 |
+| Top DRC | 0 markers | 0 (judged rules, on the 310 of 1,550 windows that the command draws) | probe_engine_route_9 |
+| Top power at TT, workload | (reported) | 442.8 mW | probe_engine_route_9 |
 | Flat timing, both levels | met | not met: func SS setup -38.8 ps (the batcher's window), FF hold -0.3 ps; fetch_ready no longer among the worst paths (run 8: -40.2 ps) | scripts/flat_timing.tcl, probe_engine_route_9 |
 | Clock across levels | skew 45 ps, slew 60 ps | not met: skew 169.1 ps SS, partitions' means 4.0 to 24.8 ps after the top's (run 8: 16 to 45 ps); slew 300.6 ps at the west tap | scripts/clock_tree.tcl, probe_engine_route_9 |
 | Budgets at four placements | within each partition's SDC | not met: 12 port groups over at SS, 5 under at FF | scripts/partition_budgets.tcl, probe_engine_route_9 |
