@@ -268,9 +268,12 @@ Simultaneous read and write       Independent; a read of a register in the
 ======================
 
 The two hardened partitions have the ports below. ``rst_n`` at a partition is
-the core reset after the top's synchronizer, active low and synchronous to
-``clk``. Dispatch, fill and result signals are registered on both sides of
-each partition boundary.
+the core reset after the top's synchronizer and one distribution register,
+active low and synchronous to ``clk``. The banks take the distributed reset
+(``core_reset_n``). The batcher takes ``batcher_reset_n``, a register of its
+own with the same input, which falls and rises in the same cycle as
+``core_reset_n``. Dispatch, fill and result signals are registered on both
+sides of each partition boundary.
 
 5.1 ``probe_batcher``
 ---------------------
@@ -287,13 +290,13 @@ Port                 Dir   Width Function
 ``flush_busy``       out   1     Flush pending
 ``idle``             out   1     No probe in the batcher
 ``fetch_hold``       in    1     No fetch may be issued (owed beats)
-``probe_valid``      in    1     From the top port
-``probe_ready``      out   1     To the top port
+``probe_valid``      in    1     From the top port, gated by ``intake_open``
+``probe_ready``      out   1     To the top port, gated by ``intake_open``
 ``probe_key``        in    64    From the top port
 ``probe_row_id``     in    32    From the top port
-``fetch_valid``      out   1     To the top port
-``fetch_ready``      in    1     From the top port
-``fetch_request``    out   64    To the top port
+``fetch_valid``      out   1     To the top's fetch output buffer
+``fetch_ready``      in    1     Registered ready of the fetch output buffer
+``fetch_request``    out   64    To the top's fetch output buffer
 ``order_valid``      out   1     One per accepted probe, in acceptance order
 ``order_bank``       out   2     Bank of that probe
 ``disp_valid``       out   1     Probe dispatched
@@ -315,6 +318,15 @@ Port                 Dir   Width Function
 
 The dispatch, order and fetch payloads are undefined while their valid is
 low.
+
+At the top, ``probe_valid`` into the batcher and ``probe_ready`` out of the
+engine are both ANDed with ``intake_open``. This register beside the west
+pins is high when the core is out of reset and ``cfg_enable`` is 1, and it
+changes in the same cycle as ``cfg_enable``. The batcher's fetch requests
+leave through the top's two-entry fetch output buffer beside the west pins.
+The batcher's ``fetch_ready`` is the buffer's registered ready, high while
+the buffer holds fewer than two requests, so the fabric's ``fetch_ready``
+reaches the batcher only through that register.
 
 ``cfg_enable`` and ``cfg_table_bits`` pass through the same two ``clk``
 registers from the register block, so a change reaches the batcher's input
@@ -363,19 +375,21 @@ priority at the line store. ``release_valid`` is high in the same cycle as
 ``scan_in[k]`` and ``scan_out[k]`` of the top connect as below. Each level
 stitches its own chains by placement, two to a level, and the top's ports
 reach the partitions' chains directly. The lengths are those of the routed
-netlists. Every scan flip-flop has an inverted output, so a chain inverts
-when its length is odd.
+netlists of top run ``probe_engine_route_9`` and partitions run
+``partitions_route_4``, read by the scan shift simulation. Every scan
+flip-flop has an inverted output, so a chain inverts when its length is
+odd.
 
 ========== ============================ =========== =========
 Chains     Connected to                 Flops       Inverts
 ========== ============================ =========== =========
-1:0        Top-level registers          2,319 each  yes
-3:2        ``u_batcher`` chains 1:0     1,686 each  no
+1:0        Top-level registers          2,387 each  yes
+3:2        ``u_batcher`` chains 1:0     2,690 each  no
 5:4        ``u_bank0`` chains 1:0       389, 390    yes, no
 7:6        ``u_bank1`` chains 1:0       389, 390    yes, no
 9:8        ``u_bank2`` chains 1:0       389, 390    yes, no
 11:10      ``u_bank3`` chains 1:0       389, 390    yes, no
 ========== ============================ =========== =========
 
-The longest chain holds 2,319 flops, so one load takes 11.6 us at the
+The longest chain holds 2,690 flops, so one load takes 13.45 us at the
 5 ns shift clock. No chain ends on the first stage of a synchronizer.

@@ -140,10 +140,14 @@ never finds the queue without room.
 2.4 Sort window
 ---------------
 
-The window holds up to ``WINDOW_DEPTH`` entries (parameter, 64, range
-16 to 64) of {sweep bit, bucket number, probe-buffer index, age}. Entries are
-kept sorted by {sweep bit, bucket number}, oldest first among equal keys. In
-one cycle the window can take one new entry and give up its head.
+The window has ``WINDOW_DEPTH`` entries (parameter, 64, range 16 to 64) of
+{sweep bit, bucket number, probe-buffer index, age}. Entries are kept sorted
+by {sweep bit, bucket number}, oldest first among equal keys. In one cycle
+the window can take one new entry and give up its head. At depth 64 the
+window holds at most 63 entries. A probe stalled in the directory stage
+keeps its entry of the 64-entry probe buffer, so a full window and a full
+probe buffer never occur together, and the last window position is never
+written (Probe Engine Design Review, row P8).
 
 A new entry is placed after every entry whose key is at most its own, found
 by comparing its key with every entry at once through the MSB-first
@@ -430,7 +434,7 @@ above it and the clock, reset and scan pins below it on the west edge.
 =======
 
 The partitions route signals on M1 to M6 and bring their supply pins out on
-M6. The top routes signals on M1 to M7 and carries its mesh on M8 and M9. The
+M6. The top routes signals on M1 to M7 and carries its mesh on M7 to M9. The
 IR-drop limit of 3% per rail is shared as 2% to the top and 1% to each
 partition. Macros are taken at 4 mW for each 256x128 and 2 mW for each
 two-port macro, about 164 mW in all.
@@ -467,20 +471,54 @@ levels above them, the twelve macro buffers of a bank hung on its root net
 beside the four second-level buffers, at 135.0 ps of slew (top run
 ``probe_engine_route_8``). At every level, a tree buffer whose net is over
 50 ps of slew at SS on placement parasitics is then sized up, one drive
-strength at a time, which leaves room for the routed wires under the
-60 ps limit. The top's flops lie in four
-regions (west of the banks, the west and east halves of the spine, and the
-east column), which a single tree over the die reached 260 ps apart. The top
+strength at a time, to leave room for the routed wires under the 60 ps
+limit. This has not brought the banks' macro clock buffers under the limit.
+The clock-tree check of top run ``probe_engine_route_9`` reads 9 clock pins
+over 60 ps in each bank at SS and 8 at TT and FF. The three worst pins of
+every bank are inputs of macro clock buffers, at 151.4 to 159.4 ps at SS and
+146.3 to 156.3 ps at TT and FF.
+
+A single tree over the die reached the top's flops 260 ps apart. The top
 therefore has a trunk of BUFx16f buffers from the ``clk`` pin up the channel
 beside the batcher to the middle of the spine, and from there west and east
-along the spine. Each region has a tap fed from its trunk node, and the tree
-builder makes the tree under each tap. Delay buffers ahead of the taps that
-the trunk reaches first bring every region's mean clock arrival to within
-10 ps of the slowest region at SS. The register clock gate, the five
-partitions' clock pins and the reorder-buffer macros are then hung on the
-built tree, each partition so that its flops, which lie on average the mean
-insertion delay that its views give behind its clock pin, are clocked on
-average with the top's flops.
+along the spine, with a branch up the channel to the batcher's north edge.
+The flops are divided into six regions. Each region has a tap fed from one
+trunk node, and the tree builder makes the tree under each tap. A region is
+an x range, with a y range where one is given, and a flop belongs to the
+first region in the list below that contains it.
+
+============== =============== ============= ========== ==================
+Region         x (um)          y (um)        Trunk node Node at x, y (um)
+============== =============== ============= ========== ==================
+``west_north`` 0 to 61.2       from 249.0    ``west_n`` 61.2, 251.0
+``west_edge``  0 to 6.5        0 to 249.0    ``pin``    3.0, 51.0
+``west``       0 to 61.2       any           ``west_3`` 61.2, 148.8
+``spine_west`` 61.2 to 259.5   any           ``west_2`` 160.0, 148.8
+``spine_east`` 259.5 to 457.0  any           ``east_1`` 358.0, 151.5
+``east``       from 457.0      any           ``east_2`` 457.0, 151.5
+============== =============== ============= ========== ==================
+
+``west_north`` takes the flops above the batcher, ``west_edge`` those
+between the batcher and the west edge, and ``west`` the rest west of the
+banks, most of them in the channel east of the batcher. Delay buffers are
+then added ahead of each tap, up to twelve, as long as each brings the mean
+clock arrival of its flops at SS nearer that of the slowest region. The
+register clock gate, the five partitions' clock pins and the reorder-buffer
+macros are then hung on the built tree, each partition so that its flops,
+which lie on average the mean insertion delay that its views give behind
+its clock pin, are clocked on average with the top's flops.
+
+Top run ``probe_engine_route_9`` was built with the earlier four regions,
+in which ``west`` held every flop west of the banks and the trunk had no
+``west_n`` node. The single west tap, in the channel, reached the flops on
+the batcher's west edge on straight wires, which the router takes around
+the batcher, and on the global routes two registers of the beat tracker
+were clocked 189 ps apart. The six regions have been tried on that run's
+placement through global route only. The tree stage levelled the taps to
+within 10 ps at SS, except the ``west_edge`` tap, which stayed 55.8 ps early
+behind its twelve delay buffers, and on the global routes the clocks of the
+same two beat-tracker registers differ by 2.5 ps. The six regions have not
+been routed.
 
 Each buffer that hangs a partition or the clock gate on the tree stands at
 the clock pin, and a chain of BUFx12 repeaters leads to it from the driver
@@ -490,6 +528,14 @@ short stub. With a single buffer midway or at the pin, the batcher's and a
 bank's feeds put up to 200 um of wire on a delay buffer of the spine's west
 tap, 254.5 ps of slew at the batcher's feed and the tap's flops about 40 ps
 late (top run ``probe_engine_route_4``).
+
+A chain that arrives early is tried again with one to four BUFx8 delay
+buffers after its last repeater, or beside the net's driver where it has
+none. The chains from the 24 tree nets with the nearest estimates and from
+every trunk net are timed on placement parasitics, and the one nearest the
+target is kept. In top run ``probe_engine_route_9`` the batcher's feed took
+4 repeaters and 4 delay buffers, and its clock pin was reached 28.8 ps
+ahead of its target of 402.0 ps at SS.
 
 Ahead of global route, on placement parasitics, and again on the routed
 database in the ECO stage, registers on port paths that are clocked more
@@ -546,10 +592,11 @@ cells. The parasitics are extracted with OpenRCX, with the
 kit's resistance for each cut, which its technology LEF leaves out, and
 the SPEF is read back before the model is written. Beside each model a
 file gives the mean, first and last clock arrival of the partition's
-flops behind its clock pin at that corner. At SS the batcher's flops lie
-83.5 to 160.0 ps behind its pin (152.2 ps on average) and a bank's 113.0
-to 205.4 ps (181.4 ps). Up to top run ``probe_engine_route_6`` the
-extraction was not read back, so the models carried no wire parasitics:
+flops behind its clock pin at that corner. In the views of
+``partitions_route_4`` at SS, the batcher's flops lie 178.6 to 220.2 ps
+behind its pin (197.6 ps on average) and a bank's 139.8 to 193.0 ps
+(159.6 ps). Up to top run ``probe_engine_route_6`` the extraction was not
+read back, so the models carried no wire parasitics:
 the batcher's model gave 113.9 ps of clock insertion, the partitions'
 flops were clocked 57 to 80 ps after the top's, and the flat timing of
 ``fetch_ready`` into the batcher read -80.7 ps at SS where the top's
@@ -592,16 +639,17 @@ top-level testbench checks every result against it. The Murphi models in
 ========
 
 Cells were counted after ORFS synthesis at the slow corner (buffers and ties
-included, macros excluded) and after routing (taps and repair buffers
-included). The table below compares each level with its planned size and
-with the estimate corrected after the first full pass.
+included, macros and, at the top, the five partitions excluded) and after
+routing (taps and repair buffers included). The table below compares each
+level with its planned size and with the estimate corrected after the first
+full pass.
 
 ================= ======== ========== ========== ========== ====================
 Level             Plan     Corrected  Synthesis  Placed     Run
 ================= ======== ========== ========== ========== ====================
 ``probe_bank``    19,000   3,500      3,341      7,345      partitions_route_4
 ``probe_batcher`` 19,000   35,000     33,348     37,374     partitions_route_4
-Top own logic     13,000   20,000     20,255     32,626     probe_engine_route_9
+Top own logic     13,000   20,000     20,242     32,626     probe_engine_route_9
 ================= ======== ========== ========== ========== ====================
 
 The bank is far below its plan. Its function is eight 64-bit compares, a
@@ -614,9 +662,10 @@ size. At the first freeze it was 17, the depth whose synthesized count
 (19,018 cells) lay nearest the batcher's 19,000, but the size to come
 nearest is the engine's. The window now reaches every entry of the 64-entry
 probe buffer, which at 17 left 44 entries that were never allocated. The
-engine synthesizes to about 66,000 cells (four banks of 3,341, the
-batcher's 33,348 and the top's 20,255) against the requirements' 108,000.
-The shortfall is the banks, whose state is in their macros.
+engine synthesizes to 66,954 cells (four banks of 3,341 and the batcher's
+33,348 in ``partitions_route_4``, and the top's 20,242 in top run
+``probe_engine_route_9``) against the requirements' 108,000. The shortfall
+is the banks, whose state is in their macros.
 
 The top's own logic is over its plan mostly because of the 512-entry order
 queue in flip-flops (about 4,700 cells) and one inverter for each
