@@ -106,6 +106,56 @@ proc early_port_registers {} {
   return [list $mean $early]
 }
 
+# Port registers more than late_ps after the mean, as {inst arrival}, where
+# eco_port_skew gives late_ps as its fourth value
+proc late_port_registers {} {
+  global eco_port_skew
+  lassign $eco_port_skew clock early_ps cell late_ps
+  if {$late_ps eq ""} {
+    return [list 0.0 {}]
+  }
+  set total 0.0
+  set registers [clock_registers $clock]
+  foreach inst $registers {
+    set total [expr {$total + [clock_pin_arrival $inst]}]
+  }
+  set mean [expr {$total / [llength $registers]}]
+  set late {}
+  foreach inst [port_registers $clock] {
+    set arrival [clock_pin_arrival $inst]
+    if {$arrival > $mean + $late_ps} {
+      lappend late [list $inst $arrival]
+    }
+  }
+  return [list $mean $late]
+}
+
+# Clock nets that drive registers of a clock, as a dict of net name to
+# {mean arrival, register count, x, y} with the registers' centroid in
+# database units
+proc leaf_clock_nets {clock} {
+  set sums [dict create]
+  foreach inst [clock_registers $clock] {
+    set iterm [$inst findITerm CLK]
+    lassign [$iterm getAvgXY] found x y
+    dict lappend sums [[$iterm getNet] getName] [list [clock_pin_arrival $inst] $x $y]
+  }
+  set leaves [dict create]
+  dict for {net_name entries} $sums {
+    set arrival 0.0
+    set x 0.0
+    set y 0.0
+    foreach entry $entries {
+      set arrival [expr {$arrival + [lindex $entry 0]}]
+      set x [expr {$x + [lindex $entry 1]}]
+      set y [expr {$y + [lindex $entry 2]}]
+    }
+    set count [llength $entries]
+    dict set leaves $net_name [list [expr {$arrival / $count}] $count [expr {$x / $count}] [expr {$y / $count}]]
+  }
+  return $leaves
+}
+
 # Register clock pins over the slew limit, as odb iterms
 proc slow_clock_pins {} {
   global eco_clock_slew
@@ -148,6 +198,12 @@ proc check_clocks {label} {
     puts [format "$::fix_label: %-6s %d port registers of %s more than %s ps before the mean of %.1f ps" \
       $label [llength $early] [lindex $eco_port_skew 0] [lindex $eco_port_skew 1] $mean]
     if {[llength $early] > 0} { lappend found port_skew }
+    lassign [late_port_registers] mean late
+    if {[lindex $eco_port_skew 3] ne ""} {
+      puts [format "$::fix_label: %-6s %d port registers of %s more than %s ps after the mean of %.1f ps" \
+        $label [llength $late] [lindex $eco_port_skew 0] [lindex $eco_port_skew 3] $mean]
+    }
+    if {[llength $late] > 0} { lappend found port_late }
   }
   if {[info exists eco_input_slew]} {
     set slow [slow_partition_inputs]
@@ -216,7 +272,64 @@ proc add_buffer {cell iterms location prefix} {
 proc repair_clocks {repairs} {
   global eco_port_skew eco_clock_slew eco_input_slew
   set clock_buffers 0
-  if {"port_skew" in $repairs} {
+  # A late port register moves to the nearest leaf net, within 25 um, whose
+  # registers are clocked within 20 ps of the mean and which drives fewer
+  # than 32 of them. Without one, it moves one level up its own tree, onto
+  # the net that drives its leaf buffer. Only plain buffers are climbed,
+  # never a clock gate or a port.
+  if {"port_late" in $repairs} {
+    for {set round 1} {$round <= 2} {incr round} {
+      lassign [late_port_registers] mean late
+      if {[llength $late] == 0} break
+      set leaves [leaf_clock_nets [lindex $eco_port_skew 0]]
+      set moved 0
+      foreach pair $late {
+        set register [lindex $pair 0]
+        set iterm [$register findITerm CLK]
+        set leaf [$iterm getNet]
+        set name [$register getName]
+        lassign [$iterm getAvgXY] found x y
+        set best ""
+        set best_distance 25000
+        foreach {net_name entry} $leaves {
+          lassign $entry arrival count net_x net_y
+          if {$net_name eq [$leaf getName] || $count >= 32} continue
+          if {abs($arrival - $mean) > 20} continue
+          set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+          if {$distance < $best_distance} {
+            set best $net_name
+            set best_distance $distance
+          }
+        }
+        if {$best ne ""} {
+          set target [[ord::get_db_block] findNet $best]
+        } else {
+          set driver ""
+          foreach other [$leaf getITerms] {
+            if {[$other isOutputSignal]} {
+              set driver [$other getInst]
+            }
+          }
+          if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            puts "$::fix_label: $name left on its leaf, no buffer drives it"
+            continue
+          }
+          set target [[$driver findITerm A] getNet]
+          if {$target eq "NULL" || [$target getSigType] ne "CLOCK"} {
+            puts "$::fix_label: $name left on its leaf, its buffer's input is no clock net"
+            continue
+          }
+        }
+        $iterm disconnect
+        $iterm connect $target
+        incr moved
+        puts "$::fix_label: $name moved from [$leaf getName] to [$target getName]"
+      }
+      puts "$::fix_label: round $round, $moved of [llength $late] late port registers moved"
+      if {$moved == 0} break
+    }
+  }
+  if {"port_skew" in $repairs || "port_late" in $repairs} {
     lassign $eco_port_skew clock early_ps cell
     # Two rounds at most: a register still early after one buffer gets a
     # second one.

@@ -128,6 +128,50 @@ estimate_parasitics -placement
 # 316 ps of setup and 92 ps of hold slack to spare.
 buffer_ports
 
+# The test pins stand below the batcher's south-west corner. Their buffer
+# trees grew north along the die's west edge and then crossed the batcher,
+# which the top can cross east-west only on M8, so the routed nets detoured
+# round it and read up to 442 ps of slew at SS (nine pins over the limit in
+# top run probe_engine_route_9). Every load of these nets that is not west
+# of the batcher hangs on a buffer at the batcher's south-east corner, and
+# the trees grow from there.
+lassign $side_nets partition side_master side_ports
+set block [ord::get_db_block]
+set box   [[$block findInst $partition] getBBox]
+foreach port $side_ports {
+  set net [[$block findBTerm $port] getNet]
+  set port_loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend port_loads $iterm
+    }
+  }
+  if {[llength $port_loads] == 1} {
+    set net [[[lindex $port_loads 0] getInst] findITerm Y]
+    set net [$net getNet]
+  }
+
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[lindex [[$iterm getInst] getLocation] 0] >= [$box xMin]} {
+      lappend far $iterm
+    }
+  }
+
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $side_master] side_buffer_$port]
+  $buffer setLocation [expr {[$box xMax] + 1080}] [expr {[$box yMin] - 2160}]
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block side_buffer_${port}_net]
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  puts "place: $port, [llength $far] loads moved behind side_buffer_$port"
+}
+
 # The resizer leaves nets under case analysis alone, so the test pins are
 # freed while their nets are buffered.
 unset_case_analysis [get_ports scan_en]

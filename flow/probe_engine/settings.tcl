@@ -98,6 +98,10 @@ set top_routing     M7
 set boundary_registers {u_batcher {cfg_* rst_n}}
 set boundary_offset    10800
 
+# Test nets whose loads east of or above the batcher get a buffer of their
+# own at its south-east corner
+set side_nets {u_batcher BUFx12f_ASAP7_75t_R {scan_en test_mode}}
+
 # -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------
@@ -168,7 +172,12 @@ set shift_hold_offset 69
 # their clock pins. The same run read 61.8 ps of clock-pin slew at TT
 # (limit 60) at one register on a branch net of the west tap, 68.2 ps at
 # SS here: register clock pins over 58 ps at SS get a buffer of their own.
-set eco_port_skew  {clk 30 BUFx4_ASAP7_75t_L}
+#
+# Port registers late by more than 40 ps here move one level up their tree.
+# In top run probe_engine_route_9, sign-off read u_counters.event_captured[0]
+# 89.1 ps after the mean at SS, and three registers of the fetch output
+# buffer 55 ps after it, whom the delay buffers for early ones cannot help.
+set eco_port_skew  {clk 30 BUFx4_ASAP7_75t_L 40}
 set eco_clock_slew {58 BUFx4_ASAP7_75t_L}
 
 # The ECO's setup repair times the nets of the cells that it resizes on
