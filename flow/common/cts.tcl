@@ -639,10 +639,13 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 # get their hold buffers in the same pass as the functional paths. The
 # paths of a level's hold corner clocks are repaired in that corner's own
 # session (hold.tcl), which follows this stage.
+# The bank's macro inputs need about five hold buffers each, and with its
+# result outputs held 50 ps past the reference the bank asked for 1,739,
+# over the resizer's default cap of 20% of the instances (RSZ-0060).
 exclude_hold_corner_clocks cts
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
-repair_timing -hold -hold_margin 15 -verbose
+repair_timing -hold -hold_margin 15 -max_buffer_percent 30 -verbose
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
