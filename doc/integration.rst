@@ -303,17 +303,25 @@ by a BUFx4_ASAP7_75t_L (left out when the timing models are written), and
 every output carries 5 fF. In scan shift both partitions take 2,500 ps
 outside at every port, half of the 5 ns period.
 
-The budgets of ``probe_bank`` in the functional mode are listed below.
+The budgets of ``probe_bank`` in the functional mode are listed below. The
+fill, reset and scan groups were widened after the budgets check on top run
+``probe_engine_route_9`` found the top's side of those paths over 500 ps,
+and the result and release outputs are held 50 ps past the reference
+because the top's side read down to -32.6 ps of hold at FF. The bank was
+closed again to this set, and the table below that one gives the figures
+of run 9, which were judged against the earlier single 500 ps set.
 
-================ ===================================== === =========== ====== ====== ==================
-Group            Ports                                 Dir Outside max Min    Inside Load or driver
-================ ===================================== === =========== ====== ====== ==================
-``bank_inputs``  ``disp_*``, ``fill_*``, ``rst_n``,    in  500 ps      0 ps   382 ps BUFx4_ASAP7_75t_L
-                 ``scan_en``, ``test_mode``,
-                 ``scan_in``
-``bank_outputs`` ``result_*``, ``release_*``,          out 500 ps      0 ps   382 ps 5 fF
-                 ``scan_out``
-================ ===================================== === =========== ====== ====== ==================
+================= ============================ === =========== ====== ====== ==================
+Group             Ports                        Dir Outside max Min    Inside Load or driver
+================= ============================ === =========== ====== ====== ==================
+``bank_inputs``   ``disp_*``, ``scan_en``,     in  500 ps      0 ps   382 ps BUFx4_ASAP7_75t_L
+                  ``test_mode``
+``reset_input``   ``rst_n``                    in  560 ps      0 ps   322 ps BUFx4_ASAP7_75t_L
+``fill_inputs``   ``fill_*``                   in  650 ps      0 ps   232 ps BUFx4_ASAP7_75t_L
+``scan_inputs``   ``scan_in``                  in  700 ps      0 ps   182 ps BUFx4_ASAP7_75t_L
+``bank_outputs``  ``result_*``, ``release_*``  out 500 ps      -50 ps 382 ps 5 fF
+``scan_outputs``  ``scan_out``                 out 650 ps      0 ps   232 ps 5 fF
+================= ============================ === =========== ====== ====== ==================
 
 The budgets of ``probe_batcher`` in the functional mode are listed below.
 The west groups were set when the probe and fetch pins faced the top's west

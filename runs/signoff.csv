@@ -9,18 +9,18 @@ probe_bank,bench_result_rate_pct,100
 probe_bank,bench_starved_probe_drains,127
 probe_bank,bench_steady_from_ns,4106.9
 probe_bank,bench_steady_to_ns,9015.5
-probe_bank,cell_area_um2,859.301
+probe_bank,cell_area_um2,889.963
 probe_bank,core_area_um2,23217.9
 probe_bank,die_area_um2,23893.5
 probe_bank,excepted_endpoints,0
 probe_bank,exceptions,4
-probe_bank,hold_slack_ns,0.009008
+probe_bank,hold_slack_ns,0.003407
 probe_bank,period_ns,0.909
-probe_bank,power_mw,80.1862
-probe_bank,setup_slack_ns,0.091976
+probe_bank,power_mw,80.378
+probe_bank,setup_slack_ns,0.005868
 probe_bank,synth_cells,3341
 probe_bank,timed_endpoints,5834
-probe_bank,wire_length_um,154001
+probe_bank,wire_length_um,156093
 probe_batcher,bench_cycles,10289
 probe_batcher,bench_lookup_latency_bank0,8
 probe_batcher,bench_lookup_latency_bank1,8
