@@ -136,35 +136,10 @@ signoff: signoff-checks
 # -----------------------------------------------------------------------------
 
 # Layout, abstract, Liberty of each corner, netlist, extracted parasitics of
-# each corner and constraints of every level, in one folder a level
-HANDOFF       := build/handoff
-HANDOFF_FILES  = $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).v \
-                 $(foreach corner,SS TT FF,$(HANDOFF)/$(1)/$(1)_$(corner).lib $(HANDOFF)/$(1)/$(1)_$(corner).spef) \
-                 $(foreach mode,func scan_shift,$(HANDOFF)/$(1)/$(1)_$(mode).sdc)
-
-define handoff_level
-$(HANDOFF)/$(1)/$(1).gds: build/$(1)/final.gds
-	@mkdir -p $$(@D); cp $$< $$@
-
-$(HANDOFF)/$(1)/$(1).lef: build/$(1)/views/$(1).lef
-	@mkdir -p $$(@D); cp $$< $$@
-
-$(HANDOFF)/$(1)/$(1).v: build/$(1)/final.odb
-	@mkdir -p $$(@D); cp build/$(1)/final.v $$@
-
-$(HANDOFF)/$(1)/$(1)_%.lib: build/$(1)/views/$(1)_%.lib
-	@mkdir -p $$(@D); cp $$< $$@
-
-$(HANDOFF)/$(1)/$(1)_%.spef: $(SIGNOFF_OUT)/$(1)/report.json
-	@mkdir -p $$(@D); cp $(SIGNOFF_OUT)/$(1)/parasitics/$$*.spef $$@
-
-$(HANDOFF)/$(1)/$(1)_%.sdc: flow/$(1)/%.sdc
-	@mkdir -p $$(@D); cp $$< $$@
-endef
-$(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
-
-handoff: $(foreach level,$(LEVELS),$(call HANDOFF_FILES,$(level)))
-	@ls -l $(HANDOFF)/*
+# each corner and constraints of every level in one folder a level, with the
+# partitions' budgets, the flat timing reports and the lookup latency per
+# bank, written by scripts/handoff.mk
+HANDOFF := build/handoff
 
 # -----------------------------------------------------------------------------
 # Layout picture
@@ -187,3 +162,4 @@ clean:
 -include model/model.mk
 -include tests/xcheck/xcheck.mk
 -include scripts/checks.mk
+include scripts/handoff.mk

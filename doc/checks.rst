@@ -223,3 +223,29 @@ trim stages, runs the signoff command on the partitions and then the top
 into ``build/signoff``, and then every target above on the routed
 netlists. Each part runs to its end, and the target fails when a verdict
 is not ``SIGNOFF PASS`` or a check fails.
+
+``make handoff``, the default target, writes ``build/handoff`` from the final
+databases by the rules in ``scripts/handoff.mk``, in one folder a level.
+Besides each level's layout, abstract, netlist, Liberty models and
+parasitics of every corner and SDC of both modes, the top's folder holds the
+three netlists in one file (``probe_engine_with_partitions.v``), the flat
+timing report and log of every mode and corner that ``make signoff`` wrote
+under ``build/checks/flat_timing/routed``, and the lookup latency of each
+bank (``probe_engine_latency.rst``) from the run ``latency`` on the RTL and
+on the routed netlists (``make sim-netlist-latency``). The netlist run uses
+the kit's cell models with every flop output 10 ps late, because the clock
+tree has no delay in simulation. A partition's SDC also holds its derates
+and case analysis, so ``scripts/budget_views.tcl`` writes a budget SDC of
+each mode with the clocks, drivers, loads and port delays alone, reads it
+back to compare every port with the source, and writes the table
+``LEVEL_budgets.rst``. A missing or empty view stops the hand-off, and so
+does a layout, database or SDC that differs from the file that its level's
+signoff run read, a partition's layout, abstract or Liberty model that
+differs from the one that the top's run read, a top layout without the
+partitions' layouts, a flat timing report older than a netlist that it
+names, and a latency run on other netlists than the final ones.
+``handoff-fails``, which ``make handoff`` runs first, passes only when an
+empty view, an SDC that differs from the signed one, the bank's layout in
+place of the top's, a batcher SDC without output delays, a flat timing
+report older than its netlist and a failed latency run are each rejected for
+that reason.
