@@ -133,6 +133,7 @@ file delete -force $build/reports/13_eco_status.txt
 if {$repairs eq ""} {
   puts "eco: no violation on $source_stage, database written unchanged"
   save_stage 13_eco
+  file copy -force $build/reports/$source_stage.spef $build/reports/13_eco.spef
   exit
 }
 if {[info exists ::env(ECO_REPAIR)]} {
@@ -141,6 +142,7 @@ if {[info exists ::env(ECO_REPAIR)]} {
 if {[info exists eco_repair] && !$eco_repair} {
   puts "eco: [join $repairs {, }] left to sign-off, repair is off for $level in its settings"
   save_stage 13_eco
+  file copy -force $build/reports/$source_stage.spef $build/reports/13_eco.spef
   exit
 }
 puts "eco: repairing [join $repairs {, }]"

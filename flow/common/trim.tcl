@@ -20,8 +20,12 @@
 # the combination whose least slack of the three is largest, if that is
 # larger than now, and changes only masters: the flavours share their
 # footprints and pins, so no wire moves. Up to trim_rounds endpoints are
-# trimmed so. A level that does not set trim_hold_margin passes its ECO
-# database on unchanged.
+# trimmed so. A level that sets trim_setup_margin has its worst endpoint
+# under that setup margin at SS trimmed the same way first, since the ECO
+# stage's own threshold swaps stopped on a router callback (signal 11 in
+# GlobalRouter::addDirtyNet, from swapMaster) on the batcher's routed
+# database. A level that sets neither margin passes its ECO database on
+# unchanged.
 
 source flow/common/procs.tcl
 
@@ -29,7 +33,7 @@ set source_stage 13_eco
 set work $build/trim
 file mkdir $work
 
-if {![info exists trim_hold_margin]} {
+if {![info exists trim_hold_margin] && ![info exists trim_setup_margin]} {
   read_db $build/$source_stage.odb
   puts "trim: no trim margin set for $level, $source_stage written on unchanged"
   write_db $build/13_trim.odb
@@ -104,10 +108,20 @@ read_db $database
 set block [ord::get_db_block]
 set trimmed {}
 for {set round 1} {$round <= $trim_rounds} {incr round} {
-  # The worst endpoint under the margin in either mode
-  lassign [run_sessions $database {{func FF find {}} {scan_shift FF find {}}}] func_found shift_found
+  # The worst endpoint under the setup margin at SS, or else under the hold
+  # margin in either mode
+  set sources {}
+  set margin_text ""
+  if {[info exists trim_setup_margin]} {
+    set sources [run_sessions $database {{func SS find_setup {}}}]
+    set margin_text "$trim_setup_margin ps of setup"
+  }
+  if {[info exists trim_hold_margin] && ([llength $sources] == 0 || [dict size [lindex $sources 0]] == 0)} {
+    set sources [run_sessions $database {{func FF find {}} {scan_shift FF find {}}}]
+    set margin_text "$trim_hold_margin ps of hold"
+  }
   set worst ""
-  foreach found [list $func_found $shift_found] {
+  foreach found $sources {
     dict for {endpoint entry} $found {
       lassign $entry slack cells
       if {$endpoint in $trimmed || $cells eq ""} continue
@@ -117,7 +131,7 @@ for {set round 1} {$round <= $trim_rounds} {incr round} {
     }
   }
   if {$worst eq ""} {
-    puts "trim: round $round, no endpoint under $trim_hold_margin ps of hold with cells to trim"
+    puts "trim: round $round, no endpoint under $margin_text with cells to trim"
     break
   }
   lassign $worst endpoint slack cells

@@ -7,8 +7,9 @@
 #   TRIM_SPEF    its extracted parasitics
 #   TRIM_MODE    func or scan_shift (the SDC of flow/LEVEL)
 #   TRIM_CORNER  SS, TT or FF, the only corner loaded, as in sign-off
-#   TRIM_TASK    find: write the endpoints under the margin, with the
-#                  trimmable cells of each one's worst path
+#   TRIM_TASK    find: write the endpoints under the hold margin, with
+#                  the trimmable cells of each one's worst path
+#                find_setup: the same for the setup margin
 #                evaluate: time every threshold flavour combination of the
 #                  cells in TRIM_IN, and write the slacks
 #                report: write the worst setup and hold slack
@@ -74,6 +75,15 @@ switch $task {
     # Hold misses and near misses at this corner, worst first
     set margin $trim_hold_margin
     foreach path_end [find_timing_paths -path_delay min -slack_max $margin \
+                        -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {
+      set pin [[$path_end path] pin]
+      set endpoint [sta::get_full_name $pin]
+      dict set result $endpoint [list [ps [$path_end slack]] [trimmable_cells $path_end $trim_cells]]
+    }
+  }
+  find_setup {
+    # Setup misses and near misses at this corner, worst first
+    foreach path_end [find_timing_paths -path_delay max -slack_max $trim_setup_margin \
                         -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {
       set pin [[$path_end path] pin]
       set endpoint [sta::get_full_name $pin]

@@ -94,3 +94,17 @@ set eco_port_skew {clk 30 BUFx4_ASAP7_75t_L}
 # SDC at global route. At 40 ps the repair had not finished after 12
 # minutes, with 2,984 endpoints under the margin.
 set grt_setup_margin 15
+
+# ----------------------------------------------------------------------------
+# Threshold trim
+# ----------------------------------------------------------------------------
+
+# With the four compare copies the routed batcher read -2.3 ps at SS on one
+# window endpoint, and the ECO stage's setup repair stopped on signal 11 in
+# the router's callback at its first threshold swap. The trim stage makes
+# that swap in sessions without the router: the worst endpoint under 2 ps
+# of setup at SS gets the best flavours of the 5 cells nearest it, 3
+# endpoints at most.
+set trim_setup_margin 2.0
+set trim_cells        5
+set trim_rounds       3
