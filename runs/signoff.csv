@@ -31,18 +31,18 @@ probe_batcher,bench_result_rate_pct,100
 probe_batcher,bench_starved_probe_drains,127
 probe_batcher,bench_steady_from_ns,4106.9
 probe_batcher,bench_steady_to_ns,9015.5
-probe_batcher,cell_area_um2,5393.58
+probe_batcher,cell_area_um2,5391.26
 probe_batcher,core_area_um2,9088.03
 probe_batcher,die_area_um2,9610.93
 probe_batcher,excepted_endpoints,0
 probe_batcher,exceptions,4
-probe_batcher,hold_slack_ns,0.01705
+probe_batcher,hold_slack_ns,0.015772
 probe_batcher,period_ns,0.909
-probe_batcher,power_mw,31.0268
-probe_batcher,setup_slack_ns,-0.038826
-probe_batcher,synth_cells,33348
-probe_batcher,timed_endpoints,22172
-probe_batcher,wire_length_um,230454
+probe_batcher,power_mw,31.01
+probe_batcher,setup_slack_ns,0.016803
+probe_batcher,synth_cells,33228
+probe_batcher,timed_endpoints,22496
+probe_batcher,wire_length_um,181511
 probe_engine,bench_cycles,10289
 probe_engine,bench_lookup_latency_bank0,8
 probe_engine,bench_lookup_latency_bank1,8
