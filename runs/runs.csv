@@ -97,8 +97,8 @@ probe_engine_route_9,probe_engine,global_route,-36.1,-549.5,20.0,0,,4320.3
 probe_engine_route_9,probe_engine,eco,-0.3,-0.3,2.2,,0,4326.3
 probe_engine_route_9,probe_engine,trim,0.9,0.0,-0.3,,,4326.3
 partitions_route_5,probe_bank,placement,61.1,0.0,,,,656.6
-partitions_route_5,probe_bank,cts,18.1,0.0,21.3,,,
-partitions_route_5,probe_bank,global_route,-0.0,-0.0,33.8,0,,
+partitions_route_5,probe_bank,cts,18.1,0.0,12.9,,,
+partitions_route_5,probe_bank,global_route,-0.0,-0.0,13.2,0,,
 partitions_route_5,probe_bank,eco,5.5,0.0,4.4,,0,890.0
 partitions_route_5,probe_bank,signoff,5.9,0.0,3.4,,0,890.0
 partitions_route_5,probe_batcher,placement,3.6,0.0,,,,5060.7
