@@ -1,0 +1,90 @@
+..
+   ==========================================================================
+   probe_engine_route_10.rst : top on partitions run 5, to detailed route
+   ==========================================================================
+
+=================================================
+Top Run 10: Test Nets, Late Registers, New Views
+=================================================
+
+1 Result
+========
+
+The top was rebuilt from its floorplan on the partitions of run 5 (the
+bank on its new budgets, the batcher with its compare copies), at eight
+threads, with the flow of commits 771621e to 87c13d7 and the y-bounded
+clock regions of commit d0949c0. It reached detailed routing, which had
+not converged when the session ended: 61 violations stood after the 5th
+and 6th iterations, each of which took 6.5 to 8 minutes on about 1.4
+threads. The ECO, trim and sign-off did not run, so the top's sign-off
+figures are still those of run 9.
+
+Up to global route, the run gained on run 9 at every stage that times
+the clock (SS, in ps):
+
+==================================== ============== ==============
+Stage                                Run 9          Run 10
+==================================== ============== ==============
+placement, ideal clock               +32.9          -12.9
+placement, global-route estimate     -177.5         -152.3
+  TNS                                -14,500.4      -5,800.2
+clock tree, after repair             -18.6          +11.1
+global route, before repair          -282.9         -205.7
+global route, FF hold before repair  -226.6         -133.6
+global route, after repair           -36.1          +0.4
+  FF hold after repair               +20.0          +20.0
+==================================== ============== ==============
+
+2 Test nets round the batcher
+=============================
+
+The nine slew misses of run 9 (442 ps at SS) were the ``scan_en`` and
+``test_mode`` trees. The test pins stand below the batcher's south-west
+corner, the repair grew the trees north along the die's west edge, and
+the routed nets then crossed the batcher, which the top can cross
+east-west only on M8, by detours round its north end. Placement now hangs
+every load of those nets that is not west of the batcher on a buffer at
+its south-east corner::
+
+   place: scan_en, 4514 loads moved behind side_buffer_scan_en
+   place: test_mode, 6 loads moved behind side_buffer_test_mode
+
+Whether that clears the slew misses is for the routed database to show.
+A count of the nets with pins on both sides of the batcher on the run's
+placement gave 68, against 75 in run 9: the rest are mostly the fill
+path's beat registers (``u_fill.beat_data``), which the placer puts beside
+the batcher's west edge as often as above it, since their wire length is
+the same either way. That is not yet addressed.
+
+3 Clock
+=======
+
+The six clock regions of commit d0949c0 were built for the first time in
+a whole run. Five taps landed within 9 ps of the slowest, and the
+``west_edge`` tap, which hangs on the trunk next to the clk pin, stayed
+55.8 ps early behind the limit of 12 delay buffers::
+
+   cts: tap west_edge behind 12 delay buffers, its flops at 530.4 ps against 586.2 ps
+
+The partitions' feeds landed within 5.2 ps of their targets, and the
+register clock gate 27.8 ps after its own. Before global route, the clock
+fixes moved the three port registers that were more than 40 ps late to a
+leaf net nearer the mean, and delayed 138 early ones (60 in a second
+round)::
+
+   grt: u_fill.beat_data\[188\]$_DFF_P_ moved from clknet_leaf_46_clknet_tap_spine_west to clknet_leaf_18_clknet_tap_west_north
+   grt: round 1, 3 of 3 late port registers moved
+   grt: round 1, 138 early port registers on 15 clock nets delayed
+   grt: clocks 0 port registers of clk more than 40 ps after the mean of 592.1 ps
+
+The west-edge tap's 167 flops remain about 56 ps early, which the clock
+tree check across the levels will count. The next run allows that tap
+more delay buffers, or feeds it from a later trunk node.
+
+4 Not run
+=========
+
+Detailed routing did not finish, and the ECO stage, the trim stage, the
+GDS, sign-off and the own checks (flat timing, clock tree, budgets, scan
+shift) did not run on this top. The 61 router violations were not located,
+since the router writes its report only at its end.

@@ -22,23 +22,28 @@ partitions are drawn as their abstracts; supply wiring is hidden.
 
 The design is not signed off at its new size. The RTL was frozen again
 (specification, section 11) with the window depth at 64, the top of its
-range, and a two-entry fetch output buffer at the west port, which took
-`fetch_ready` out of the batcher's logic. Every level was rebuilt on it:
-the bank signs off (SIGNOFF PASS, `runs/partitions_route_4.rst`), the
-batcher misses setup at SS by 38.8 ps on its window's insertion paths and
-passes every other check, and the top (run 9, `runs/probe_engine_route_9.rst`)
-misses hold by 0.26 ps, nine slew limits, port skew and one clock-pin slew,
-and passes DRC, LVS, IR drop and its frozen outline. Each miss stands in
-`signoff/pending` with its figure and cause.
+range, four copies of the window's compare register, and a two-entry fetch
+output buffer at the west port. The bank signs off on a new budget set
+(SIGNOFF PASS, `runs/partitions_route_5.rst`). The batcher meets every
+limit, with +16.8 ps of setup at SS, and its verdict is SIGNOFF OPEN on one
+row of `signoff/pending` that starts with `tool:` (the RTL check's cycle 0
+on two register bits that synthesis merged). The top of run 9
+(`runs/probe_engine_route_9.rst`) misses hold by 0.26 ps, nine slew
+limits, port skew and one clock-pin slew, and passes DRC, LVS, IR drop and
+its frozen outline. Top run 10 on the new partitions, with the fixes for
+those misses, gained at every stage through global route (+0.4 ps at SS,
+against -36.1 ps) and stopped in detailed routing when the session ended
+(`runs/probe_engine_route_10.rst`). Each miss stands in `signoff/pending`
+with its figure and cause.
 
-The figures below come from partitions run 4 and top run 9, made in the
-working build with the RTL of commit f5db62f and the flow of commit
-b4b2a7e. Two changes made after them have been tried but not run through
-a whole level and sign-off: clock regions bounded in y at the top (commit
-d0949c0, tree stage and global route of run 9's placement) and the
-window's register copies (commit 5b9865e, a batcher trial built to
-routing). The last release run (`runs/release_3.rst`) is of the
-design at window depth 17 and no longer describes it.
+The partition figures below come from partitions run 5 (bank at commit
+c5b24d7, batcher at commit 87c13d7, whose flow gives its trim stage the
+last setup miss), the top figures from top run 9 (RTL of commit f5db62f,
+flow of commit b4b2a7e), all made in the working build. Release run 4
+(`runs/release_4.rst`), a clean clone of commit 4961c45, signed off the
+bank with the figures of partitions run 4 to the last digit and stopped at
+the batcher's ECO stage, on a crash in the router's callback that the trim
+stage now avoids. No release run covers the design at depth 64 yet.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
@@ -48,16 +53,16 @@ design at window depth 17 and no longer describes it.
 | Drain bound, ascending stream | 3 x 64 drains | 127 drains | testbench run `drain` |
 | RTL line and branch coverage | 90% | 100% and 100% at every level | sign-off `--only lock,design,bench,coverage,mutants` |
 | Mutants caught, all / control | 85% / 70% | top 96.7% / 95%, batcher 100% / 90%, bank 100% / 95% | the same runs |
-| Bank sign-off | SIGNOFF PASS | PASS, 28 passed: setup +92.0 ps SS, hold +9.0 ps FF, clock-pin slew 43.4 ps, port skew 25.2 ps, IR 0.74%, 80.2 mW | partitions_route_4 |
-| Batcher sign-off | SIGNOFF PASS | not met: setup -38.8 ps SS (667 endpoints); hold +17.1 ps FF, clock-pin slew 29.7 ps, IR 0.68%, 31.0 mW pass | partitions_route_4 |
+| Bank sign-off | SIGNOFF PASS | PASS, 28 passed: setup +5.9 ps SS, hold +3.4 ps FF, clock-pin slew 37.3 ps, port skew 22.4 ps, 80.4 mW, on its new budgets | partitions_route_5 |
+| Batcher sign-off | SIGNOFF PASS | OPEN, 26 passed, every limit met: setup +16.8 ps SS, hold +15.8 ps FF, clock-pin slew 23.9 ps, port skew 26.9 ps, IR 0.68%, 31.0 mW; open on one tool row (the RTL check's cycle 0 on two merged register bits) | partitions_route_5 |
 | Top sign-off | SIGNOFF PASS | not met (25 passed): hold -0.26 ps FF, 9 slew pins (442 ps), port skew 89.1 ps, clock-pin slew 230.3 ps, levels; setup +0.9 ps SS | probe_engine_route_9 |
 | Top IR drop | at most 2% per rail | VDD 1.81%, VSS 1.78% | probe_engine_route_9 |
 | Top DRC | 0 markers | 0 (judged rules, on the 310 of 1,550 windows that the command draws) | probe_engine_route_9 |
 | Top power at TT, workload | (reported) | 442.8 mW | probe_engine_route_9 |
-| Flat timing, both levels | met | not met: func SS setup -38.8 ps (the batcher's window), FF hold -0.3 ps; fetch_ready no longer among the worst paths (run 8: -40.2 ps) | scripts/flat_timing.tcl, probe_engine_route_9 |
+| Flat timing, both levels | met | not met on run 9: func SS setup -38.8 ps (the batcher's window, which the batcher of partitions run 5 meets by +16.8 ps alone), FF hold -0.3 ps; not yet run on the new partitions | scripts/flat_timing.tcl, probe_engine_route_9 |
 | Clock across levels | skew 45 ps, slew 60 ps | not met: skew 169.1 ps SS, partitions' means 4.0 to 24.8 ps after the top's (run 8: 16 to 45 ps); slew 300.6 ps at the west tap | scripts/clock_tree.tcl, probe_engine_route_9 |
-| Budgets at four placements | within each partition's SDC | not met: 12 port groups over at SS, 5 under at FF | scripts/partition_budgets.tcl, probe_engine_route_9 |
-| SLVT share, bank / batcher / top | at most 28% | 10.3% / 18.8% / 0.7% | scripts/vt_share.tcl on the final databases |
+| Budgets at four placements | within each partition's SDC | not met on run 9: 12 port groups over at SS, 5 under at FF; the bank's fill, reset and scan groups and its output hold now have budgets of their own (partitions run 5), not yet measured on a routed top | scripts/partition_budgets.tcl, probe_engine_route_9 |
+| SLVT share, bank / batcher / top | at most 28% | 9.9% / 19.9% / 0.7% | scripts/vt_share.tcl on the final databases of partitions run 5 and top run 9 |
 | Starting utilization, bank / batcher | 53% / 55% | 52.9% / 55.0% | scripts/channels.tcl |
 | Plain channels between partitions | at most 12 um | 10.758 to 10.842 um | scripts/channels.tcl, probe_engine_route_9 |
 | Outlines | frozen | top 493.938 x 302.940 um, bank 187.488 x 127.440 um, batcher 49.302 x 194.940 um | floorplan, and the outline checks |
@@ -66,25 +71,27 @@ design at window depth 17 and no longer describes it.
 
 ## Open items
 
-- The batcher's window insertion at depth 64: the allocation register
-  reached the 64 compares through 164 ps of buffers, and global route
-  reads the paths 43 ps better than the extraction. Commit 5b9865e keeps
-  the new bucket in four register copies, one per quarter of the window,
-  and repairs setup 15 ps above the SDC at global route; a trial build
-  read -2.9 ps at SS routed and extracted (TNS -15.0 ps, against -6,808
-  ps), and has not been through sign-off. The ECO stage cannot help with
-  many misses: its setup repair crashes on a routed database with
-  hundreds of failing endpoints.
-- The top's clock: the flops west of the banks stand on three sides of
-  the taller batcher, and the tap in the channel reached those on its west
-  edge around it (300.6 ps of slew, 189 ps late on the global routes).
-  Commit d0949c0 gives them taps of their own. The partitions' feeds now
-  take delay buffers and land within 30 ps of their targets at SS.
-- The top's last misses (hold -0.26 ps, nine slew pins, port skew of four
-  registers) follow from that tree and are for the next run.
-- Partition budgets: the bank's scan_in and fill_data inputs and the
-  batcher's configuration inputs are over their budgets, and the bank's
-  result outputs under their hold budget.
+- The top on the partitions of run 5: detailed routing of run 10 held 61
+  violations over two iterations of about 7 minutes each when the session
+  ended, and the ECO stage and sign-off have not run on it. Its flow moves
+  the test nets' loads east of the batcher behind a buffer at the
+  batcher's south-east corner, against run 9's nine slew misses, and
+  moves late port registers to a leaf net near the mean, against run 9's
+  port skew of 89.1 ps.
+- The top's west-edge clock tap stays 55.8 ps early behind its limit of
+  12 delay buffers (run 10), and run 9 read 169.1 ps of skew across both
+  levels against 45 ps. The bank's own tree spreads 53 ps at SS, so the
+  target also needs a tighter bank tree.
+- The batcher's ECO stage crashes (signal 11 in
+  GlobalRouter::addDirtyNet, from a master swap) on its routed database
+  even with one failing endpoint. The trim stage takes the last setup
+  miss in sessions without the router.
+- The fill path's beat registers are placed beside the batcher's west
+  edge as often as above it, and 68 nets of run 10's placement cross the
+  batcher, which the top can cross east-west only on M8.
+- Partition budgets: the batcher's probe_ready and cfg_table_base groups
+  were over their budgets on run 9, and the bank's new set has not been
+  measured on a routed top.
 - At depth 64 the window holds at most 63 entries (design review, row P8).
 - The surviving mutants and why no port shows them are in the test plan
   (`doc/testbench.rst`, section 7).
@@ -96,9 +103,9 @@ design at window depth 17 and no longer describes it.
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | Reference model, macro models and the Murphi protocol models |
 | `tb/` | Top-level testbench |
-| `tests/` | Own checks (four-state reset simulation) |
+| `tests/` | Own checks (four-state reset simulation, scan shift simulation) |
 | `flow/` | Synthesis settings, SDC by level and mode, OpenROAD stage scripts |
-| `scripts/` | Own checks (flat timing, clock tree, channels, SLVT share, floorplan targets), bump feed points, layout picture |
+| `scripts/` | Own checks (flat timing, clock tree, partition budgets, channels, SLVT share, floorplan targets), hand-off views and their checks, bump feed points, layout picture |
 | `signoff/` | Sign-off configurations, locked limits and pending list |
 | `designs/` | Design descriptions read by sign-off |
 | `doc/` | Specification, interface, integration notes, review, test plan |
@@ -123,6 +130,6 @@ Debian's `rumur`.
 | `make checks` | The project's own sign-off scripts: flat timing, partition budgets, channels, clock tree, scan shift (each has a `-fails` target) |
 | `make signoff` | Every level to GDS, `signoff run` on each, then the own scripts on the routed netlists |
 | `make picture` | The layout picture above, from the top's final database |
-| `make` | The hand-off views of every level under `build/handoff` |
+| `make` | The hand-off views of every level under `build/handoff`: layouts, abstracts, Liberty, netlists, SPEF, SDC, the partitions' budget SDC and table, the flat timing reports and the lookup latency per bank in RTL and routed-netlist simulation; a missing, empty or unsigned view stops it (`make handoff-fails` shows each rejection) |
 
 `build/` holds every generated file and is not committed.
