@@ -269,6 +269,9 @@ proc flop_clock_pins {on_gated} {
 
 # The taps that the trunk reaches first get delay buffers ahead of them,
 # one at a time, until their flops are level with the slowest region's.
+# The west-edge tap of the top hangs next to the clk pin, and behind 12
+# delay buffers its flops were still 55.8 ps early in top run
+# probe_engine_route_10, so a tap may take up to 24.
 if {[info exists clock_trunk]} {
   set_propagated_clock [all_clocks]
 
@@ -316,7 +319,7 @@ if {[info exists clock_trunk]} {
     lassign $tap name tap_inst tap_net feed_net
     set arrival [tap_arrival $name]
     set delays 0
-    while {$delays < 12} {
+    while {$delays < 24} {
       set input [$tap_inst findITerm A]
       set previous [$input getNet]
       lassign [$tap_inst getLocation] x y
