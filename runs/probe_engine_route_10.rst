@@ -78,8 +78,12 @@ round)::
    grt: clocks 0 port registers of clk more than 40 ps after the mean of 592.1 ps
 
 The west-edge tap's 167 flops remain about 56 ps early, which the clock
-tree check across the levels will count. The next run allows that tap
-more delay buffers, or feeds it from a later trunk node.
+tree check across the levels will count. A tap may now take up to 24
+delay buffers. The tree stage alone, run again in a copy of the build
+folder on this run's stitched database, then gave that tap 14 and left
+its flops 7.7 ps before the slowest region's::
+
+   cts: tap west_edge behind 14 delay buffers, its flops at 578.5 ps against 586.2 ps
 
 4 Not run
 =========

@@ -78,9 +78,10 @@ stage now avoids. No release run covers the design at depth 64 yet.
   batcher's south-east corner, against run 9's nine slew misses, and
   moves late port registers to a leaf net near the mean, against run 9's
   port skew of 89.1 ps.
-- The top's west-edge clock tap stays 55.8 ps early behind its limit of
-  12 delay buffers (run 10), and run 9 read 169.1 ps of skew across both
-  levels against 45 ps. The bank's own tree spreads 53 ps at SS, so the
+- The top's west-edge clock tap stayed 55.8 ps early behind the limit of
+  12 delay buffers in run 10. With up to 24 it takes 14 and lands 7.7 ps
+  early (tree stage alone, on run 10's database). Run 9 read 169.1 ps of
+  skew across both levels against 45 ps. The bank's own tree spreads 53 ps at SS, so the
   target also needs a tighter bank tree.
 - The batcher's ECO stage crashes (signal 11 in
   GlobalRouter::addDirtyNet, from a master swap) on its routed database
