@@ -501,7 +501,7 @@ Region         x (um)          y (um)        Trunk node Node at x, y (um)
 ``west_north`` takes the flops above the batcher, ``west_edge`` those
 between the batcher and the west edge, and ``west`` the rest west of the
 banks, most of them in the channel east of the batcher. Delay buffers are
-then added ahead of each tap, up to twelve, as long as each brings the mean
+then added ahead of each tap, up to 24, as long as each brings the mean
 clock arrival of its flops at SS nearer that of the slowest region. The
 register clock gate, the five partitions' clock pins and the reorder-buffer
 macros are then hung on the built tree, each partition so that its flops,
@@ -516,9 +516,13 @@ the batcher, and on the global routes two registers of the beat tracker
 were clocked 189 ps apart. The six regions have been tried on that run's
 placement through global route only. The tree stage levelled the taps to
 within 10 ps at SS, except the ``west_edge`` tap, which stayed 55.8 ps early
-behind its twelve delay buffers, and on the global routes the clocks of the
-same two beat-tracker registers differ by 2.5 ps. The six regions have not
-been routed.
+behind the twelve delay buffers that a tap could then take, and on the
+global routes the clocks of the same two beat-tracker registers differ by
+2.5 ps. Top run ``probe_engine_route_10`` built the six regions to detailed
+routing with the same result at its tree stage. With up to 24, the tree
+stage alone on that run's database gave the ``west_edge`` tap 14 delay
+buffers and left its flops 7.7 ps before the slowest region's. The six
+regions have not been through the ECO stage and sign-off.
 
 Each buffer that hangs a partition or the clock gate on the tree stands at
 the clock pin, and a chain of BUFx12 repeaters leads to it from the driver
