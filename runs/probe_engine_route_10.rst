@@ -1,6 +1,6 @@
 ..
    ==========================================================================
-   probe_engine_route_10.rst : top on partitions run 5, to detailed route
+   probe_engine_route_10.rst : top on partitions run 5, to the ECO stage
    ==========================================================================
 
 =================================================
@@ -13,11 +13,22 @@ Top Run 10: Test Nets, Late Registers, New Views
 The top was rebuilt from its floorplan on the partitions of run 5 (the
 bank on its new budgets, the batcher with its compare copies), at eight
 threads, with the flow of commits 771621e to 87c13d7 and the y-bounded
-clock regions of commit d0949c0. It reached detailed routing, which had
-not converged when the session ended: 61 violations stood after the 5th
-and 6th iterations, each of which took 6.5 to 8 minutes on about 1.4
-threads. The ECO, trim and sign-off did not run, so the top's sign-off
-figures are still those of run 9.
+clock regions of commit d0949c0. Detailed routing took 60 minutes and
+ended with no violation, after holding 61 through two iterations of about
+7 minutes each. The routed and extracted database, as the ECO stage read
+it before any repair, against run 9's::
+
+   run 9:  eco: before SS setup WNS   -22.4 ps TNS    -387.0 ps  SS hold WNS    13.6 ps TNS       0.0 ps  FF hold WNS    -8.8 ps TNS     -14.7 ps  slew 10  cap 0
+   run 10: eco: before SS setup WNS   -26.4 ps TNS    -307.6 ps  SS hold WNS    -4.0 ps TNS      -4.0 ps  FF hold WNS    -9.0 ps TNS     -72.6 ps  slew 0  cap 0
+   run 9:  eco: before 75 port registers of clk more than 30 ps before the mean of 569.7 ps
+   run 10: eco: before 0 port registers of clk more than 30 ps before the mean of 558.4 ps
+   run 10: eco: before 0 port registers of clk more than 40 ps after the mean of 558.4 ps
+
+The slew misses of the test nets are gone (10 pins to none) and no port
+register is outside its window before the ECO stage. The ECO stage was
+still running when the session ended, so the trim stage, the GDS,
+sign-off and the own checks did not run, and the top's sign-off figures
+are still those of run 9.
 
 Up to global route, the run gained on run 9 at every stage that times
 the clock (SS, in ps):
@@ -49,7 +60,8 @@ its south-east corner::
    place: scan_en, 4514 loads moved behind side_buffer_scan_en
    place: test_mode, 6 loads moved behind side_buffer_test_mode
 
-Whether that clears the slew misses is for the routed database to show.
+The routed database of run 10 has no pin over its slew limit at SS on the
+ECO stage's extraction (section 1).
 A count of the nets with pins on both sides of the batcher on the run's
 placement gave 68, against 75 in run 9: the rest are mostly the fill
 path's beat registers (``u_fill.beat_data``), which the placer puts beside
@@ -88,7 +100,8 @@ its flops 7.7 ps before the slowest region's::
 4 Not run
 =========
 
-Detailed routing did not finish, and the ECO stage, the trim stage, the
-GDS, sign-off and the own checks (flat timing, clock tree, budgets, scan
-shift) did not run on this top. The 61 router violations were not located,
-since the router writes its report only at its end.
+The ECO stage had not finished when the session ended, and the trim
+stage, the GDS, sign-off and the own checks (flat timing, clock tree,
+budgets, scan shift) did not run on this top. Its hold misses at FF (-9.0
+ps, TNS -72.6 ps) and SS (-4.0 ps) and its setup miss at SS (-26.4 ps) are
+left to that stage.

@@ -110,3 +110,4 @@ partitions_route_5,probe_batcher,signoff,16.8,0.0,15.8,,0,5391.3
 probe_engine_route_10,probe_engine,placement,-12.9,-107.5,11.3,,,3521.1
 probe_engine_route_10,probe_engine,cts,11.1,0.0,1.6,,,3881.0
 probe_engine_route_10,probe_engine,global_route,0.4,0.0,20.0,0,,4213.9
+probe_engine_route_10,probe_engine,routed,-26.4,-307.6,-9.0,,0,4213.9

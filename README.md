@@ -31,8 +31,10 @@ on two register bits that synthesis merged). The top of run 9
 (`runs/probe_engine_route_9.rst`) misses hold by 0.26 ps, nine slew
 limits, port skew and one clock-pin slew, and passes DRC, LVS, IR drop and
 its frozen outline. Top run 10 on the new partitions, with the fixes for
-those misses, gained at every stage through global route (+0.4 ps at SS,
-against -36.1 ps) and stopped in detailed routing when the session ended
+those misses, routed with no violation, and its extracted database had no
+slew miss (run 9: 10) and no port register outside its window (run 9: 75)
+before the ECO stage, with setup -26.4 ps at SS and hold -9.0 ps at FF left
+to that stage. The session ended while the ECO stage ran
 (`runs/probe_engine_route_10.rst`). Each miss stands in `signoff/pending`
 with its figure and cause.
 
@@ -71,13 +73,12 @@ stage now avoids. No release run covers the design at depth 64 yet.
 
 ## Open items
 
-- The top on the partitions of run 5: detailed routing of run 10 held 61
-  violations over two iterations of about 7 minutes each when the session
-  ended, and the ECO stage and sign-off have not run on it. Its flow moves
-  the test nets' loads east of the batcher behind a buffer at the
-  batcher's south-east corner, against run 9's nine slew misses, and
-  moves late port registers to a leaf net near the mean, against run 9's
-  port skew of 89.1 ps.
+- The top on the partitions of run 5: run 10 routed with no violation in
+  60 minutes, and the ECO stage, the trim stage and sign-off have not
+  finished on it. Its flow moves the test nets' loads east of the batcher
+  behind a buffer at the batcher's south-east corner, which cleared run
+  9's slew misses on the routed database, and moves late port registers to
+  a leaf net near the mean, against run 9's port skew of 89.1 ps.
 - The top's west-edge clock tap stayed 55.8 ps early behind the limit of
   12 delay buffers in run 10. With up to 24 it takes 14 and lands 7.7 ps
   early (tree stage alone, on run 10's database). Run 9 read 169.1 ps of
