@@ -1,6 +1,6 @@
 ..
    ==========================================================================
-   probe_engine_route_10.rst : top on partitions run 5, to the ECO stage
+   probe_engine_route_10.rst : top on partitions run 5, to GDS
    ==========================================================================
 
 =================================================
@@ -25,10 +25,23 @@ it before any repair, against run 9's::
    run 10: eco: before 0 port registers of clk more than 40 ps after the mean of 558.4 ps
 
 The slew misses of the test nets are gone (10 pins to none) and no port
-register is outside its window before the ECO stage. The ECO stage was
-still running when the session ended, so the trim stage, the GDS,
-sign-off and the own checks did not run, and the top's sign-off figures
-are still those of run 9.
+register is outside its window before the ECO stage. The ECO stage added
+113 cells and resized 59, rerouted 378 nets with no violation, and met
+every corner on its own figures::
+
+   eco: after  SS setup WNS    19.2 ps TNS       0.0 ps  SS hold WNS    14.2 ps TNS       0.0 ps  FF hold WNS     4.9 ps TNS       0.0 ps  slew 0  cap 0
+   eco: after  2 port registers of clk more than 40 ps after the mean of 559.0 ps
+
+The trim stage, which times one corner a session as sign-off does, read
++19.2 ps of setup at SS and +4.6 ps of hold at FF in both modes and found
+nothing to trim, so the top meets its worst setup and hold without a
+threshold trim::
+
+   trim: round 1, no endpoint under 1.0 ps of hold with cells to trim
+
+Two port registers stand more than 40 ps after the mean on the stage's
+derated figures, about 37.5 ps on sign-off's, against its limit of 45.5
+ps. The GDS was written.
 
 Up to global route, the run gained on run 9 at every stage that times
 the clock (SS, in ps):
@@ -100,8 +113,6 @@ its flops 7.7 ps before the slowest region's::
 4 Not run
 =========
 
-The ECO stage had not finished when the session ended, and the trim
-stage, the GDS, sign-off and the own checks (flat timing, clock tree,
-budgets, scan shift) did not run on this top. Its hold misses at FF (-9.0
-ps, TNS -72.6 ps) and SS (-4.0 ps) and its setup miss at SS (-26.4 ps) are
-left to that stage.
+The whole sign-off run (DRC, LVS, IR drop, levels and the rest) and the
+own checks (flat timing, clock tree, budgets, scan shift) did not run on
+this top before the session ended.

@@ -111,3 +111,5 @@ probe_engine_route_10,probe_engine,placement,-12.9,-107.5,11.3,,,3521.1
 probe_engine_route_10,probe_engine,cts,11.1,0.0,1.6,,,3881.0
 probe_engine_route_10,probe_engine,global_route,0.4,0.0,20.0,0,,4213.9
 probe_engine_route_10,probe_engine,routed,-26.4,-307.6,-9.0,,0,4213.9
+probe_engine_route_10,probe_engine,eco,19.2,0.0,4.9,,0,4222.8
+probe_engine_route_10,probe_engine,trim,19.2,0.0,4.6,,,4222.8

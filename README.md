@@ -12,8 +12,8 @@ macros in all.
 
 ![Routed top level](doc/images/probe_engine_routed.png)
 
-The picture is the routed top level of run 9 (`runs/probe_engine_route_9.rst`),
-drawn by `make picture` from its final database: the batcher, now 194.9 um
+The picture is the routed top level of run 10 (`runs/probe_engine_route_10.rst`),
+drawn by `make picture` from its final database: the batcher, 194.9 um
 tall, in the west column, the four banks in two rows about the spine, and
 the reorder buffer's eight register files in the east column. The
 partitions are drawn as their abstracts; supply wiring is hidden.
@@ -33,9 +33,9 @@ limits, port skew and one clock-pin slew, and passes DRC, LVS, IR drop and
 its frozen outline. Top run 10 on the new partitions, with the fixes for
 those misses, routed with no violation, and its extracted database had no
 slew miss (run 9: 10) and no port register outside its window (run 9: 75)
-before the ECO stage, with setup -26.4 ps at SS and hold -9.0 ps at FF left
-to that stage. The session ended while the ECO stage ran
-(`runs/probe_engine_route_10.rst`). Each miss stands in `signoff/pending`
+before the ECO stage. After it, the stage read setup +19.2 ps at SS and
+hold +4.9 ps at FF, and the threshold trim found nothing to do. Its whole
+sign-off run has not been made (`runs/probe_engine_route_10.rst`). Each miss stands in `signoff/pending`
 with its figure and cause.
 
 The partition figures below come from partitions run 5 (bank at commit
@@ -73,9 +73,9 @@ stage now avoids. No release run covers the design at depth 64 yet.
 
 ## Open items
 
-- The top on the partitions of run 5: run 10 routed with no violation in
-  60 minutes, and the ECO stage, the trim stage and sign-off have not
-  finished on it. Its flow moves the test nets' loads east of the batcher
+- The top on the partitions of run 5: run 10 reached GDS with its ECO
+  stage's figures met at every corner, and its whole sign-off run and the
+  own checks have not been made. Its flow moves the test nets' loads east of the batcher
   behind a buffer at the batcher's south-east corner, which cleared run
   9's slew misses on the routed database, and moves late port registers to
   a leaf net near the mean, against run 9's port skew of 89.1 ps.
