@@ -43,6 +43,31 @@ Two port registers stand more than 40 ps after the mean on the stage's
 derated figures, about 37.5 ps on sign-off's, against its limit of 45.5
 ps. The GDS was written.
 
+A sign-off run of the slack, clocks and electrical groups alone
+(``signoff run signoff/probe_engine.toml --only slack,clocks,electrical``)
+passed every item of the three groups and failed only on the pending rows
+of run 9, under which nothing failed any more::
+
+   pass setup/func/SS: 0.019231 ns (at least 0), u_reorder_buffer.u_order_queue.read_pointer[5]$_SDFFE_PN0P_/QN to u_reorder_buffer.u_order_queue.head_bank[1]$_DFFE_PP_/D
+   pass hold/func/FF: 0.00463 ns (at least 0), bucket_data[140] to u_fill.beat_data[140]$_DFF_P_/D
+   pass hold/scan_shift/FF: 0.005178 ns (at least 0), u_clock_reset.u_core_sync.first_stage$_DFF_P_/QN to u_clock_reset.u_core_sync.sync_out$_DFF_P_/D
+   pass port_skew/func/SS/clk: 0.041076 ns (at most 0.04545), u_counters.event_captured[0]$_SDFF_PN0_/CLK at 0.5654, mean 0.5244; 0 of 505 port registers over
+   pass slew/func/TT: 38.651 ps (at most 60), u_reorder_buffer.g_slice[1].u_slice.entry_valid[56]$_SDFFE_PN0P_/CLK; 0 of 4774 pins over
+   pass slew/func/SS: 0 pins over; worst place6630/A 0.2931 ns (at most 0.32)
+
+The rows ``probe_engine:slack``, ``probe_engine:electrical`` and
+``probe_engine:clocks`` were removed from ``signoff/pending``.
+
+=================================== ============== ==============
+Sign-off item                       Run 9          Run 10
+=================================== ============== ==============
+Setup, SS                           +0.9 ps        +19.2 ps
+Hold, FF                            -0.26 ps       +4.63 ps
+Pins over the slew limit, SS        9 (442 ps)     0 (293 ps)
+Port skew, SS                       89.1 ps        41.1 ps
+Clock-pin slew, TT                  230.3 ps       38.7 ps
+=================================== ============== ==============
+
 Up to global route, the run gained on run 9 at every stage that times
 the clock (SS, in ps):
 
@@ -113,6 +138,6 @@ its flops 7.7 ps before the slowest region's::
 4 Not run
 =========
 
-The whole sign-off run (DRC, LVS, IR drop, levels and the rest) and the
-own checks (flat timing, clock tree, budgets, scan shift) did not run on
+The whole sign-off run (DRC, LVS, IR drop, levels and the other groups)
+and the own checks (flat timing, clock tree, budgets, scan shift) did not run on
 this top before the session ended.

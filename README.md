@@ -34,8 +34,11 @@ its frozen outline. Top run 10 on the new partitions, with the fixes for
 those misses, routed with no violation, and its extracted database had no
 slew miss (run 9: 10) and no port register outside its window (run 9: 75)
 before the ECO stage. After it, the stage read setup +19.2 ps at SS and
-hold +4.9 ps at FF, and the threshold trim found nothing to do. Its whole
-sign-off run has not been made (`runs/probe_engine_route_10.rst`). Each miss stands in `signoff/pending`
+hold +4.9 ps at FF, and the threshold trim found nothing to do. A sign-off
+run of the slack, clocks and electrical groups alone passed every item
+(setup +19.2 ps, hold +4.63 ps, port skew 41.1 ps, clock-pin slew 38.7
+ps). Its whole sign-off run has not been made
+(`runs/probe_engine_route_10.rst`). Each miss stands in `signoff/pending`
 with its figure and cause.
 
 The partition figures below come from partitions run 5 (bank at commit
@@ -57,7 +60,7 @@ stage now avoids. No release run covers the design at depth 64 yet.
 | Mutants caught, all / control | 85% / 70% | top 96.7% / 95%, batcher 100% / 90%, bank 100% / 95% | the same runs |
 | Bank sign-off | SIGNOFF PASS | PASS, 28 passed: setup +5.9 ps SS, hold +3.4 ps FF, clock-pin slew 37.3 ps, port skew 22.4 ps, 80.4 mW, on its new budgets | partitions_route_5 |
 | Batcher sign-off | SIGNOFF PASS | OPEN, 26 passed, every limit met: setup +16.8 ps SS, hold +15.8 ps FF, clock-pin slew 23.9 ps, port skew 26.9 ps, IR 0.68%, 31.0 mW; open on one tool row (the RTL check's cycle 0 on two merged register bits) | partitions_route_5 |
-| Top sign-off | SIGNOFF PASS | not met (25 passed): hold -0.26 ps FF, 9 slew pins (442 ps), port skew 89.1 ps, clock-pin slew 230.3 ps, levels; setup +0.9 ps SS | probe_engine_route_9 |
+| Top sign-off | SIGNOFF PASS | slack, clocks and electrical pass on run 10 (setup +19.2 ps SS, hold +4.63 ps FF, port skew 41.1 ps, clock-pin slew 38.7 ps, no slew pin over); the whole run not yet made on it. Run 9: 25 passed, DRC, LVS, IR pass | probe_engine_route_10 (`--only slack,clocks,electrical`), probe_engine_route_9 |
 | Top IR drop | at most 2% per rail | VDD 1.81%, VSS 1.78% | probe_engine_route_9 |
 | Top DRC | 0 markers | 0 (judged rules, on the 310 of 1,550 windows that the command draws) | probe_engine_route_9 |
 | Top power at TT, workload | (reported) | 442.8 mW | probe_engine_route_9 |
