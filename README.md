@@ -43,8 +43,10 @@ with its figure and cause.
 
 The partition figures below come from partitions run 5 (bank at commit
 c5b24d7, batcher at commit 87c13d7, whose flow gives its trim stage the
-last setup miss), the top figures from top run 9 (RTL of commit f5db62f,
-flow of commit b4b2a7e), all made in the working build. Release run 4
+last setup miss), the top figures from top run 10 (flow of commit 87c13d7,
+on those partitions) where a row names it and otherwise from top run 9
+(RTL of commit f5db62f, flow of commit b4b2a7e), all made in the working
+build. Release run 4
 (`runs/release_4.rst`), a clean clone of commit 4961c45, signed off the
 bank with the figures of partitions run 4 to the last digit and stopped at
 the batcher's ECO stage, on a crash in the router's callback that the trim
