@@ -48,10 +48,13 @@ set_load 5 [all_outputs]
 # Port budgets
 # ----------------------------------------------------------------------------
 #
-# The probe and fetch ports face the top's west-edge ports with no register
-# between them. Outside the top they have 380 ps, and the top adds up to
-# 30 ps for its port buffer and the channel wire, so the batcher keeps
-# 909 - 27 - 410 = 472 ps.
+# The probe ports face the top's west-edge ports with no register between
+# them. Outside the top they have 380 ps, and the top adds up to 30 ps for
+# its port buffer and the channel wire. The fetch ports face the top's
+# two-entry fetch output buffer beside the west pins: the request crosses
+# the channel to its entries, and fetch_valid drives their write enables,
+# so the top keeps the same 410 ps. The batcher keeps 909 - 27 - 410 =
+# 472 ps on both.
 #
 # Every other port is registered on both sides of the boundary (crossbar
 # input register, order queue, register block, beat tracker, return spine

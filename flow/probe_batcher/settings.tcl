@@ -101,10 +101,12 @@ set grt_setup_margin 15
 
 # With the four compare copies the routed batcher read -2.3 ps at SS on one
 # window endpoint, and the ECO stage's setup repair stopped on signal 11 in
-# the router's callback at its first threshold swap. The trim stage makes
-# that swap in sessions without the router: the worst endpoint under 2 ps
-# of setup at SS gets the best flavours of the 5 cells nearest it, 3
+# the router's callback at its first threshold swap. Its repair is off, so
+# the ECO stage writes the routed database unchanged, and the trim stage
+# makes that swap in sessions without the router: the worst endpoint under
+# 2 ps of setup at SS gets the best flavours of the 5 cells nearest it, 3
 # endpoints at most.
+set eco_repair        0
 set trim_setup_margin 2.0
 set trim_cells        5
 set trim_rounds       3
