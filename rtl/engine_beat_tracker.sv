@@ -5,7 +5,7 @@
 module engine_beat_tracker (
   input  logic       clk,
   input  logic       core_reset_n,
-  input  logic       register_reset_n,
+  input  logic       full_reset,
 
   input  logic       fetch_taken,
   input  logic [4:0] fetch_target,
@@ -22,7 +22,6 @@ module engine_beat_tracker (
   // at most 32 slots of 128 beats are owed
   localparam int OWED_WIDTH = 13;
 
-  logic                  full_reset;
   logic                  fetch_captured;
   logic [4:0]            fetch_target_captured;
   logic                  beat_captured;
@@ -33,9 +32,6 @@ module engine_beat_tracker (
   logic [6:0]            beats_selected;
   logic                  beat_outstanding;
   logic                  beat_last;
-
-  // a full reset needs both distributed resets in the same clk cycle
-  assign full_reset = !core_reset_n && !register_reset_n;
 
   // ==========================================================================
   // Owed beats

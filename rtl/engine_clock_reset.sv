@@ -13,8 +13,12 @@ module engine_clock_reset (
   output logic batcher_reset_n,
   output logic core_port_reset_n,
   output logic register_reset_n,
-  output logic register_port_reset_n
+  output logic register_port_reset_n,
+  output logic full_reset
 );
+
+  logic       register_pin_seen_n;
+  logic [6:0] overlap_history;
 
   // register clock
   pe_clock_gate u_register_clock_gate (
@@ -58,5 +62,24 @@ module engine_clock_reset (
   always_ff @(posedge reg_clk) begin
     register_reset_n <= register_port_reset_n;
   end
+
+  // full reset
+  // The overlap of the two pins is measured on clk, through a second
+  // synchronizer of reg_rst_n beside the core one. The distributed register
+  // reset reaches the core 2 to 3 cycles after the core reset, so their
+  // overlap is not the overlap at the pins.
+  pe_sync u_full_reset_sync (
+    .clk      (clk),
+    .async_in (reg_rst_n),
+    .sync_out (register_pin_seen_n)
+  );
+
+  // A shift register rather than a counter, so that power-up values leave
+  // it within seven cycles.
+  always_ff @(posedge clk) begin
+    overlap_history <= {overlap_history[5:0], !core_port_reset_n && !register_pin_seen_n};
+  end
+
+  assign full_reset = &overlap_history;
 
 endmodule

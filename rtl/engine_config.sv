@@ -11,11 +11,14 @@ module engine_config (
   input  logic [31:0] control_table_base,
   input  logic        flush_request,
   input  logic        flush_busy,
+  input  logic        engine_idle,
+  input  logic        intake_open,
 
   output logic        cfg_enable,
   output logic        cfg_enable_next,
   output logic [4:0]  cfg_table_bits,
   output logic [31:0] cfg_table_base,
+  output logic        cfg_base_current,
   output logic        cfg_flush,
   output logic        flush_core_pending
 );
@@ -26,20 +29,40 @@ module engine_config (
   logic        enable_crossing;
   logic [4:0]  table_bits_crossing;
   logic [31:0] table_base_crossing;
+  logic [2:0]  intake_closed_seen;
+  logic        base_load;
 
   // configuration to the batcher
   // The first stage stays by the register block and the second by the
-  // batcher; ENABLE and TABLE_BITS take the same two stages.
+  // batcher.
   always_ff @(posedge clk) begin
     enable_crossing     <= control_enable;
     table_bits_crossing <= control_table_bits;
     table_base_crossing <= control_table_base;
     cfg_enable          <= enable_crossing;
     cfg_table_bits      <= table_bits_crossing;
-    cfg_table_base      <= table_base_crossing;
   end
 
   assign cfg_enable_next = enable_crossing;
+
+  // base in force
+  // The batcher adds TABLE_BASE when it forms a fetch, which may be long
+  // after the probe was taken, so its copy changes only while no probe is
+  // inside. Intake stays closed while the copy differs from the register.
+  // The idle status lags an acceptance by two cycles, so the copy also
+  // waits for intake to have been closed for four.
+  always_ff @(posedge clk) begin
+    intake_closed_seen <= {intake_closed_seen[1:0], !intake_open};
+    base_load          <= engine_idle && !intake_open && (&intake_closed_seen);
+  end
+
+  always_ff @(posedge clk) begin
+    if (base_load) begin
+      cfg_table_base <= table_base_crossing;
+    end
+  end
+
+  assign cfg_base_current = cfg_table_base == table_base_crossing;
 
   // The request lasts one reg_clk cycle, which is two clk cycles, so its
   // first clk cycle alone makes the pulse.

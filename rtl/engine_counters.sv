@@ -22,7 +22,7 @@ module engine_counters (
 
   logic        clear_request_seen;
   logic        clear_pulse;
-  logic [4:0]  event_captured;
+  logic [3:0]  event_captured;
   logic [4:0]  event_delayed;
   logic [31:0] count [5];
 
@@ -40,13 +40,15 @@ module engine_counters (
   // events
   // Two registers carry each event, because the probe, fetch and beat
   // events start at the west edge and the counters sit by the register block.
+  // A beat drop is known one cycle after its transfer, from the bucket input
+  // register, so it takes the second register alone.
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
-      event_captured <= 5'd0;
+      event_captured <= 4'd0;
       event_delayed  <= 5'd0;
     end else begin
-      event_captured <= {beat_drop_event, fetch_event, miss_event, result_event, probe_event};
-      event_delayed  <= event_captured;
+      event_captured <= {fetch_event, miss_event, result_event, probe_event};
+      event_delayed  <= {beat_drop_event, event_captured};
     end
   end
 

@@ -76,6 +76,8 @@ module probe_engine (
   logic             batcher_idle;
   logic             intake_open;
   logic             cfg_enable_next;
+  logic             cfg_base_current;
+  logic             full_reset;
   logic             batcher_idle_seen;
   logic             batcher_probe_valid;
   logic             batcher_probe_ready;
@@ -164,7 +166,8 @@ module probe_engine (
     .batcher_reset_n       (batcher_reset_n),
     .core_port_reset_n     (core_port_reset_n),
     .register_reset_n      (register_reset_n),
-    .register_port_reset_n (register_port_reset_n)
+    .register_port_reset_n (register_port_reset_n),
+    .full_reset            (full_reset)
   );
 
   // ==========================================================================
@@ -216,10 +219,13 @@ module probe_engine (
     .control_table_base (control_table_base),
     .flush_request      (flush_request),
     .flush_busy         (flush_busy),
+    .engine_idle        (batcher_idle_seen && rob_empty),
+    .intake_open        (intake_open),
     .cfg_enable         (cfg_enable),
     .cfg_enable_next    (cfg_enable_next),
     .cfg_table_bits     (cfg_table_bits),
     .cfg_table_base     (cfg_table_base),
+    .cfg_base_current   (cfg_base_current),
     .cfg_flush          (cfg_flush),
     .flush_core_pending (flush_core_pending)
   );
@@ -249,9 +255,10 @@ module probe_engine (
   // handshake is gated here by a register beside the west pins that follows
   // the port reset and ENABLE in step with cfg_enable, so no probe moves
   // while the core is in reset and none is taken in the cycle in which
-  // ENABLE falls.
+  // ENABLE falls. It also stays closed while the batcher's TABLE_BASE
+  // differs from the register.
   always_ff @(posedge clk) begin
-    intake_open <= core_port_reset_n && cfg_enable_next;
+    intake_open <= core_port_reset_n && cfg_enable_next && cfg_base_current;
   end
 
   assign batcher_probe_valid = probe_valid && intake_open;
@@ -322,7 +329,7 @@ module probe_engine (
   engine_beat_tracker u_beat_tracker (
     .clk              (clk),
     .core_reset_n     (core_reset_n),
-    .register_reset_n (register_reset_n),
+    .full_reset       (full_reset),
     .fetch_taken      (fetch_taken),
     .fetch_target     (fetch_request[63:59]),
     .beat_taken       (beat_taken),

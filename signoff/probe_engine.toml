@@ -285,3 +285,10 @@ from   = ["reg_rst_n"]
 to     = ["u_clock_reset.u_register_sync.first_stage"]
 modes  = ["func"]
 reason = "register reset, asynchronous at the pin, enters the two-flop register synchronizer on reg_clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["reg_rst_n"]
+to     = ["u_clock_reset.u_full_reset_sync.first_stage"]
+modes  = ["func"]
+reason = "register reset, asynchronous at the pin, enters a second two-flop synchronizer on clk that measures its overlap with the core reset"
