@@ -34,7 +34,10 @@ therefore exact to the cycle. The bench contains these agents:
   order per bucket, with the request's bank and slot. Beats of different
   buckets are sent oldest first, in strict rotation or at random, with
   optional gaps. The fabric also sends beats for slots that are not filling,
-  at random or for a chosen bank and slot.
+  at random or for a chosen bank and slot. It can hold the first beat of
+  each fetch back for a random number of cycles, and it can serve a fetch
+  from its page field, so that a fetch with the wrong ``TABLE_BASE`` returns
+  a bucket of another table.
 * a result sink with random or held ``result_ready``.
 * an AXI4-Lite master that acts once per ``reg_clk`` cycle, with random
   delays on address, data and response, and one write and one read at a
@@ -92,7 +95,7 @@ Valid and payload held until taken  Interface 1
 Ready and valid low in reset        Interface 1, specification 4.1
 ``bucket_ready`` high out of reset  Interface 2.4
 Fetch bank equals bucket bits 1:0   Interface 2.3
-Fetch page equals base plus bucket  Interface 2.3, 3
+Fetch page from the probe's base    Interface 2.3, specification 4.1
 No fetch for a slot still filling   Interface 2.4
 Every fetch serves a probe in use   Specification 2.3
 No fetch while beats are owed       Specification 4.1
@@ -163,14 +166,19 @@ first two.
      - TABLE_BITS written between 5 and 6 while probes are in the hash
        stages. ``reg_rst_n`` alone in traffic with a read response held,
        then an AXI access at the fourth ``reg_clk`` edge. A flush against a
-       register reset, and ENABLE cleared with probes queued.
-     - R3, S3
+       register reset, and ENABLE cleared with probes queued. After a full
+       reset, ``reg_rst_n`` alone with probes waiting for slots at a
+       non-zero ``TABLE_BASE`` (section 4.7), printing
+       ``old_base_fetches_after_reset`` and ``zero_base_fetches``.
+     - R3, S3, TABLE_BASE
    * - reset_min
      - Twelve resets at their minimum length and one cycle longer: core,
        register and full, each falling in one of four cycles of a TABLE_BITS
        write, a FLUSH write or a counter read, from a random state. Registers
-       and traffic are checked after each.
-     - resets
+       and traffic are checked after each. After a full reset, the reset
+       overlap cases of section 4.6, printing ``owed_beats_dropped`` and
+       ``fetch_resume_cycles``.
+     - resets, R4
    * - window
      - The fetch-queue stall of section 4.3. Then the fetch queue and the
        fetch output buffer held full, the window filled behind them, and
@@ -187,8 +195,10 @@ first two.
        STATUS.IDLE, CLEAR, a pending flush, FLUSH then a new table in the
        same bucket numbers, the three worked keys with TABLE_BASE wrapping,
        and TABLE_BITS 31. Six CLEAR writes in full-rate traffic, each
-       followed by a counter check.
-     - S1, S2, S4
+       followed by a counter check. After a full reset, BEAT_DROP_COUNT read
+       three edges after a dropped beat (section 4.8), printing
+       ``drop_reads_at_three_edges`` and ``drop_reads_at_two_edges``.
+     - S1, S2, S4, counters
    * - drain
      - The full probe buffer and the ascending stream of section 4.4.
        Prints ``starved_probe_drains``.
@@ -375,6 +385,77 @@ then asserts one reset alone at its minimum length:
   and the parked fetch in the cycle after ``fetch_ready`` rises. The parked
   fetches must leave exactly once, in order, and their probes complete.
 
+4.6 Reset overlap
+-----------------
+
+Every case starts from a full reset at TABLE_BITS 6. Probes of 27 new
+buckets (0 to 26) are taken, and the fabric accepts their 27 fetches and
+holds every beat, so 3,456 beats are owed. The resets below follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Resets
+     - Pins low together
+   * - ``reg_rst_n`` for 8 cycles, then ``rst_n`` for 4 cycles from the
+       cycle in which ``reg_rst_n`` rises, or 1 or 2 cycles later
+     - none
+   * - ``rst_n`` for 4, 5 or 6 cycles, from two cycles after ``reg_rst_n``
+       falls to two cycles before it rises
+     - 4, 5 or 6 cycles
+
+None of these is a full reset, so the fabric keeps its beats. STATUS.OWED
+must read 1 as soon as both domains are out of reset. The registers are
+written again and a probe of new bucket 40 is taken, and for 200 cycles no
+fetch may be taken and STATUS.OWED must still read 1. The fabric then sends
+the owed beats, oldest fill first. Every one must be dropped and counted in
+BEAT_DROP_COUNT, the fetch of bucket 40 must be offered within 8 cycles of
+the last of them, and the probe must return its result.
+
+Two more cases hold the same fills, assert ``rst_n`` alone so that
+STATUS.OWED reads 1, and then hold both pins low in the same 8 cycles, once
+falling in a cycle with ``reg_phase`` high and once with it low. This is a
+full reset and the fabric is reset with the engine, so STATUS.OWED must
+read 0 afterwards, and the fetch of bucket 40 must be taken within 100
+cycles of its probe.
+
+4.7 TABLE_BASE across a register reset
+--------------------------------------
+
+The run uses TABLE_BITS 11 and TABLE_BASE 0x400FAF4A, and the fabric serves
+each fetch from its page field. The probes are hits and misses of 30
+buckets, 12 of bank 0 and 6 of each other bank. The fabric takes a fetch in
+30% of cycles and sends its first beat 50 to 200 cycles later. Once every
+slot of bank 0 is filling and a probe in flight waits for a bucket of bank 0
+that has not been fetched, ``reg_rst_n`` is held low for 8 cycles. Each
+probe taken before the reset must fetch with TABLE_BASE 0x400FAF4A and
+return its result, which the checks of section 3 cover. At least one such
+fetch must be taken 100 cycles or more after the reset. The ten fetches that
+can wait in the fetch queue and the output buffer leave sooner, so that fetch
+was formed after the reset.
+
+In the first case the host writes TABLE_BITS, TABLE_BASE and ENABLE again
+and sends 200 more probes of the same buckets. A flush then empties the
+directory, and the same traffic is sent and reset a second time. The host
+then withdraws the probe that it offered through the reset and writes
+TABLE_BITS and ENABLE but not TABLE_BASE, which reads 0. Pages 0 to 2,047
+hold another table, and 200 probes of 30 new buckets of that table follow.
+Their fetches must carry the bucket number as page, and the probes taken
+before the reset must still fetch with 0x400FAF4A.
+
+4.8 Beat drop count
+-------------------
+
+One fetch is taken and its 128 beats held, and ``rst_n`` alone is asserted
+for 4 cycles. Owed beats are then sent one at a time, or in runs of two to
+four, each placed so that it is transferred a chosen number of edges before
+the ``reg_clk`` edge that takes a read of BEAT_DROP_COUNT. A read at edge r
+must count every beat dropped at edge r-3 or before and none dropped at edge
+r. Thirteen reads have a beat dropped at edge r-3. A beat dropped at edge
+r-2 or r-1 may be counted or not, and the run notes how many of the reads
+with a beat dropped at edge r-2 counted it.
+
 5 Rules the bench fixes
 =======================
 
@@ -398,6 +479,15 @@ the reading below.
   6 cycles after it. After ``reg_rst_n``, every probe taken must keep the old
   table size, because ENABLE 0 and TABLE_BITS 0 reach intake in the same
   cycle.
+* Every fetch of a probe must carry the TABLE_BASE in force when the probe
+  was taken. A probe taken within 6 cycles of a TABLE_BASE write may fetch
+  with the value before the write. After ``reg_rst_n``, probes taken until
+  ENABLE 0 reaches intake keep the old TABLE_BASE.
+* Both reset pins low together for 8 cycles or more are a full reset, and
+  the fabric is then reset with the engine. Pins that overlap for 6 cycles
+  or fewer are two resets alone, so the fabric keeps the beats it owes. No
+  run uses an overlap of exactly 7 cycles, which may act either way. While
+  both pins are low the fabric sends no beat.
 * A beat is sent no earlier than the cycle after its fetch is taken.
 * A read returns the counter as it stands before the read address edge, so
   events at that edge are not included.
@@ -429,10 +519,12 @@ the reading below.
 
 ``make sim`` builds the bench with Verilator under ``build/tb/``
 (``TB_BUILD`` moves it) and runs all twelve runs, and ``sim-NAME`` runs one
-(``SEED=N`` picks another seed). The model of the clock gate cell is read
-from the installed ASAP7 platform of the flow. All twelve runs take about
-4.7 s of simulation, 2.5 s of it in the window run (310,023 cycles at seed
-1). A run stops after 30
+(``SEED=N`` picks another seed). Sign-off takes at most twelve runs, so the
+cases of sections 4.6 to 4.8 run inside reset_min, reg_reset and registers,
+and ``+test=reset_overlap``, ``+test=base_reset`` and ``+test=drop_count``
+run each alone. The model of the clock gate cell is read from the installed
+ASAP7 platform of the flow. All twelve runs take about 5.5 s of simulation,
+2.7 s of it in the window run (310,023 cycles at seed 1). A run stops after 30
 failures, and port rules are reported once between resets, so one fault
 does not hide the rest of a run. The watchdog ends the window run after
 400,000 cycles and every other run after 150,000. Runs that fail on the

@@ -275,6 +275,8 @@ module probe_engine_tb;
       logic [63:0] payload;
       logic [26:0] bucket;
       logic [4:0]  table_bits;
+      logic [31:0] table_base;
+      logic [31:0] table_base_alt;
       int          accept_cycle;
       bit          qualify;
     } expect_t;
@@ -289,12 +291,14 @@ module probe_engine_tb;
       logic [1:0]  bank;
       logic [2:0]  slot;
       logic [26:0] bucket;
+      logic [26:0] source;
       table_t      build;
       logic [63:0] payload_mask;
       int          next_beat;
       int          limit;
       bit          stale;
       int          accept_cycle;
+      int          ready_cycle;
       int          first_beat_cycle;
       int          last_beat_cycle;
     } fetch_t;
@@ -303,6 +307,7 @@ module probe_engine_tb;
       logic [26:0] bucket;
       logic [1:0]  bank;
       logic [2:0]  slot;
+      logic [31:0] page;
       int          cycle;
     } fetch_log_t;
 
@@ -361,6 +366,10 @@ module probe_engine_tb;
     static bit core_reset_request = 1'b1;
     static bit reg_reset_request  = 1'b1;
 
+    // both pins low together for this many clk cycles make a full reset
+    localparam int FULL_RESET_OVERLAP = 8;
+    static int pins_overlap = 0;
+
     // core reset episode in clk edges
     static int core_fall        = 1;
     static int core_rise        = NEVER;
@@ -409,9 +418,18 @@ module probe_engine_tb;
       drive_rst_n     = core_pin;
       drive_reg_rst_n = reg_pin;
 
-      // the fabric is reset with the engine
+      // The fabric sends no beat while both pins are low, and is reset with
+      // the engine only by a full reset. A shorter overlap of the pins is two
+      // resets alone, and the fabric keeps the beats it owes.
       if (!core_pin && !reg_pin) begin
+        pins_overlap++;
+      end else begin
+        pins_overlap = 0;
+      end
+      if (pins_overlap >= FULL_RESET_OVERLAP) begin
         fabric_reset();
+      end else if (pins_overlap > 0) begin
+        fabric_hold();
       end
       if (cycle == core_clear_at) begin
         core_reset_effects();
@@ -460,13 +478,14 @@ module probe_engine_tb;
       exp_fetches = 0;
       exp_drops   = 0;
       clear_slack = '{0, 0, 0, 0, 0};
+      drop_edges.delete();
       foreach (outstanding[i]) begin
         outstanding[i].stale = 1'b1;
       end
     endfunction
 
-    // Probes taken until ENABLE 0 reaches intake keep the old table size.
-    // Fetches issued around the reset may carry either TABLE_BASE.
+    // Probes taken until ENABLE 0 reaches intake keep the old table size
+    // and the old TABLE_BASE, and so do their fetches.
     static int reg_clear_cycle = 0;
 
     static function void reg_reset_effects();
@@ -476,10 +495,8 @@ module probe_engine_tb;
       reg_table_base      = '0;
       enable_low_from     = cycle + ENABLE_SETTLE;
       table_bits_zero_at  = cycle + ENABLE_SETTLE;
+      table_base_zero_at  = cycle + ENABLE_SETTLE;
       model_enable        = 1'b0;
-      previous_table_base = model_table_base;
-      base_either         = 1'b1;
-      model_table_base    = '0;
     endfunction
 
     static function bit core_resetting(input int at_edge);
@@ -632,10 +649,25 @@ module probe_engine_tb;
     static bit          fetch_strict           = 1'b0;
     static bit          strict_allowed[logic [26:0]];
     static int          bad_beats_sent         = 0;
-    static logic [31:0] model_table_base       = '0;
-    static logic [31:0] previous_table_base    = '0;
-    static bit          base_either            = 1'b0;
     static int          table_bits_zero_at     = NEVER;
+    static int          drop_edges[$];
+
+    // TABLE_BASE that a probe taken now fetches with. A probe taken within
+    // ENABLE_SETTLE cycles of a write may still fetch with the base before.
+    static logic [31:0] model_table_base       = '0;
+    static logic [31:0] settling_table_base    = '0;
+    static int          base_settle_until      = 0;
+    static int          table_base_zero_at     = NEVER;
+
+    // first beat of a fetch from this many cycles after it is taken
+    static int          first_beat_min         = BUCKET_DELAY_MIN;
+    static int          first_beat_max         = BUCKET_DELAY_MIN;
+
+    // Flash pages that hold a build table. With fabric_by_page set, a fetch
+    // is served from its page field, as flash would serve it.
+    static bit          fabric_by_page         = 1'b0;
+    static logic [31:0] flash_base[$];
+    static table_t      flash_table[$];
     static int          last_completed_bank    = 0;
     static int          last_completed_slot    = 0;
     static int          beat_target            = -1;
@@ -668,6 +700,48 @@ module probe_engine_tb;
       drive_bucket_data = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
     endfunction
 
+    // content of a flash page
+    static function void page_content(input logic [31:0] page, output table_t build, output logic [26:0] bucket);
+      foreach (flash_base[i]) begin
+        if (page - flash_base[i] < (32'd1 << flash_table[i].width)) begin
+          build  = flash_table[i];
+          bucket = 27'(page - flash_base[i]);
+          return;
+        end
+      end
+
+      // a page of some other table
+      build  = make_table(seed + 1000, BUCKET_WIDTH, 192, 1'b0);
+      bucket = page[26:0];
+    endfunction
+
+    // Pages that the probes in flight for a bucket may fetch, each with the
+    // TABLE_BASE in force when it was taken
+    static function bit page_allowed(input logic [26:0] bucket, input logic [31:0] page, output logic [31:0] expected);
+      bit found;
+      found    = 1'b0;
+      expected = model_table_base + 32'(bucket);
+      foreach (scoreboard[i]) begin
+        if (scoreboard[i].bucket == bucket) begin
+          if (!found) begin
+            expected = scoreboard[i].table_base + 32'(bucket);
+          end
+          found = 1'b1;
+          if (page == scoreboard[i].table_base + 32'(bucket) || page == scoreboard[i].table_base_alt + 32'(bucket)) begin
+            return 1'b1;
+          end
+        end
+      end
+      return !found && page == expected;
+    endfunction
+
+    static function void fabric_hold();
+      beat_pending       = 1'b0;
+      beat_index         = -1;
+      drive_bucket_valid = 1'b0;
+      idle_bucket_port();
+    endfunction
+
     static function void fabric_reset();
       outstanding.delete();
       beat_pending       = 1'b0;
@@ -680,6 +754,7 @@ module probe_engine_tb;
       fetch_t      fetch;
       fetch_log_t  entry;
       logic [26:0] bucket;
+      logic [31:0] expected_page;
       bit          in_reset;
       bucket = fetch_request[58:32];
 
@@ -687,10 +762,9 @@ module probe_engine_tb;
       if (fetch_request[63:62] != bucket[1:0]) begin
         fail($sformatf("fetch bank %0d for bucket %0d", fetch_request[63:62], bucket));
       end
-      if (fetch_request[31:0] != model_table_base + 32'(bucket)
-          && !(base_either && fetch_request[31:0] == previous_table_base + 32'(bucket))) begin
-        fail($sformatf("fetch page %h for bucket %0d, expected %h", fetch_request[31:0], bucket,
-                       model_table_base + 32'(bucket)));
+      if (!page_allowed(bucket, fetch_request[31:0], expected_page)) begin
+        fail($sformatf("fetch page %h for bucket %0d, expected %h from the TABLE_BASE in force when its probe was taken",
+                       fetch_request[31:0], bucket, expected_page));
       end
       if (slot_outstanding(fetch_request[63:62], fetch_request[61:59])) begin
         fail($sformatf("fetch for bank %0d slot %0d while a fetch for it is outstanding",
@@ -709,19 +783,28 @@ module probe_engine_tb;
       fetch.bank             = fetch_request[63:62];
       fetch.slot             = fetch_request[61:59];
       fetch.bucket           = bucket;
+      fetch.source           = bucket;
       fetch.build            = active_table;
       fetch.payload_mask     = payload_mask;
       fetch.next_beat        = 0;
       fetch.limit            = partial_fill ? $urandom_range(1, BEATS - 1) : -1;
       fetch.stale            = in_reset;
       fetch.accept_cycle     = cycle;
+      fetch.ready_cycle      = cycle + first_beat_min;
       fetch.first_beat_cycle = -1;
       fetch.last_beat_cycle  = -1;
+      if (first_beat_max > first_beat_min) begin
+        fetch.ready_cycle = cycle + $urandom_range(first_beat_min, first_beat_max);
+      end
+      if (fabric_by_page) begin
+        page_content(fetch_request[31:0], fetch.build, fetch.source);
+      end
       outstanding.push_back(fetch);
 
       entry.bucket = bucket;
       entry.bank   = fetch.bank;
       entry.slot   = fetch.slot;
+      entry.page   = fetch_request[31:0];
       entry.cycle  = cycle;
       fetch_log.push_back(entry);
       exp_fetches++;
@@ -730,7 +813,7 @@ module probe_engine_tb;
     static function int pick_fetch();
       int candidates[$];
       foreach (outstanding[i]) begin
-        if (outstanding[i].accept_cycle + BUCKET_DELAY_MIN <= cycle
+        if (outstanding[i].ready_cycle <= cycle
             && (outstanding[i].limit < 0 || outstanding[i].next_beat < outstanding[i].limit)) begin
           candidates.push_back(i);
         end
@@ -814,14 +897,14 @@ module probe_engine_tb;
           present_target_beat();
         end else if (!core_resetting(cycle) && stale_beats() == 0 && chance(bad_beat_pct)) begin
           present_bad_beat();
-        end else if (!beats_paused && beats_allowed != 0 && outstanding.size() >= fabric_min_outstanding
-                     && !chance(beat_gap_pct)) begin
+        end else if (pins_overlap == 0 && !beats_paused && beats_allowed != 0
+                     && outstanding.size() >= fabric_min_outstanding && !chance(beat_gap_pct)) begin
           index = pick_fetch();
           if (index >= 0) begin
             drive_bucket_valid = 1'b1;
             drive_bucket_bank  = outstanding[index].bank;
             drive_bucket_slot  = outstanding[index].slot;
-            drive_bucket_data  = table_beat(outstanding[index].build, outstanding[index].bucket,
+            drive_bucket_data  = table_beat(outstanding[index].build, outstanding[index].source,
                                             outstanding[index].next_beat)
                                  ^ {outstanding[index].payload_mask, 64'd0, outstanding[index].payload_mask, 64'd0};
             beat_pending = 1'b1;
@@ -847,6 +930,7 @@ module probe_engine_tb;
       if (beat_is_bad) begin
         bad_beats_sent++;
         exp_drops++;
+        drop_edges.push_back(cycle);
         return;
       end
       round_robin++;
@@ -856,6 +940,7 @@ module probe_engine_tb;
       outstanding[beat_index].last_beat_cycle = cycle;
       if (outstanding[beat_index].stale && cycle >= core_ready_from) begin
         exp_drops++;
+        drop_edges.push_back(cycle);
       end
       outstanding[beat_index].next_beat++;
       if (outstanding[beat_index].next_beat == BEATS) begin
@@ -896,14 +981,16 @@ module probe_engine_tb;
       if (lookup.hit) begin
         lookup.payload ^= payload_mask;
       end
-      entry.row_id       = int'(drive_probe_row_id);
-      entry.key          = drive_probe_key;
-      entry.hit          = lookup.hit;
-      entry.payload      = lookup.payload;
-      entry.bucket       = lookup.bucket;
-      entry.table_bits   = model_table_bits;
-      entry.accept_cycle = cycle;
-      entry.qualify      = probe_qualify;
+      entry.row_id         = int'(drive_probe_row_id);
+      entry.key            = drive_probe_key;
+      entry.hit            = lookup.hit;
+      entry.payload        = lookup.payload;
+      entry.bucket         = lookup.bucket;
+      entry.table_bits     = model_table_bits;
+      entry.table_base     = model_table_base;
+      entry.table_base_alt = (cycle < base_settle_until) ? settling_table_base : model_table_base;
+      entry.accept_cycle   = cycle;
+      entry.qualify        = probe_qualify;
       scoreboard.push_back(entry);
       if (lookup.hit) begin
         hits_pending++;
@@ -1155,6 +1242,12 @@ module probe_engine_tb;
         end
         ADDR_TABLE_BASE: begin
           reg_table_base = (reg_table_base & ~mask) | (request.data & mask);
+          if (reg_table_base != model_table_base) begin
+            settling_table_base = model_table_base;
+            base_settle_until   = cycle + ENABLE_SETTLE;
+          end
+          model_table_base   = reg_table_base;
+          table_base_zero_at = NEVER;
         end
         default: begin
         end
@@ -1333,6 +1426,9 @@ module probe_engine_tb;
       if (cycle == table_bits_zero_at) begin
         model_table_bits = '0;
       end
+      if (cycle == table_base_zero_at) begin
+        model_table_base = '0;
+      end
       check_ports();
       clear_monitor();
       fabric_step();
@@ -1485,8 +1581,6 @@ module probe_engine_tb;
 
     static task set_table_base(input logic [31:0] base);
       axi_write(ADDR_TABLE_BASE, base);
-      model_table_base = base;
-      base_either      = 1'b0;
     endtask
 
     static task configure(input int table_bits, input logic [31:0] base, input table_t build);
@@ -1598,7 +1692,6 @@ module probe_engine_tb;
       while (scoreboard.size() > 0) begin
         retire_entry();
       end
-      base_either = 1'b0;
       tick(4);
     endtask
 
@@ -2328,7 +2421,6 @@ module probe_engine_tb;
       if (!completed) begin
         fail("AXI write lost to a core reset alone");
       end
-      model_table_base = 32'h0400_1000;
       expect_register(ADDR_TABLE_BASE, 32'h0400_1000, "TABLE_BASE");
       expect_register(ADDR_CONTROL, 32'h1, "CONTROL");
       expect_register(ADDR_TABLE_BITS, 32'd6, "TABLE_BITS");
@@ -2424,7 +2516,6 @@ module probe_engine_tb;
       if (data != 32'd0) begin
         fail($sformatf("TABLE_BITS reads %h after the register reset", data));
       end
-      model_table_base = 32'h0600_2000;
       expect_register(ADDR_CONTROL, 32'h0, "CONTROL after the register reset");
 
       // accepted probes finish
@@ -3644,7 +3735,6 @@ module probe_engine_tb;
           axi_read(ADDR_TABLE_BITS, data);
         join
         axi_random_delays = 1;
-        model_table_base  = 32'h0F00_0000;
         if (!completed || last_write_reg_edge != reg_rise + 3) begin
           fail($sformatf("write after reg_rst_n taken at reg_clk edge %0d, expected %0d", last_write_reg_edge,
                          reg_rise + 3));
@@ -3920,6 +4010,517 @@ module probe_engine_tb;
     endtask
 
     // ========================================================================
+    // Run: reset overlap
+    // ========================================================================
+
+    localparam int          OWED_FILLS     = 27;
+    localparam logic [31:0] OVERLAP_BASE   = 32'h0120_0000;
+    localparam logic [26:0] OVERLAP_BUCKET = 27'd40;
+
+    static int owed_beats_dropped = 0;
+    static int slowest_resume     = 0;
+
+    // The fabric takes a fetch for each of 27 new buckets and holds every
+    // beat, so 3,456 beats are owed.
+    static task hold_owed_fills();
+      int base;
+      full_reset();
+      configure(6, OVERLAP_BASE, make_table(seed + 60, 6, 192, 1'b0));
+      quiet_ports();
+      beats_paused = 1'b1;
+      base = fetch_log.size();
+      for (int bucket = 0; bucket < OWED_FILLS; bucket++) begin
+        push_probe(hit_key(active_table, 27'(bucket)));
+      end
+      wait_fetch_count(base + OWED_FILLS, 1000);
+      if (fetch_log.size() != base + OWED_FILLS) begin
+        fail($sformatf("%0d fetches taken for the %0d held fills", fetch_log.size() - base, OWED_FILLS));
+      end
+      tick(4);
+    endtask
+
+    // After two resets that are not a full reset the owed beats must still
+    // be dropped, and no fetch may be offered until the last of them.
+    static task expect_owed_kept(input string name);
+      logic [31:0]  status;
+      bucket_list_t expected;
+      int           owed;
+      int           base;
+      int           start;
+      int           owed_end;
+      owed = stale_beats();
+      if (owed != OWED_FILLS * BEATS) begin
+        fail($sformatf("%s: the fabric owes %0d beats, expected %0d", name, owed, OWED_FILLS * BEATS));
+      end
+      axi_read(ADDR_STATUS, status);
+      if (!status[STATUS_OWED]) begin
+        fail($sformatf("%s: STATUS.OWED reads 0 %0d cycles after rst_n rose, with %0d beats owed", name,
+                       cycle - core_rise, owed));
+      end
+
+      // registers written again, probe of a new bucket
+      set_table_base(OVERLAP_BASE);
+      set_table_bits(6);
+      set_enable(1'b1);
+      base = fetch_log.size();
+      push_probe(hit_key(active_table, OVERLAP_BUCKET));
+      wait_queue_empty(400);
+      tick(200);
+      if (fetch_log.size() != base) begin
+        fail($sformatf("%s: fetch of bucket %0d taken with %0d beats owed", name, fetch_log[base].bucket,
+                       stale_beats()));
+      end
+      axi_read(ADDR_STATUS, status);
+      if (!status[STATUS_OWED]) begin
+        fail($sformatf("%s: STATUS.OWED reads 0 with %0d beats owed", name, stale_beats()));
+      end
+
+      // owed beats, oldest fill first, then the new fill
+      beats_paused = 1'b0;
+      start        = cycle;
+      while (stale_beats() > 0 && cycle - start < 8000) begin
+        tick(1);
+      end
+      owed_end = cycle;
+      while (!fetch_valid && fetch_log.size() == base && cycle - owed_end < 200) begin
+        tick(1);
+      end
+      if (fetch_log.size() == base && !fetch_valid) begin
+        fail($sformatf("%s: no fetch offered after the owed beats", name));
+      end else if (cycle - owed_end > FETCH_RESUME) begin
+        fail($sformatf("%s: fetch offered %0d cycles after the last owed beat, expected at most %0d", name,
+                       cycle - owed_end, FETCH_RESUME));
+      end
+      if (cycle - owed_end > slowest_resume) begin
+        slowest_resume = cycle - owed_end;
+      end
+      drain(10000);
+      expected.push_back(OVERLAP_BUCKET);
+      void'(fetches_are(base, expected, name));
+      owed_beats_dropped += exp_drops;
+      check_counters();
+      axi_read(ADDR_STATUS, status);
+      if (status[STATUS_OWED]) begin
+        fail($sformatf("%s: STATUS.OWED still 1 after every owed beat", name));
+      end
+    endtask
+
+    // reg_rst_n at its minimum, then rst_n at its minimum from delay cycles
+    // after reg_rst_n rises, so the pins do not overlap
+    static task overlap_after_case(input int delay);
+      string name;
+      name = $sformatf("rst_n %0d cycles after reg_rst_n", delay);
+      note(name);
+      hold_owed_fills();
+      reg_reset_request = 1'b1;
+      tick(8);
+      reg_reset_request = 1'b0;
+      tick(delay);
+      core_reset_request = 1'b1;
+      tick(4);
+      core_reset_request = 1'b0;
+      wait_core_ready();
+      wait_reg_ready();
+      expect_owed_kept(name);
+    endtask
+
+    // rst_n low for length cycles, from two cycles after reg_rst_n falls to
+    // two cycles before it rises
+    static task overlap_inside_case(input int length);
+      string name;
+      name = $sformatf("rst_n of %0d cycles inside reg_rst_n", length);
+      note(name);
+      hold_owed_fills();
+      reg_reset_request = 1'b1;
+      tick(2);
+      core_reset_request = 1'b1;
+      tick(length);
+      core_reset_request = 1'b0;
+      tick(2);
+      reg_reset_request = 1'b0;
+      wait_core_ready();
+      wait_reg_ready();
+      expect_owed_kept(name);
+    endtask
+
+    // Both pins low in the same 8 cycles, falling in a cycle with reg_phase
+    // high or low. The fabric is reset with the engine, so the next fetch
+    // must not wait for the beats that were owed.
+    static task overlap_full_case(input bit phase_high);
+      logic [31:0]  status;
+      bucket_list_t expected;
+      string        name;
+      int           base;
+      name = $sformatf("full reset of 8 cycles from a cycle with reg_phase %0d", phase_high);
+      note(name);
+      hold_owed_fills();
+      core_reset_request = 1'b1;
+      tick(4);
+      core_reset_request = 1'b0;
+      wait_core_ready();
+      tick(8);
+      axi_read(ADDR_STATUS, status);
+      if (!status[STATUS_OWED]) begin
+        fail($sformatf("%s: STATUS.OWED reads 0 after rst_n alone with %0d beats owed", name, stale_beats()));
+      end
+
+      // full reset
+      while ((((cycle + 1) % 2) == reg_phase_parity) != phase_high) begin
+        tick(1);
+      end
+      core_reset_request = 1'b1;
+      reg_reset_request  = 1'b1;
+      tick(8);
+      core_reset_request = 1'b0;
+      reg_reset_request  = 1'b0;
+      wait_core_ready();
+      wait_reg_ready();
+      if (outstanding.size() != 0) begin
+        fail($sformatf("%s: the fabric still holds %0d fetches", name, outstanding.size()));
+      end
+      axi_read(ADDR_STATUS, status);
+      if (status[STATUS_OWED]) begin
+        fail($sformatf("%s: STATUS.OWED reads 1 after the full reset", name));
+      end
+
+      // the next fetch goes out at once
+      beats_paused = 1'b0;
+      set_table_base(OVERLAP_BASE);
+      set_table_bits(6);
+      set_enable(1'b1);
+      base = fetch_log.size();
+      push_probe(hit_key(active_table, OVERLAP_BUCKET));
+      wait_queue_empty(400);
+      wait_fetch_count(base + 1, 100);
+      if (fetch_log.size() == base) begin
+        fail($sformatf("%s: no fetch taken within 100 cycles of the probe", name));
+      end
+      drain(10000);
+      expected.push_back(OVERLAP_BUCKET);
+      void'(fetches_are(base, expected, name));
+      check_counters();
+    endtask
+
+    static task run_reset_overlap();
+      for (int delay = 0; delay < 3; delay++) begin
+        overlap_after_case(delay);
+      end
+      for (int length = 4; length <= 6; length++) begin
+        overlap_inside_case(length);
+      end
+      overlap_full_case(1'b1);
+      overlap_full_case(1'b0);
+      $display("FIGURE owed_beats_dropped %0d", owed_beats_dropped);
+      $display("FIGURE fetch_resume_cycles %0d", slowest_resume);
+    endtask
+
+    // ========================================================================
+    // Run: register reset against TABLE_BASE
+    // ========================================================================
+
+    localparam logic [31:0] BASE_RESET_BASE = 32'h400F_AF4A;
+    localparam int          HOT_BANK0       = 12;
+    localparam int          HOT_OTHERS      = 6;
+
+    // Fetches taken this long after the reset were formed after it, because
+    // the ten that can wait in the fetch queue and buffer leave sooner.
+    localparam int          FORMED_AFTER    = 100;
+
+    // Twelve buckets of bank 0 and six of each other bank, from bucket
+    // indices first to first + 255, so bank 0 has more buckets than slots.
+    static function bucket_list_t hot_buckets(input int first);
+      bucket_list_t buckets;
+      bit           taken[logic [26:0]];
+      logic [26:0]  bucket;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        while (buckets.size() < HOT_BANK0 + HOT_OTHERS * bank) begin
+          bucket = bucket_in_bank(bank, first + $urandom_range(0, 255));
+          if (!taken.exists(bucket)) begin
+            taken[bucket] = 1'b1;
+            buckets.push_back(bucket);
+          end
+        end
+      end
+      return buckets;
+    endfunction
+
+    static function void push_hot_traffic(input bucket_list_t buckets, input int count);
+      logic [26:0] bucket;
+      for (int i = 0; i < count; i++) begin
+        bucket = buckets[$urandom_range(0, buckets.size() - 1)];
+        if (chance(10)) begin
+          push_probe(miss_key(active_table, bucket));
+        end else begin
+          push_probe(hit_key(active_table, bucket));
+        end
+      end
+    endfunction
+
+    // Every slot of bank 0 is filling, and a probe in flight waits for a
+    // bucket of bank 0 that has not been fetched.
+    static function bit bank_zero_waits(input int base);
+      bit fetched[logic [26:0]];
+      int filling;
+      filling = 0;
+      foreach (outstanding[i]) begin
+        if (outstanding[i].bank == 2'd0) begin
+          filling++;
+        end
+      end
+      if (filling < SLOTS) begin
+        return 1'b0;
+      end
+      for (int i = base; i < fetch_log.size(); i++) begin
+        fetched[fetch_log[i].bucket] = 1'b1;
+      end
+      foreach (scoreboard[i]) begin
+        if (scoreboard[i].bucket[1:0] == 2'd0 && !fetched.exists(scoreboard[i].bucket)) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    // Probes of the hot buckets until bank 0 is blocked, then reg_rst_n
+    // alone at its minimum length
+    static task base_reset_in_traffic(input bucket_list_t buckets, input string name);
+      int base;
+      int start;
+      set_back_pressure(0, 90, 30, 0, 5);
+      fabric_mode    = MODE_RANDOM;
+      first_beat_min = 50;
+      first_beat_max = 200;
+      base  = fetch_log.size();
+      start = cycle;
+      push_hot_traffic(buckets, 500);
+      while (!bank_zero_waits(base) && cycle - start < 20000) begin
+        tick(1);
+      end
+      if (!bank_zero_waits(base)) begin
+        fail($sformatf("%s: bank 0 never had every slot filling with a probe waiting", name));
+      end
+      note($sformatf("%s: reg_rst_n with %0d probes in flight and %0d fetches outstanding", name, scoreboard.size(),
+                     outstanding.size()));
+      reg_reset_request = 1'b1;
+      tick(8);
+      reg_reset_request = 1'b0;
+      wait_reg_ready();
+      expect_register(ADDR_TABLE_BASE, 32'd0, $sformatf("%s: TABLE_BASE after reg_rst_n", name));
+    endtask
+
+    // fetches taken after the cycle whose page is the given base plus bucket
+    static function int fetches_with_base(input int after_cycle, input logic [31:0] base);
+      int count;
+      count = 0;
+      foreach (fetch_log[i]) begin
+        if (fetch_log[i].cycle > after_cycle && fetch_log[i].page == base + 32'(fetch_log[i].bucket)) begin
+          count++;
+        end
+      end
+      return count;
+    endfunction
+
+    static task run_base_reset();
+      bucket_list_t old_buckets;
+      bucket_list_t new_buckets;
+      table_t       low_table;
+      int           formed_from;
+      int           start;
+      int           old_after_reset;
+      int           page_is_bucket;
+
+      // the table at a base away from page 0
+      configure(11, BASE_RESET_BASE, make_table(seed + 80, 11, 192, 1'b0));
+      fabric_by_page = 1'b1;
+      flash_base.push_back(BASE_RESET_BASE);
+      flash_table.push_back(active_table);
+      old_buckets = hot_buckets(0);
+
+      // The same registers are written again while the old probes are
+      // still fetching.
+      base_reset_in_traffic(old_buckets, "registers written again");
+      formed_from = reg_clear_cycle + FORMED_AFTER;
+      start       = cycle;
+      while (fetches_with_base(formed_from, BASE_RESET_BASE) < 4 && hits_pending > 0 && cycle - start < 4000) begin
+        tick(1);
+      end
+      old_after_reset = fetches_with_base(formed_from, BASE_RESET_BASE);
+      if (old_after_reset == 0) begin
+        fail("no fetch with the old TABLE_BASE after the register reset for the probes taken before it");
+      end
+      set_table_bits(11);
+      set_table_base(BASE_RESET_BASE);
+      set_enable(1'b1);
+      push_hot_traffic(old_buckets, 200);
+      drain(40000);
+      check_counters();
+
+      // empty directory for the next case
+      axi_write(ADDR_CONTROL, 32'h3);
+      wait_flush_done("before the second register reset");
+
+      // TABLE_BASE left at 0. Page n then holds bucket n of another table,
+      // which only probes taken after the reset may read.
+      base_reset_in_traffic(old_buckets, "TABLE_BASE left at 0");
+      formed_from = reg_clear_cycle + FORMED_AFTER;
+      while (cycle < enable_low_from) begin
+        tick(1);
+      end
+
+      // the probe offered through the reset is withdrawn
+      probe_queue.delete();
+      probe_pending = 1'b0;
+      tick(1);
+      low_table = make_table(seed + 81, 11, 192, 1'b0);
+      flash_base.push_back(32'd0);
+      flash_table.push_back(low_table);
+      active_table = low_table;
+      set_table_bits(11);
+      set_enable(1'b1);
+      new_buckets = hot_buckets(256);
+      push_hot_traffic(new_buckets, 200);
+      drain(40000);
+      expect_register(ADDR_TABLE_BASE, 32'd0, "TABLE_BASE after ENABLE was written");
+      check_counters();
+      page_is_bucket = fetches_with_base(formed_from, 32'd0);
+      if (fetches_with_base(formed_from, BASE_RESET_BASE) == 0) begin
+        fail("no fetch with the old TABLE_BASE after the second register reset");
+      end
+      if (page_is_bucket == 0) begin
+        fail("no fetch with TABLE_BASE 0 after the register reset");
+      end
+      old_after_reset += fetches_with_base(formed_from, BASE_RESET_BASE);
+
+      $display("FIGURE old_base_fetches_after_reset %0d", old_after_reset);
+      $display("FIGURE zero_base_fetches %0d", page_is_bucket);
+    endtask
+
+    // ========================================================================
+    // Run: beat drop count
+    // ========================================================================
+
+    localparam int DROP_SETTLE = 3;
+
+    static int drop_reads_required = 0;
+    static int drop_reads_early    = 0;
+    static int drop_early_included = 0;
+
+    static function int drops_until(input int last_edge);
+      int count;
+      count = 0;
+      foreach (drop_edges[i]) begin
+        if (drop_edges[i] <= last_edge) begin
+          count++;
+        end
+      end
+      return count;
+    endfunction
+
+    // A run of owed beats is dropped, ending offset edges before the
+    // reg_clk edge that takes a read of BEAT_DROP_COUNT. The read must count
+    // every drop at least three edges before that edge and none at it.
+    static task drop_read_trial(input int offset, input int burst);
+      logic [31:0] data;
+      int          read_edge;
+      int          low;
+      int          high;
+      read_edge = cycle + 8;
+      if ((read_edge % 2) != reg_phase_parity) begin
+        read_edge++;
+      end
+
+      // owed beats at edges read_edge - offset - burst + 1 to read_edge - offset
+      while (cycle < read_edge - offset - burst) begin
+        tick(1);
+      end
+      beats_paused  = 1'b0;
+      beats_allowed = burst;
+      while (cycle < read_edge - 1) begin
+        tick(1);
+      end
+      axi_read(ADDR_DROPS, data);
+      beats_paused  = 1'b1;
+      beats_allowed = -1;
+      if (last_read_edge != read_edge) begin
+        fail($sformatf("BEAT_DROP_COUNT read taken at edge %0d, planned for %0d", last_read_edge, read_edge));
+        return;
+      end
+      if (drop_edges.size() == 0 || drop_edges[$] != read_edge - offset) begin
+        fail($sformatf("owed beat dropped at edge %0d, planned for %0d", (drop_edges.size() > 0) ? drop_edges[$] : -1,
+                       read_edge - offset));
+        return;
+      end
+
+      low  = drops_until(read_edge - DROP_SETTLE);
+      high = drops_until(read_edge - 1);
+      if (int'(data) < low) begin
+        fail($sformatf("BEAT_DROP_COUNT reads %0d at reg_clk edge %0d, expected at least %0d: the beat dropped at edge %0d is left out",
+                       data, read_edge, low, drop_edges[low - 1]));
+      end else if (int'(data) > high) begin
+        fail($sformatf("BEAT_DROP_COUNT reads %0d at reg_clk edge %0d, expected at most %0d", data, read_edge, high));
+      end
+      if (offset <= DROP_SETTLE && offset + burst > DROP_SETTLE) begin
+        drop_reads_required++;
+      end
+      if (offset < DROP_SETTLE && offset + burst >= DROP_SETTLE) begin
+        drop_reads_early++;
+        if (int'(data) >= drops_until(read_edge - DROP_SETTLE + 1)) begin
+          drop_early_included++;
+        end
+      end
+    endtask
+
+    static task run_drop_count();
+      logic [31:0] status;
+      int          offsets[$];
+      configure(6, 32'h0130_0000, make_table(seed + 90, 6, 192, 1'b0));
+      quiet_ports();
+
+      // one fill owed after rst_n alone
+      beats_paused = 1'b1;
+      push_probe(hit_key(active_table, 27'd9));
+      wait_fetch_count(1, 400);
+      tick(4);
+      core_reset_request = 1'b1;
+      tick(4);
+      core_reset_request = 1'b0;
+      wait_core_ready();
+      tick(8);
+      axi_read(ADDR_STATUS, status);
+      if (!status[STATUS_OWED]) begin
+        fail($sformatf("STATUS.OWED reads 0 with %0d beats owed", stale_beats()));
+      end
+      expect_counter(ADDR_DROPS, 4, "BEAT_DROP_COUNT before the owed beats");
+
+      // single drops at three edges before the read, and at other offsets
+      axi_random_delays = 0;
+      offsets = '{3, 2, 3, 4, 3, 1, 3, 2, 3, 5, 3, 0, 3, 2, 3, 3};
+      foreach (offsets[i]) begin
+        drop_read_trial(offsets[i], 1);
+      end
+
+      // runs of drops that end three or two edges before the read
+      drop_read_trial(3, 4);
+      drop_read_trial(2, 4);
+      drop_read_trial(3, 2);
+      drop_read_trial(1, 3);
+      axi_random_delays = 1;
+
+      // the rest of the owed beats, then a new fill
+      beats_paused = 1'b0;
+      push_probe(hit_key(active_table, 27'd14));
+      drain();
+      check_counters();
+      axi_read(ADDR_STATUS, status);
+      if (status[STATUS_OWED]) begin
+        fail("STATUS.OWED still 1 after every owed beat");
+      end
+      note($sformatf("%0d of %0d reads two edges after a drop included it", drop_early_included, drop_reads_early));
+      $display("FIGURE drop_reads_at_three_edges %0d", drop_reads_required);
+      $display("FIGURE drop_reads_at_two_edges %0d", drop_reads_early);
+    endtask
+
+    // ========================================================================
     // Main
     // ========================================================================
 
@@ -3973,19 +4574,37 @@ module probe_engine_tb;
       quiet_ports();
       full_reset();
       case (test_name)
-        "workload":    run_workload();
-        "latency":     run_latency();
-        "fills":       run_fills();
-        "interleave":  run_interleave();
-        "backlog":     run_backlog();
-        "core_reset":  run_core_reset();
-        "reg_reset":   run_reg_reset();
-        "reset_min":   run_reset_min();
-        "window":      run_window();
-        "registers":   run_registers();
-        "drain":       run_drain();
-        "fetch_port":  run_fetch_port();
-        default:       fail($sformatf("unknown test %s", test_name));
+        "workload":      run_workload();
+        "latency":       run_latency();
+        "fills":         run_fills();
+        "interleave":    run_interleave();
+        "backlog":       run_backlog();
+        "core_reset":    run_core_reset();
+        "window":        run_window();
+        "drain":         run_drain();
+        "fetch_port":    run_fetch_port();
+        "reset_overlap": run_reset_overlap();
+        "base_reset":    run_base_reset();
+        "drop_count":    run_drop_count();
+
+        // Sign-off takes at most twelve runs, so three of them also carry
+        // the cases of a second run after a full reset.
+        "reg_reset": begin
+          run_reg_reset();
+          full_reset();
+          run_base_reset();
+        end
+        "reset_min": begin
+          run_reset_min();
+          full_reset();
+          run_reset_overlap();
+        end
+        "registers": begin
+          run_registers();
+          full_reset();
+          run_drop_count();
+        end
+        default:         fail($sformatf("unknown test %s", test_name));
       endcase
       finish_run();
     endtask
