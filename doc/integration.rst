@@ -244,13 +244,13 @@ the pin rises, and at the fifth for ``probe_ready``, which also needs
 ENABLE.
 
 ``rst_n`` alone drops the probes in flight and makes the directory forget
-every resident bucket, and the registers keep their values. The fabric must
-still complete every fetch that it accepted, and the engine drops those
-beats. While beats are owed no fetch is offered, and the first fetch after
+every resident bucket, and CONTROL, TABLE_BITS and TABLE_BASE keep their
+values. The fabric must still complete every fetch that it accepted, and the
+engine drops those beats. While beats are owed no fetch is offered, and the first fetch after
 the reset follows the dispatch of a probe taken after it. ``reg_rst_n``
-alone returns the registers to their reset values, which disables the
-engine. In a full reset the engine forgets the beats it is owed, so the
-fabric must be reset with it.
+alone returns CONTROL, TABLE_BITS and TABLE_BASE to their reset values,
+which disables the engine. In a full reset the engine forgets the beats it
+is owed, so the fabric must be reset with it.
 
 6 Scan
 ======
@@ -470,7 +470,10 @@ of the Probe Engine Interface, section 2.4.
 
 The sequence for each build table is:
 
-#. Clear ENABLE and wait until STATUS.IDLE is 1.
+#. Stop the probe source, then clear ENABLE and wait until STATUS.IDLE
+   is 1. A probe still offered when ENABLE is cleared must be held until it
+   is taken (Probe Engine Interface, section 1), so it is taken once ENABLE
+   is set again, under the next table.
 #. Write ``TABLE_BITS`` and ``TABLE_BASE``.
 #. Write CONTROL.FLUSH and wait until it reads 0, so that buckets of an
    earlier table are not used again.

@@ -62,8 +62,15 @@ Port              Dir   Width Function
 ================= ===== ===== ===============================================
 
 ``probe_ready`` is low while the core is in reset, while ``ENABLE`` is 0,
-while a flush is pending, and while the batcher's intake is full. It may
-fall at any edge; a probe offered while it is low simply waits.
+while a flush is pending, while a new ``TABLE_BASE`` waits to take effect
+(section 3), and while the batcher's intake is full. It may fall at any
+edge; a probe offered while it is low simply waits.
+
+A register write reaches intake at the third ``clk`` edge after the
+``reg_clk`` edge at which the register is written (section 2.6). A probe
+accepted up to two ``clk`` edges after that edge still uses the old
+``TABLE_BITS``, and after ENABLE is written 0 or FLUSH is written 1,
+intake stops from the third edge. A probe taken before then is ahead of the flush.
 
 2.3 Bucket fetch (west edge)
 ----------------------------
@@ -176,8 +183,9 @@ Port               Dir   Width Function
 ================== ===== ===== ==============================================
 
 The slave takes one write and one read at a time. Write address and data may
-arrive in either order or together; the register is written when both have
-been taken, and the response follows at a later ``reg_clk`` edge. Address bits
+arrive in either order or together. The register is written at the
+``reg_clk`` edge after the later of the two handshakes, which is the edge at
+which ``axi_bvalid`` rises. Address bits
 [1:0] are ignored. Byte strobes select the bytes written. A write to an
 address that holds no writable register is taken and ignored, with an OKAY
 response. A read of an address that holds no register returns 0. The ready
@@ -187,6 +195,9 @@ outputs are low while the register domain is in reset.
 ===========
 
 The registers are listed below with their byte offsets and reset values.
+The counters take their reset value at a core reset and keep their counts
+through a register reset alone. The writable registers take theirs at a
+register reset.
 
 ====== =================== ==== ===== ==================================================
 Offset Name                Type Reset Content
@@ -202,6 +213,9 @@ Offset Name                Type Reset Content
 0x020  ``BEAT_DROP_COUNT`` RO   0     Beats dropped
 ====== =================== ==== ===== ==================================================
 
+Register bits that the table does not list read 0, and writes to them are
+ignored.
+
 ``CONTROL``
    ENABLE lets the engine accept probes. Writing 1 to FLUSH asks for a
    directory flush (section 4); FLUSH reads as 1 while the flush is pending.
@@ -214,21 +228,33 @@ Offset Name                Type Reset Content
 
 ``TABLE_BASE``
    Added to the bucket number to form the page field of a fetch request.
-   The value at the time the fetch is issued is used, so it should change
-   only while the engine is idle.
+   Each accepted probe fetches with the value in force when it was
+   accepted, as with ``TABLE_BITS``. The batcher holds its own copy of
+   ``TABLE_BASE``, which follows the register only while the engine is idle
+   (no probe in flight, and intake closed for four cycles). While the
+   register differs from that copy, after a write of ``TABLE_BASE`` or after
+   a register reset alone, intake takes no probe. A probe accepted before
+   the new value reaches intake (section 2.2) still fetches with the old
+   value. Intake opens again a few cycles after the probes in flight have
+   retired, so a write of ``TABLE_BASE`` in traffic stops intake until the
+   engine is idle and leaves the fetches already owed unchanged.
 
 ``STATUS``
-   IDLE is 1 when no accepted probe is in flight. FLUSH_BUSY is 1 while a
+   IDLE is 1 when no accepted probe is in flight. A probe is in flight
+   from its acceptance until it retires as a miss or its result is
+   transferred. IDLE reads 0 for a read whose address is taken two or more
+   ``clk`` edges after a probe is accepted, while that probe is in flight.
+   FLUSH_BUSY is 1 while a
    flush is pending. OWED is 1 while beats owed after a core reset are being
    dropped. CORE_RESET is 1 while the core is in reset.
 
 Counters
    Each is 32 bits, counts events of the core on ``clk``, wraps, and is
-   cleared by the core reset and by CONTROL.CLEAR. Each event passes
-   two registers before it is counted, so a read returns the count of the
-   events transferred at least three ``clk`` edges before the ``reg_clk``
-   edge at which the read address is taken. An event counted in the same cycle as
-   the clear is lost.
+   also cleared by CONTROL.CLEAR. A count is updated at the second ``clk``
+   edge after the edge of its event (the transfer, or the retirement for
+   ``MISS_COUNT``), so a read returns the count of the events at least
+   three ``clk`` edges before the ``reg_clk`` edge at which the read address
+   is taken. An event counted in the same cycle as the clear is lost.
 
 4 Requests that meet
 ====================
@@ -257,8 +283,9 @@ AXI write against flush           A second FLUSH written while one is pending
                                   is ignored.
 ENABLE cleared with probes queued Probes already accepted complete and return
                                   their results. Only intake stops.
-TABLE_BITS written in traffic     Probes accepted before the write use the
-                                  old value, later ones the new value.
+TABLE_BITS written in traffic     Probes accepted before the write reaches
+                                  intake (section 2.2) use the old value,
+                                  later ones the new value.
 Simultaneous read and write       Independent; a read of a register in the
                                   reg_clk cycle of its write returns the old
                                   value.

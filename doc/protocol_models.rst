@@ -56,7 +56,7 @@ Beats per fill             128            2              2
 Fetch queue entries        8              1              1
 Reorder-buffer slice       128            none           2
 Bank queue entries         128            3              2
-Window depth               32             none           2
+Window depth               64             none           2
 Core resets in one run     any            up to 2        none
 ========================== ============== ============== ============
 
@@ -132,9 +132,11 @@ given here, and the RTL must follow the same choice.
    saturate at ``WINDOW_DEPTH`` and are not cleared at the end of a sweep.
    Whether the sweep is closed is decided from the ages at the start of the
    cycle. A new entry is compared with the bucket drained in the same
-   cycle.
-#. The window takes a new entry in a cycle in which it is full only when
-   its head drains in the same cycle.
+   cycle. In a cycle in which the sweep ends and the head does not drain,
+   the new entry is compared with the emptied record, so its sweep bit is
+   set only when the sweep is closed.
+#. A full window takes no new entry, even in a cycle in which its head
+   drains, and the entry enters in the next cycle.
 #. In the bank the queue head looks up before the input register. The input
    register goes straight to the line store only when the queue is empty at
    the start of the cycle. A fill write stops every lookup of the bank for
@@ -230,6 +232,9 @@ The pipeline model leaves out both resets and the flush, the input
 register, skid buffer and hash stages (a probe enters the allocation stage
 directly), the probe-buffer limit, the macro read latency of the bank queue
 and the reorder buffer, and the result output register. Every retirement
-waits for the host, misses included. With one slot per bank the victim
-order is checked only in the slot protocol model. The lookup path follows
+waits for the host, misses included. The pipeline model lets a new entry
+into a full window whose head drains in the same cycle, where the design
+holds it for one cycle (section 4, item 6), so that stall is not checked.
+With one slot per bank the victim order is checked only in the slot
+protocol model. The lookup path follows
 the edge table of section 3, but its latency is not checked.

@@ -120,11 +120,16 @@ A probe accepted in cycle n that finds the window empty, its bank with a
 credit and its bucket resident leaves on ``disp_valid`` in cycle n+7.
 
 Reorder-buffer credits start at 128 per bank and return one by one on
-``rob_credit``. With the result port held, the engine therefore takes
-between 128 and 136 probes of one bank: 128 with credits, and up to eight
-more that wait ahead of allocation in the input register, the skid buffer
-and the hash stages. A probe in a bank therefore always has a queue entry, so the
-banks need no flow control.
+``rob_credit``. Retirement stops only while two results wait at a held
+result port, in the output and skid registers. Until then misses keep
+retiring and returning their credits, so the engine takes them without
+bound. With the result port held, the engine takes at most 136 probes of
+one bank that hit. The two oldest retire into the output and skid registers
+and return their credits, 128 more fill the slice, and up to six wait ahead
+of allocation, four in the input register and skid buffer and two in the
+hash stages. The credits
+hold the probes in a bank to 128, so a probe in a bank always has a queue
+entry and the banks need no flow control.
 
 Reference counts are eight bits and fall by one for each ``release_valid``
 of the slot. A count can rise and fall in one cycle.
@@ -143,7 +148,9 @@ never finds the queue without room.
 The window has ``WINDOW_DEPTH`` entries (parameter, 64, range 16 to 64) of
 {sweep bit, bucket number, probe-buffer index, age}. Entries are kept sorted
 by {sweep bit, bucket number}, oldest first among equal keys. In one cycle
-the window can take one new entry and give up its head. At depth 64 the
+the window can take one new entry and give up its head. A full window takes
+no new entry, even in a cycle in which its head drains, and the entry enters
+in the next cycle. At depth 64 the
 window holds at most 63 entries. A probe stalled in the directory stage
 keeps its entry of the 64-entry probe buffer, so a full window and a full
 probe buffer never occur together, and the last window position is never
@@ -164,7 +171,9 @@ bucket order within a sweep; probes of one bucket drain one after another. The s
 has waited ``WINDOW_DEPTH`` drains (its age field saturates). When the head
 has its sweep bit set, or the window holds only such entries, the sweep ends:
 every sweep bit clears, the last-drained record is emptied and the sweep
-opens again.
+opens again. In a cycle in which the sweep ends and the head does not drain,
+a new entry is compared with the emptied record, so its sweep bit is set
+only when the sweep is closed.
 
 A probe leaves the window within 3 x ``WINDOW_DEPTH`` drains of its
 insertion: within ``WINDOW_DEPTH`` drains some entry saturates and the sweep
@@ -235,7 +244,9 @@ integrated clock gate) enabled by ``reg_phase`` or ``test_mode``.
 
 Resets. ``rst_n`` and ``reg_rst_n`` each enter a ``pe_sync`` synchronizer of
 two flops on their own clock and then one distribution register. Every other
-flop uses the distributed reset synchronously.
+flop uses the distributed reset synchronously. ``reg_rst_n`` also enters a
+second ``pe_sync`` on ``clk``, from which the full reset is judged
+(section 4.1).
 
 Crossbar. The dispatch from the batcher is captured in the crossbar input
 register and passes the dispatch spine registers to the bank input register
@@ -257,8 +268,8 @@ fetch when it is taken at the port.
 
 Beat tracker. Counts the beats still owed by the fabric: 128 for each
 accepted fetch, less one for each beat accepted. It is cleared only by a full
-reset. It also keeps, for each of the 32 bank slots, whether a fetch is
-outstanding and how many beats have arrived.
+reset (section 4.1). It also keeps, for each of the 32 bank slots, whether a
+fetch is outstanding and how many beats have arrived.
 
 Reorder buffer. Slice k (two fakeregfile_128x64 macros, 128 entries of
 {hit, payload, row ID}) is written only by bank k at the entry that the
@@ -271,7 +282,9 @@ for the slice. Retirement sustains one result a cycle.
 
 Register block. An AXI4-Lite slave on ``reg_clk``. ENABLE, TABLE_BITS and TABLE_BASE
 pass two ``clk`` registers at the top on their way to the batcher, the first
-by the register block and the second by the batcher. The batcher's status
+by the register block and the second by the batcher. The second register of
+TABLE_BASE is the batcher's copy, which loads only while the engine is idle
+(Probe Engine Interface, section 3). The batcher's status
 outputs are registered by the batcher before they cross the die. Event counters
 count on ``clk`` in the core.
 
@@ -317,20 +330,26 @@ as the end-to-end latency less 10.
 
 ``rst_n`` alone resets the core: the batcher, the banks, the crossbar, the
 reorder buffer and the counters. Probes in flight are dropped and the
-directory forgets every resident bucket. The registers keep their values.
-The beat tracker keeps its count of owed beats; while it is not zero after a
-core reset, every beat is dropped and no fetch is issued (``fetch_hold``).
-The slot states of the tracker are cleared.
+directory forgets every resident bucket. CONTROL, TABLE_BITS and TABLE_BASE
+keep their values. The beat tracker keeps its count of owed beats; while it
+is not zero after a core reset, every beat is dropped and no fetch is issued
+(``fetch_hold``). The slot states of the tracker are cleared.
 
-``reg_rst_n`` alone returns the registers to their reset values, which
-disables the engine. Probes already accepted complete with the table size
-they were accepted with, and their results leave. A pending flush request in
-the register block is cancelled, but a flush that has reached the batcher
-completes.
+``reg_rst_n`` alone returns CONTROL, TABLE_BITS and TABLE_BASE to their reset
+values, which disables the engine. Probes already accepted complete with the
+table size and the TABLE_BASE that were in force when they were accepted
+(Probe Engine Interface, section 3), and their results leave. A pending
+flush request in the register block is cancelled, but a flush that has
+reached the batcher completes.
 
-Both together, overlapping for the minimum length below, are a full reset:
-the beat tracker is cleared as well. The fabric is assumed to be reset with
-the engine.
+Both together are a full reset, which clears the beat tracker as well. The
+overlap of the two pins is measured on ``clk``, through the second
+synchronizer of ``reg_rst_n`` beside the core one, and the tracker is
+cleared once both have read low at seven consecutive ``clk`` edges. Resets
+that do not overlap, or overlap for 6 cycles or fewer, keep the tracker. An
+overlap of exactly 7 cycles may act either way, because each pin is
+asynchronous and its synchronizer can move its edge by one cycle. The
+fabric is assumed to be reset with the engine.
 
 Every ready and valid output behind a domain in reset is low from the third
 edge of the domain's clock after the reset pin falls until the third edge
@@ -350,7 +369,9 @@ synchronizer, one the distribution register, and one cycle of asserted
 synchronous reset clears every core flop, including every pipeline and
 handshake register. ``reg_rst_n`` must be low for at least 4 ``reg_clk``
 cycles (8 ``clk`` cycles) for the same reason on the register clock. A full
-reset needs both low together for at least 8 ``clk`` cycles. Power-on must
+reset needs both low together for at least 8 ``clk`` cycles, and a full
+reset of exactly 8 cycles clears the tracker at either ``reg_phase``
+parity. Power-on must
 be a full reset, because the core and register flops start unknown and each
 reset alone assumes the other domain is already defined.
 
