@@ -157,9 +157,9 @@ property proven. The runs below used two threads.
 ========================== ============== ============= ========
 Run                        States         Rules fired   Time
 ========================== ============== ============= ========
-Slot protocol              1,258,232      5,295,351     30 s
-Pipeline, four probes      3,642,218      20,949,356    126 s
-Pipeline, three probes     526,880        2,495,272     63 s
+Slot protocol              1,258,232      5,295,351     45 s
+Pipeline, four probes      3,642,218      20,949,356    200 s
+Pipeline, three probes     526,880        2,495,272     105 s
 ========================== ============== ============= ========
 
 6 Findings
@@ -232,9 +232,6 @@ The pipeline model leaves out both resets and the flush, the input
 register, skid buffer and hash stages (a probe enters the allocation stage
 directly), the probe-buffer limit, the macro read latency of the bank queue
 and the reorder buffer, and the result output register. Every retirement
-waits for the host, misses included. The pipeline model lets a new entry
-into a full window whose head drains in the same cycle, where the design
-holds it for one cycle (section 4, item 6), so that stall is not checked.
-With one slot per bank the victim order is checked only in the slot
+waits for the host, misses included. With one slot per bank the victim order is checked only in the slot
 protocol model. The lookup path follows
 the edge table of section 3, but its latency is not checked.

@@ -340,6 +340,7 @@ ruleset arrival : 0..BUCKETS; beat_choice : 0..BANKS*SLOTS;
       fresh            : WindowEntry;
       new_credit       : array [Bank] of boolean;
       fetch_popped     : boolean;
+      window_was_full  : boolean;
   begin
 
     -- retirement
@@ -613,6 +614,7 @@ ruleset arrival : 0..BUCKETS; beat_choice : 0..BANKS*SLOTS;
     end;
 
     -- window sweep and drain
+    window_was_full := window_count = WINDOW;
     sweep_end := window_count > 0 & window[0].sweep;
     closed := exists i : 0..WINDOW-1 do
                 i < window_count & window[i].age = WINDOW endexists;
@@ -663,9 +665,9 @@ ruleset arrival : 0..BUCKETS; beat_choice : 0..BANKS*SLOTS;
       undefine last_bucket;
     end;
 
-    -- window insertion, also into a full window whose head drained
+    -- window insertion, never into a window that was full at the cycle start
     advanced := !insertion.valid;
-    if insertion.valid & window_count < WINDOW then
+    if insertion.valid & !window_was_full then
       p := insertion.probe;
       fresh.probe := p;
       fresh.age := 0;
