@@ -177,7 +177,7 @@ first two.
        write, a FLUSH write or a counter read, from a random state. Registers
        and traffic are checked after each. After a full reset, the reset
        overlap cases of section 4.6, printing ``owed_beats_dropped`` and
-       ``fetch_resume_cycles``.
+       ``fetch_resume_cycles``, and then the refill cases of section 4.9.
      - resets, R4
    * - window
      - The fetch-queue stall of section 4.3. Then the fetch queue and the
@@ -456,6 +456,28 @@ r. Thirteen reads have a beat dropped at edge r-3. A beat dropped at edge
 r-2 or r-1 may be counted or not, and the run notes how many of the reads
 with a beat dropped at edge r-2 counted it.
 
+4.9 Refill after a reset in a fill
+----------------------------------
+
+Each case starts from a full reset at TABLE_BITS 6 and probes one new
+bucket of bank k (bucket 12 + k). The fabric stops its fill after 40 beats,
+and a reset at its minimum length follows: ``rst_n`` alone for 4 cycles, or
+both pins low together for 8 cycles. Every key of another new bucket of the
+same bank (bucket 36 + k) is then probed.
+
+After ``rst_n`` alone the fabric owes 88 beats and STATUS.OWED must read 1.
+The fabric holds the owed beats for 40 cycles after the probes are offered
+and then sends them. Every one must be dropped, and the new fetch must wait
+for the last of them. After the full reset nothing is owed and STATUS.OWED
+must read 0. In both cases the new bucket must be fetched exactly once, into
+the bank and slot of the stopped fill, so that the slot is known to be
+reused. Every probe must then return its result, and the counters are
+checked, BEAT_DROP_COUNT included. Both cases run in each of the four banks.
+
+The beat tracker's count for the slot must restart at 0 with the new fetch.
+A count left at 40 wraps after 88 beats of the new fill, so its last 40
+beats would be dropped and its probes would never look up.
+
 5 Rules the bench fixes
 =======================
 
@@ -520,16 +542,17 @@ the reading below.
 ``make sim`` builds the bench with Verilator under ``build/tb/``
 (``TB_BUILD`` moves it) and runs all twelve runs, and ``sim-NAME`` runs one
 (``SEED=N`` picks another seed). Sign-off takes at most twelve runs, so the
-cases of sections 4.6 to 4.8 run inside reset_min, reg_reset and registers,
-and ``+test=reset_overlap``, ``+test=base_reset`` and ``+test=drop_count``
-run each alone. The model of the clock gate cell is read from the installed
-ASAP7 platform of the flow. All twelve runs take about 5.5 s of simulation,
-2.7 s of it in the window run (310,023 cycles at seed 1). A run stops after 30
-failures, and port rules are reported once between resets, so one fault
-does not hide the rest of a run. The watchdog ends the window run after
-400,000 cycles and every other run after 150,000. Runs that fail on the
-current RTL are listed in ``signoff/pending`` with their cause; none fails
-now.
+cases of sections 4.6 and 4.9 run inside reset_min, those of section 4.7
+inside reg_reset and those of section 4.8 inside registers.
+``+test=reset_overlap``, ``+test=refill_reset``, ``+test=base_reset`` and
+``+test=drop_count`` run each alone. The model of the clock gate cell is
+read from the installed ASAP7 platform of the flow. All twelve runs take
+about 5.5 s of simulation, 2.7 s of it in the window run (310,023 cycles at
+seed 1). A run stops after 30 failures, and port rules are reported once
+between resets, so one fault does not hide the rest of a run. The watchdog
+ends the window run after 400,000 cycles and every other run after 150,000.
+Runs that fail on the current RTL are listed in ``signoff/pending`` with
+their cause; none fails now.
 
 7 Surviving mutants
 ===================
@@ -558,13 +581,15 @@ reason given, and stays listed here until a test or a proof settles it.
      - The write pin keeps its own enable, so the change only adds reads,
        as in the row above.
    * - top
-     - ``engine_beat_tracker.sv:103``, the clear of slot 8's beat count on
-       a new fetch losing its priority over a beat of that slot
+     - ``engine_beat_tracker.sv:99``, the clear of slot 8's beat count on
+       a new fetch losing its priority over a beat of that slot (reported
+       as the clear condition stuck at 0 in the enable of the beat's
+       update)
      - It shows only if a beat of the slot is accepted in the cycle in which
        a new fetch of the slot is captured. A beat is accepted only while the
        slot has a fetch outstanding, and the batcher never fetches a slot
-       whose fill is incomplete. A core reset clears every outstanding
-       flag, and beats owed then are dropped.
+       whose fill is incomplete. A core reset or a full reset clears every
+       outstanding flag, and beats owed after a core reset are dropped.
    * - batcher
      - ``batcher_allocate.sv:50``, the window-full term of the grant stuck
        at 1

@@ -4215,6 +4215,103 @@ module probe_engine_tb;
     endtask
 
     // ========================================================================
+    // Run: refill after a reset in a fill
+    // ========================================================================
+
+    localparam logic [31:0] REFILL_BASE  = 32'h0260_0000;
+    localparam int          REFILL_BEATS = 40;
+
+    // A fill is stopped after REFILL_BEATS beats, then rst_n alone or a full
+    // reset at its minimum. The first new bucket of the bank after either
+    // reset must be placed in the slot of the stopped fill, and its own 128
+    // beats must fill it from the first.
+    static task refill_reset_case(input bit full, input int bank);
+      logic [31:0]  status;
+      logic [26:0]  stopped;
+      logic [26:0]  refilled;
+      logic [1:0]   stopped_bank;
+      logic [2:0]   stopped_slot;
+      bucket_list_t expected;
+      table_t       build;
+      string        name;
+      int           owed;
+      int           base;
+      if (full) begin
+        name = $sformatf("full reset in a fill of bank %0d", bank);
+      end else begin
+        name = $sformatf("rst_n alone in a fill of bank %0d", bank);
+      end
+      build    = make_table(seed + 70 + bank, 6, 192, 1'b0);
+      stopped  = bucket_in_bank(bank, 3);
+      refilled = bucket_in_bank(bank, 9);
+      note(name);
+      full_reset();
+      configure(6, REFILL_BASE, build);
+      quiet_ports();
+
+      // fill stopped after its first beats
+      beats_paused  = 1'b0;
+      beats_allowed = REFILL_BEATS;
+      push_probe(hit_key(active_table, stopped));
+      while ((fetch_log.size() == 0 || outstanding.size() == 0 || outstanding[0].next_beat < REFILL_BEATS)
+             && cycle < watchdog - 10) begin
+        tick(1);
+      end
+      beats_paused  = 1'b1;
+      beats_allowed = -1;
+      if (fetch_log.size() != 1 || fetch_log[0].bucket != stopped || outstanding.size() != 1) begin
+        fail($sformatf("%s: no single fetch of bucket %0d before the reset", name, stopped));
+        beats_paused = 1'b0;
+        return;
+      end
+      stopped_bank = fetch_log[0].bank;
+      stopped_slot = fetch_log[0].slot;
+      owed         = BEATS - outstanding[0].next_beat;
+      tick(2);
+
+      // reset at its minimum length
+      if (full) begin
+        full_reset(8);
+        configure(6, REFILL_BASE, build);
+        owed = 0;
+      end else begin
+        core_reset_request = 1'b1;
+        tick(4);
+        core_reset_request = 1'b0;
+        wait_core_ready();
+      end
+      tick(8);
+      if (stale_beats() != owed) begin
+        fail($sformatf("%s: the fabric owes %0d beats, expected %0d", name, stale_beats(), owed));
+      end
+      axi_read(ADDR_STATUS, status);
+      if (status[STATUS_OWED] != (owed > 0)) begin
+        fail($sformatf("%s: STATUS.OWED reads %0d with %0d beats owed", name, status[STATUS_OWED], owed));
+      end
+
+      // every key of a new bucket of the bank, owed beats sent first
+      base = fetch_log.size();
+      push_bucket_keys(active_table, refilled);
+      tick(40);
+      beats_paused = 1'b0;
+      drain(5000);
+      expected.push_back(refilled);
+      if (fetches_are(base, expected, name)
+          && (fetch_log[base].bank != stopped_bank || fetch_log[base].slot != stopped_slot)) begin
+        fail($sformatf("%s: bucket %0d placed in bank %0d slot %0d, not in the stopped fill's bank %0d slot %0d",
+                       name, refilled, fetch_log[base].bank, fetch_log[base].slot, stopped_bank, stopped_slot));
+      end
+      check_counters();
+    endtask
+
+    static task run_refill_reset();
+      for (int bank = 0; bank < BANKS; bank++) begin
+        refill_reset_case(1'b0, bank);
+        refill_reset_case(1'b1, bank);
+      end
+    endtask
+
+    // ========================================================================
     // Run: register reset against TABLE_BASE
     // ========================================================================
 
@@ -4586,9 +4683,10 @@ module probe_engine_tb;
         "reset_overlap": run_reset_overlap();
         "base_reset":    run_base_reset();
         "drop_count":    run_drop_count();
+        "refill_reset":  run_refill_reset();
 
         // Sign-off takes at most twelve runs, so three of them also carry
-        // the cases of a second run after a full reset.
+        // the cases of other runs, which start from a full reset.
         "reg_reset": begin
           run_reg_reset();
           full_reset();
@@ -4598,6 +4696,7 @@ module probe_engine_tb;
           run_reset_min();
           full_reset();
           run_reset_overlap();
+          run_refill_reset();
         end
         "registers": begin
           run_registers();
