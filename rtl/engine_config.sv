@@ -31,6 +31,7 @@ module engine_config (
   logic [31:0] table_base_crossing;
   logic [2:0]  intake_closed_seen;
   logic        base_load;
+  logic [31:0] base_in_force;
 
   // configuration to the batcher
   // The first stage stays by the register block and the second by the
@@ -56,13 +57,24 @@ module engine_config (
     base_load          <= engine_idle && !intake_open && (&intake_closed_seen);
   end
 
+  // The batcher's copy drives its pins alone, so that placement holds it
+  // beside them, and an equal copy by the register block is compared. Both
+  // are kept, or synthesis would merge them.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (base_load) begin
       cfg_table_base <= table_base_crossing;
     end
   end
 
-  assign cfg_base_current = cfg_table_base == table_base_crossing;
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (base_load) begin
+      base_in_force <= table_base_crossing;
+    end
+  end
+
+  assign cfg_base_current = base_in_force == table_base_crossing;
 
   // The request lasts one reg_clk cycle, which is two clk cycles, so its
   // first clk cycle alone makes the pulse.
