@@ -23,7 +23,8 @@ module engine_counters (
   logic        clear_request_seen;
   logic        clear_pulse;
   logic [3:0]  event_captured;
-  logic [4:0]  event_delayed;
+  logic [3:0]  event_delayed;
+  logic [4:0]  count_event;
   logic [31:0] count [5];
 
   // clear once per reg_clk request
@@ -40,24 +41,26 @@ module engine_counters (
   // events
   // Two registers carry each event, because the probe, fetch and beat
   // events start at the west edge and the counters sit by the register block.
-  // A beat drop is known one cycle after its transfer, from the bucket input
-  // register, so it takes the second register alone.
+  // A beat drop is known one cycle after its transfer and arrives registered
+  // beside the fill, so it is counted directly.
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
       event_captured <= 4'd0;
-      event_delayed  <= 5'd0;
+      event_delayed  <= 4'd0;
     end else begin
       event_captured <= {fetch_event, miss_event, result_event, probe_event};
-      event_delayed  <= {beat_drop_event, event_captured};
+      event_delayed  <= event_captured;
     end
   end
 
   // counters
+  assign count_event = {beat_drop_event, event_delayed};
+
   always_ff @(posedge clk) begin
     for (int index = 0; index < 5; index++) begin
       if (!core_reset_n || clear_pulse) begin
         count[index] <= 32'd0;
-      end else if (event_delayed[index]) begin
+      end else if (count_event[index]) begin
         count[index] <= count[index] + 32'd1;
       end
     end

@@ -55,7 +55,15 @@ module engine_fill (
     beat_data   <= bucket_data;
   end
 
-  assign beat_drop_event = beat_valid && !beat_accept;
+  // The drop is registered here, so that the wire to the counters by the
+  // register block follows a register rather than the slot lookup.
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      beat_drop_event <= 1'b0;
+    end else begin
+      beat_drop_event <= beat_valid && !beat_accept;
+    end
+  end
 
   // ==========================================================================
   // Fill spine
