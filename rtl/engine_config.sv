@@ -74,7 +74,13 @@ module engine_config (
     end
   end
 
-  assign cfg_base_current = base_in_force == table_base_crossing;
+  // The compare is registered by the register block, so that the intake
+  // register stays beside the west pins. It reads the register itself, one
+  // stage ahead of the copy's source, so a write still closes intake from
+  // the third edge after it.
+  always_ff @(posedge clk) begin
+    cfg_base_current <= base_in_force == control_table_base;
+  end
 
   // The request lasts one reg_clk cycle, which is two clk cycles, so its
   // first clk cycle alone makes the pulse.
