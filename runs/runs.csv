@@ -113,3 +113,14 @@ probe_engine_route_10,probe_engine,global_route,0.4,0.0,20.0,0,,4213.9
 probe_engine_route_10,probe_engine,routed,-26.4,-307.6,-9.0,,0,4213.9
 probe_engine_route_10,probe_engine,eco,19.2,0.0,4.9,,0,4222.8
 probe_engine_route_10,probe_engine,trim,19.2,0.0,4.6,,,4222.8
+partitions_route_6,probe_bank,placement,61.1,0.0,,,,656.6
+partitions_route_6,probe_bank,cts,18.1,0.0,12.9,,,812.7
+partitions_route_6,probe_bank,global_route,-0.0,-0.0,13.2,0,,888.8
+partitions_route_6,probe_bank,eco,5.5,0.0,4.4,,0,890.0
+partitions_route_6,probe_bank,signoff,5.9,0.0,3.4,,0,890.0
+partitions_route_6,probe_batcher,placement,3.6,0.0,,,,5060.7
+partitions_route_6,probe_batcher,cts,13.3,0.0,9.2,,,5248.5
+partitions_route_6,probe_batcher,global_route,18.7,0.0,20.0,0,,5391.3
+partitions_route_6,probe_batcher,eco,-2.3,-2.3,15.8,,0,5391.3
+partitions_route_6,probe_batcher,trim,16.8,0.0,15.8,,,5391.3
+partitions_route_6,probe_batcher,signoff,16.8,0.0,15.8,,0,5391.3

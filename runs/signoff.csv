@@ -1,14 +1,20 @@
 name,figure,value
 probe_bank,bench_cycles,10289
+probe_bank,bench_drop_reads_at_three_edges,13
+probe_bank,bench_drop_reads_at_two_edges,5
+probe_bank,bench_fetch_resume_cycles,5
 probe_bank,bench_lookup_latency_bank0,8
 probe_bank,bench_lookup_latency_bank1,8
 probe_bank,bench_lookup_latency_bank2,8
 probe_bank,bench_lookup_latency_bank3,8
+probe_bank,bench_old_base_fetches_after_reset,21
+probe_bank,bench_owed_beats_dropped,20736
 probe_bank,bench_probe_rate_pct,100
 probe_bank,bench_result_rate_pct,100
 probe_bank,bench_starved_probe_drains,127
 probe_bank,bench_steady_from_ns,4106.9
 probe_bank,bench_steady_to_ns,9015.5
+probe_bank,bench_zero_base_fetches,54
 probe_bank,cell_area_um2,889.963
 probe_bank,core_area_um2,23217.9
 probe_bank,die_area_um2,23893.5
@@ -22,15 +28,21 @@ probe_bank,synth_cells,3341
 probe_bank,timed_endpoints,5834
 probe_bank,wire_length_um,156093
 probe_batcher,bench_cycles,10289
+probe_batcher,bench_drop_reads_at_three_edges,13
+probe_batcher,bench_drop_reads_at_two_edges,5
+probe_batcher,bench_fetch_resume_cycles,5
 probe_batcher,bench_lookup_latency_bank0,8
 probe_batcher,bench_lookup_latency_bank1,8
 probe_batcher,bench_lookup_latency_bank2,8
 probe_batcher,bench_lookup_latency_bank3,8
+probe_batcher,bench_old_base_fetches_after_reset,21
+probe_batcher,bench_owed_beats_dropped,20736
 probe_batcher,bench_probe_rate_pct,100
 probe_batcher,bench_result_rate_pct,100
 probe_batcher,bench_starved_probe_drains,127
 probe_batcher,bench_steady_from_ns,4106.9
 probe_batcher,bench_steady_to_ns,9015.5
+probe_batcher,bench_zero_base_fetches,54
 probe_batcher,cell_area_um2,5391.26
 probe_batcher,core_area_um2,9088.03
 probe_batcher,die_area_um2,9610.93

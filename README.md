@@ -20,56 +20,62 @@ partitions are drawn as their abstracts; supply wiring is hidden.
 
 ## Status
 
-The design is not signed off at its new size. The RTL was frozen again
-(specification, section 11) with the window depth at 64, the top of its
-range, four copies of the window's compare register, and a two-entry fetch
-output buffer at the west port. The bank signs off on a new budget set
-(SIGNOFF PASS, `runs/partitions_route_5.rst`). The batcher meets every
-limit, with +16.8 ps of setup at SS, and its verdict is SIGNOFF OPEN on one
-row of `signoff/pending` that starts with `tool:` (the RTL check's cycle 0
-on two register bits that synthesis merged). The top of run 9
-(`runs/probe_engine_route_9.rst`) misses hold by 0.26 ps, nine slew
-limits, port skew and one clock-pin slew, and passes DRC, LVS, IR drop and
-its frozen outline. Top run 10 on the new partitions, with the fixes for
-those misses, routed with no violation, and its extracted database had no
-slew miss (run 9: 10) and no port register outside its window (run 9: 75)
-before the ECO stage. After it, the stage read setup +19.2 ps at SS and
-hold +4.9 ps at FF, and the threshold trim found nothing to do. A sign-off
-run of the slack, clocks and electrical groups alone passed every item
-(setup +19.2 ps, hold +4.63 ps, port skew 41.1 ps, clock-pin slew 38.7
-ps). Its whole sign-off run has not been made
-(`runs/probe_engine_route_10.rst`). Each miss stands in `signoff/pending`
-with its figure and cause.
+The design is not signed off. The top-level RTL was repaired at commits
+6395a27 to 785cd83: a full reset is now judged from the overlap of the two
+reset pins on `clk`, probes taken before a register reset fetch with the
+TABLE_BASE under which they were taken, and BEAT_DROP_COUNT meets the
+three-edge read rule. The testbench has a case for each that fails on the
+earlier RTL and passes on the repaired one, and every run, coverage and the
+mutation run pass at the top on the RTL of commit 785cd83 (`signoff run
+--only lock,design,bench,coverage,mutants`). The first two placements of
+the repaired top moved the beat-drop event and the TABLE_BASE compare
+behind registers of their own (commits 6f9d87a and 785cd83). The
+partitions' RTL is unchanged.
 
-The partition figures below come from partitions run 5 (bank at commit
-c5b24d7, batcher at commit 87c13d7, whose flow gives its trim stage the
-last setup miss), the top figures from top run 10 (flow of commit 87c13d7,
-on those partitions) where a row names it and otherwise from top run 9
-(RTL of commit f5db62f, flow of commit b4b2a7e), all made in the working
-build. Release run 4
-(`runs/release_4.rst`), a clean clone of commit 4961c45, signed off the
-bank with the figures of partitions run 4 to the last digit and stopped at
-the batcher's ECO stage, on a crash in the router's callback that the trim
-stage now avoids. No release run covers the design at depth 64 yet.
+The build folder was empty at the start of this work, so both partitions
+were rebuilt by make from the committed flow (partitions run 6,
+`runs/partitions_route_6.rst`). The bank repeated partitions run 5 to the
+last digit and signs off (SIGNOFF PASS). The batcher's flow now turns its
+ECO repair off in its settings and takes its last setup miss in the trim
+stage, the path of partitions run 5, and repeated that run's figures at
+every stage (routed -2.3 ps, +16.8 ps after the trim). Its verdict is SIGNOFF OPEN, with every limit met (setup +16.8 ps at
+SS, hold +15.8 ps at FF), on one row of `signoff/pending` that starts
+with `tool:`: the RTL check's random half differs in cycle 0 on two
+register bits that synthesis merged.
+
+The top has not yet been laid out from the repaired RTL. Its rows below
+come from top run 10 (`runs/probe_engine_route_10.rst`) and top run 9,
+both on the RTL before the repair, and they no longer describe the design
+as it stands. Top run 10 reached GDS, and a sign-off run of its slack,
+clocks and electrical groups passed every item. Its whole sign-off run and
+the own checks were not made. Each miss stands in `signoff/pending` with
+its figure and cause.
+
+The partition figures below come from partitions run 6 (flow of commit
+3d0f332, made in the working build). Release run 4 (`runs/release_4.rst`),
+a clean clone of commit 4961c45, stopped at the batcher's ECO stage on a
+crash in the router's callback, which the batcher's settings now avoid by
+turning that stage's repair off. No release run covers the design at depth
+64 yet.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
 | Probe rate, steady state | at least 99 per 100 cycles | 100 | testbench run `workload` at depth 64, and the sign-off runs' bench |
 | Result rate, steady state | at least 99 per 100 cycles | 100 | testbench run `workload` |
-| Lookup latency, banks 0 to 3 | at most 10, equal | 8, 8, 8, 8 | `make sim-latency`, and the sign-off runs' bench |
+| Lookup latency, banks 0 to 3 | at most 10, equal | 8, 8, 8, 8 | `make sim-latency`, and the sign-off runs' bench (RTL) |
 | Drain bound, ascending stream | 3 x 64 drains | 127 drains | testbench run `drain` |
 | RTL line and branch coverage | 90% | 100% and 100% at every level | sign-off `--only lock,design,bench,coverage,mutants` |
 | Mutants caught, all / control | 85% / 70% | top 96.7% / 95%, batcher 100% / 90%, bank 100% / 95% | the same runs |
-| Bank sign-off | SIGNOFF PASS | PASS, 28 passed: setup +5.9 ps SS, hold +3.4 ps FF, clock-pin slew 37.3 ps, port skew 22.4 ps, 80.4 mW, on its new budgets | partitions_route_5 |
-| Batcher sign-off | SIGNOFF PASS | OPEN, 26 passed, every limit met: setup +16.8 ps SS, hold +15.8 ps FF, clock-pin slew 23.9 ps, port skew 26.9 ps, IR 0.68%, 31.0 mW; open on one tool row (the RTL check's cycle 0 on two merged register bits) | partitions_route_5 |
-| Top sign-off | SIGNOFF PASS | slack, clocks and electrical pass on run 10 (setup +19.2 ps SS, hold +4.63 ps FF, port skew 41.1 ps, clock-pin slew 38.7 ps, no slew pin over); the whole run not yet made on it. Run 9: 25 passed, DRC, LVS, IR pass | probe_engine_route_10 (`--only slack,clocks,electrical`), probe_engine_route_9 |
+| Bank sign-off | SIGNOFF PASS | PASS, 28 passed: setup +5.9 ps SS, hold +3.4 ps FF, clock-pin slew 37.3 ps, port skew 22.4 ps, 80.4 mW, IR 0.74% | partitions_route_6 |
+| Batcher sign-off | SIGNOFF PASS | OPEN, 26 passed, every limit met: setup +16.8 ps SS, hold +15.8 ps FF, clock-pin slew 23.9 ps, port skew 26.9 ps, IR 0.68%, 31.0 mW; open on one tool row (the RTL check's cycle 0 on two merged register bits) | partitions_route_6 |
+| Top sign-off | SIGNOFF PASS | RTL before the repair: slack, clocks and electrical pass on run 10 (setup +19.2 ps SS, hold +4.63 ps FF, port skew 41.1 ps, clock-pin slew 38.7 ps, no slew pin over); the whole run not yet made on it. Run 9: 25 passed, DRC, LVS, IR pass | probe_engine_route_10 (`--only slack,clocks,electrical`), probe_engine_route_9 |
 | Top IR drop | at most 2% per rail | VDD 1.81%, VSS 1.78% | probe_engine_route_9 |
 | Top DRC | 0 markers | 0 (judged rules, on the 310 of 1,550 windows that the command draws) | probe_engine_route_9 |
 | Top power at TT, workload | (reported) | 442.8 mW | probe_engine_route_9 |
 | Flat timing, both levels | met | not met on run 9: func SS setup -38.8 ps (the batcher's window, which the batcher of partitions run 5 meets by +16.8 ps alone), FF hold -0.3 ps; not yet run on the new partitions | scripts/flat_timing.tcl, probe_engine_route_9 |
 | Clock across levels | skew 45 ps, slew 60 ps | not met: skew 169.1 ps SS, partitions' means 4.0 to 24.8 ps after the top's (run 8: 16 to 45 ps); slew 300.6 ps at the west tap | scripts/clock_tree.tcl, probe_engine_route_9 |
 | Budgets at four placements | within each partition's SDC | not met on run 9: 12 port groups over at SS, 5 under at FF; the bank's fill, reset and scan groups and its output hold now have budgets of their own (partitions run 5), not yet measured on a routed top | scripts/partition_budgets.tcl, probe_engine_route_9 |
-| SLVT share, bank / batcher / top | at most 28% | 9.9% / 19.9% / 0.7% | scripts/vt_share.tcl on the final databases of partitions run 5 and top run 9 |
+| SLVT share, bank / batcher / top | at most 28% | 9.9% / 19.9% / 0.7% | scripts/vt_share.tcl on the final databases of partitions run 5 (repeated by run 6) and top run 9 |
 | Starting utilization, bank / batcher | 53% / 55% | 52.9% / 55.0% | scripts/channels.tcl |
 | Plain channels between partitions | at most 12 um | 10.758 to 10.842 um | scripts/channels.tcl, probe_engine_route_9 |
 | Outlines | frozen | top 493.938 x 302.940 um, bank 187.488 x 127.440 um, batcher 49.302 x 194.940 um | floorplan, and the outline checks |
@@ -78,27 +84,26 @@ stage now avoids. No release run covers the design at depth 64 yet.
 
 ## Open items
 
-- The top on the partitions of run 5: run 10 reached GDS with its ECO
-  stage's figures met at every corner, and its whole sign-off run and the
-  own checks have not been made. Its flow moves the test nets' loads east of the batcher
-  behind a buffer at the batcher's south-east corner, which cleared run
-  9's slew misses on the routed database, and moves late port registers to
-  a leaf net near the mean, against run 9's port skew of 89.1 ps.
-- The top's west-edge clock tap stayed 55.8 ps early behind the limit of
-  12 delay buffers in run 10. With up to 24 it takes 14 and lands 7.7 ps
-  early (tree stage alone, on run 10's database). Run 9 read 169.1 ps of
-  skew across both levels against 45 ps. The bank's own tree spreads 53 ps at SS, so the
-  target also needs a tighter bank tree.
-- The batcher's ECO stage crashes (signal 11 in
-  GlobalRouter::addDirtyNet, from a master swap) on its routed database
-  even with one failing endpoint. The trim stage takes the last setup
-  miss in sessions without the router.
+- The top from the repaired RTL: its layout run, its whole sign-off run
+  and the own checks (flat timing, budgets, clock tree across levels,
+  channels, scan shift, SLVT share and the routed-netlist latency). A full
+  rebuild from RTL takes about four hours for the batcher (its global
+  route 110 minutes, its detailed route 55 minutes and its trim 34
+  minutes, at four threads) before the top's two hours can start.
+- Clock skew across levels: run 9 read 169.1 ps against 45 ps. The top's
+  west-edge tap may now take up to 24 delay buffers (7.7 ps early instead
+  of 55.8 ps, tree stage alone on run 10's database), and the bank's own
+  tree spreads 53 ps at SS, so the target also needs a tighter bank tree.
+- Partition budgets: the batcher's probe_ready and cfg_table_base groups
+  were over their budgets on run 9, and the bank's budget set of partitions
+  run 5 has not been measured on a routed top.
 - The fill path's beat registers are placed beside the batcher's west
   edge as often as above it, and 68 nets of run 10's placement cross the
   batcher, which the top can cross east-west only on M8.
-- Partition budgets: the batcher's probe_ready and cfg_table_base groups
-  were over their budgets on run 9, and the bank's new set has not been
-  measured on a routed top.
+- The batcher's ECO stage crashes (signal 11 in GlobalRouter::addDirtyNet,
+  from a master swap) on its routed database even with one failing
+  endpoint, so its repair is off and the trim stage takes the last setup
+  miss.
 - At depth 64 the window holds at most 63 entries (design review, row P8).
 - The surviving mutants and why no port shows them are in the test plan
   (`doc/testbench.rst`, section 7).
