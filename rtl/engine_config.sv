@@ -5,6 +5,7 @@
 module engine_config (
   input  logic        clk,
   input  logic        core_reset_n,
+  input  logic        core_port_reset_n,
 
   input  logic        control_enable,
   input  logic [4:0]  control_table_bits,
@@ -12,13 +13,11 @@ module engine_config (
   input  logic        flush_request,
   input  logic        flush_busy,
   input  logic        engine_idle,
-  input  logic        intake_open,
 
   output logic        cfg_enable,
-  output logic        cfg_enable_next,
+  output logic        cfg_intake_allowed,
   output logic [4:0]  cfg_table_bits,
   output logic [31:0] cfg_table_base,
-  output logic        cfg_base_current,
   output logic        cfg_flush,
   output logic        flush_core_pending
 );
@@ -29,6 +28,7 @@ module engine_config (
   logic        enable_crossing;
   logic [4:0]  table_bits_crossing;
   logic [31:0] table_base_crossing;
+  logic        intake_open_copy;
   logic [2:0]  intake_closed_seen;
   logic        base_load;
   logic [31:0] base_in_force;
@@ -44,22 +44,33 @@ module engine_config (
     cfg_table_bits      <= table_bits_crossing;
   end
 
-  assign cfg_enable_next = enable_crossing;
-
   // base in force
   // The batcher adds TABLE_BASE when it forms a fetch, which may be long
   // after the probe was taken, so its copy changes only while no probe is
   // inside. Intake stays closed while the copy differs from the register.
   // The idle status lags an acceptance by two cycles, so the copy also
   // waits for intake to have been closed for four.
+
+  // Intake follows ENABLE and the compare one stage after the register, so
+  // a write closes it from the third edge. The intake register beside the
+  // west pins has a kept twin here, so that the load logic does not pull
+  // that register away from the pins.
   always_ff @(posedge clk) begin
-    intake_closed_seen <= {intake_closed_seen[1:0], !intake_open};
-    base_load          <= engine_idle && !intake_open && (&intake_closed_seen);
+    cfg_intake_allowed <= control_enable && (base_in_force == control_table_base);
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    intake_open_copy <= core_port_reset_n && cfg_intake_allowed;
+  end
+
+  always_ff @(posedge clk) begin
+    intake_closed_seen <= {intake_closed_seen[1:0], !intake_open_copy};
+    base_load          <= engine_idle && !intake_open_copy && (&intake_closed_seen);
   end
 
   // The batcher's copy drives its pins alone, so that placement holds it
-  // beside them, and an equal copy by the register block is compared. Both
-  // are kept, or synthesis would merge them.
+  // beside them. Both copies are kept, or synthesis would merge them.
   (* keep *)
   always_ff @(posedge clk) begin
     if (base_load) begin
@@ -72,14 +83,6 @@ module engine_config (
     if (base_load) begin
       base_in_force <= table_base_crossing;
     end
-  end
-
-  // The compare is registered by the register block, so that the intake
-  // register stays beside the west pins. It reads the register itself, one
-  // stage ahead of the copy's source, so a write still closes intake from
-  // the third edge after it.
-  always_ff @(posedge clk) begin
-    cfg_base_current <= base_in_force == control_table_base;
   end
 
   // The request lasts one reg_clk cycle, which is two clk cycles, so its

@@ -75,8 +75,7 @@ module probe_engine (
   logic             flush_busy;
   logic             batcher_idle;
   logic             intake_open;
-  logic             cfg_enable_next;
-  logic             cfg_base_current;
+  logic             cfg_intake_allowed;
   logic             full_reset;
   logic             batcher_idle_seen;
   logic             batcher_probe_valid;
@@ -214,18 +213,17 @@ module probe_engine (
   engine_config u_config (
     .clk                (clk),
     .core_reset_n       (core_reset_n),
+    .core_port_reset_n  (core_port_reset_n),
     .control_enable     (control_enable),
     .control_table_bits (control_table_bits),
     .control_table_base (control_table_base),
     .flush_request      (flush_request),
     .flush_busy         (flush_busy),
     .engine_idle        (batcher_idle_seen && rob_empty),
-    .intake_open        (intake_open),
     .cfg_enable         (cfg_enable),
-    .cfg_enable_next    (cfg_enable_next),
+    .cfg_intake_allowed (cfg_intake_allowed),
     .cfg_table_bits     (cfg_table_bits),
     .cfg_table_base     (cfg_table_base),
-    .cfg_base_current   (cfg_base_current),
     .cfg_flush          (cfg_flush),
     .flush_core_pending (flush_core_pending)
   );
@@ -257,8 +255,9 @@ module probe_engine (
   // while the core is in reset and none is taken in the cycle in which
   // ENABLE falls. It also stays closed while the batcher's TABLE_BASE
   // differs from the register.
+  (* keep *)
   always_ff @(posedge clk) begin
-    intake_open <= core_port_reset_n && cfg_enable_next && cfg_base_current;
+    intake_open <= core_port_reset_n && cfg_intake_allowed;
   end
 
   assign batcher_probe_valid = probe_valid && intake_open;
