@@ -21,15 +21,16 @@ partitions are drawn as their abstracts; supply wiring is hidden.
 ## Status
 
 The design is not signed off. The top-level RTL was repaired at commits
-6395a27 to 785cd83: a full reset is now judged from the overlap of the two
+6395a27 to 95d8cb6: a full reset is now judged from the overlap of the two
 reset pins on `clk`, probes taken before a register reset fetch with the
 TABLE_BASE under which they were taken, and BEAT_DROP_COUNT meets the
 three-edge read rule. The testbench has a case for each that fails on the
 earlier RTL and passes on the repaired one, and every run, coverage and the
-mutation run pass at the top on the RTL of commit 785cd83 (`signoff run
---only lock,design,bench,coverage,mutants`). The first two placements of
-the repaired top moved the beat-drop event and the TABLE_BASE compare
-behind registers of their own (commits 6f9d87a and 785cd83). The
+mutation run pass at the top on the RTL of commit 95d8cb6 (`signoff run
+--only lock,design,bench,coverage,mutants`). The first placements of the
+repaired top moved the beat-drop event and the TABLE_BASE compare behind
+registers of their own and kept the intake register's load logic away
+from it (commits 6f9d87a, 785cd83 and 95d8cb6). The
 partitions' RTL is unchanged.
 
 The build folder was empty at the start of this work, so both partitions
