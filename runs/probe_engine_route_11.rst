@@ -15,7 +15,8 @@ of run 6 (``runs/partitions_route_6.rst``), by make, with its stages on
 twelve threads. The first three placements found the repair's new logic
 on long paths, and each was stopped and the RTL changed. The fourth, of
 commit 95d8cb6, placed with +12.6 ps of setup at SS on ideal clocks, and
-the run went on to the clock tree. The placement at 6f9d87a also met on
+the run went on through the clock tree (+12.4 ps of setup at SS, -3.9 ps
+of hold at FF before hold repair) into global routing. The placement at 6f9d87a also met on
 ideal clocks; it is counted among the stopped ones because its intake
 path read -196.9 ps on the route estimate.
 
@@ -64,8 +65,29 @@ and the die's width::
    -164.3 Startpoint: u_clock_reset.u_core_sync.sync_out$_DFF_P_ -> Endpoint: intake_open$_DFF_P_
    -110.1 Startpoint: u_fill.beat_target[3]$_DFF_P_ -> Endpoint: u_fill.beat_drop_event$_SDFF_PN0_
 
-3 Not run
+3 Clock tree
+============
+
+The tree stage balanced the six taps of the top's trunk within 10.9 ps of
+one another at SS. The west-edge tap, which run 10 left 55.8 ps early
+behind its limit of 12 delay buffers, took 15 of the 24 now allowed::
+
+   cts: tap west_edge behind 15 delay buffers, its flops at 585.8 ps against 588.2 ps
+   cts: top flops clocked at 585.1 ps on average at SS
+   cts: u_batcher/clk fed from clknet_delay_west_edge_6 through 2 repeaters and 1 delay buffers, -6.2 ps from its target of 399.5 ps
+
+After the stage's repair the top read, against run 10::
+
+   run 10: setup +11.1 ps SS, hold +1.6 ps FF
+   run 11: stage 10_cts       SS setup WNS     12.4 ps  TNS        0.0 ps  hold WNS     15.9 ps  TNS        0.0 ps
+   run 11: stage 10_cts       FF setup WNS    203.4 ps  TNS        0.0 ps  hold WNS     -3.9 ps  TNS       -7.1 ps
+
+The hold miss at FF is left to the global-route stage's repair, as in
+earlier runs.
+
+4 Not run
 =========
 
-The clock tree and later stages were still running when this record was
-written, and no sign-off run or own check was made on this run.
+Global routing was still running when this record was written. Detailed
+routing, the ECO and trim stages, the GDS, the sign-off run and the own
+checks were not made on this run.

@@ -125,3 +125,4 @@ partitions_route_6,probe_batcher,eco,-2.3,-2.3,15.8,,0,5391.3
 partitions_route_6,probe_batcher,trim,16.8,0.0,15.8,,,5391.3
 partitions_route_6,probe_batcher,signoff,16.8,0.0,15.8,,0,5391.3
 probe_engine_route_11,probe_engine,placement,12.6,0.0,11.4,,,3510.2
+probe_engine_route_11,probe_engine,cts,12.4,0.0,-3.9,,,3863.7
