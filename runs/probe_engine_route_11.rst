@@ -85,9 +85,26 @@ After the stage's repair the top read, against run 10::
 The hold miss at FF is left to the global-route stage's repair, as in
 earlier runs.
 
-4 Not run
+4 Global route
+==============
+
+The global-route stage was still in its hold repair at the end of this
+record. Its clock checks found no port register outside its window and
+gave two register clock pins a buffer of their own for slew. On the global
+routes, before repair, and after its setup repair::
+
+   stage routed       SS setup WNS   -342.0 ps  TNS    -1411.4 ps  hold WNS   -187.5 ps  TNS   -13363.3 ps
+   stage routed       FF setup WNS   -145.0 ps  TNS     -145.0 ps  hold WNS   -191.6 ps  TNS   -13766.5 ps
+       final |       0 |     114 |        1 |      0 |     0 |    +0.0% |  -17.789 |    -7671.3 |      -17.8 |      1 | u_batcher/probe_valid
+   [INFO RSZ-0046] Found 2698 endpoints with hold violations.
+
+One endpoint was left at -17.8 ps, the batcher's ``probe_valid`` pin,
+which the intake register gates. The hold misses of up to 191.6 ps before
+repair, at both corners, have not been examined; no earlier record keeps
+this stage's figures before repair to compare.
+
+5 Not run
 =========
 
-Global routing was still running when this record was written. Detailed
-routing, the ECO and trim stages, the GDS, the sign-off run and the own
-checks were not made on this run.
+The rest of global routing, detailed routing, the ECO and trim stages,
+the GDS, the sign-off run and the own checks were not made on this run.
