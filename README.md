@@ -39,21 +39,24 @@ were rebuilt by make from the committed flow (partitions run 6,
 last digit and signs off (SIGNOFF PASS). The batcher's flow now turns its
 ECO repair off in its settings and takes its last setup miss in the trim
 stage, the path of partitions run 5, and repeated that run's figures at
-every stage (routed -2.3 ps, +16.8 ps after the trim). Its verdict is SIGNOFF OPEN, with every limit met (setup +16.8 ps at
-SS, hold +15.8 ps at FF), on one row of `signoff/pending` that starts
-with `tool:`: the RTL check's random half differs in cycle 0 on two
-register bits that synthesis merged.
+every stage (routed -2.3 ps, +16.8 ps after the trim). Its verdict is
+SIGNOFF OPEN, with every limit met (setup +16.8 ps at SS, hold +15.8 ps at
+FF), on one row of `signoff/pending` that starts with `tool:`: the RTL
+check's random half differs in cycle 0 on two register bits that synthesis
+merged.
 
 The top has not yet been routed from the repaired RTL. Top run 11
 (`runs/probe_engine_route_11.rst`) placed it at +12.6 ps of setup at SS
 with ideal clocks and built its clock tree (+12.4 ps at SS, hold -3.9 ps at
 FF before the global-route stage's repair), with the west-edge tap now
-within 2.4 ps of its target. The top's rows below come from top run 10
+within 2.4 ps of its target. Its global route had left one setup endpoint
+at -17.8 ps, the batcher's `probe_valid` pin, and was repairing hold when
+the run record was last written. The top's rows below come from top run 10
 (`runs/probe_engine_route_10.rst`) and top run 9, both on the RTL before
 the repair, and they no longer describe the design as it stands. The
-layout picture is of run 10. Top run 10 reached GDS, and a sign-off run of its slack,
-clocks and electrical groups passed every item. Its whole sign-off run and
-the own checks were not made. Each miss stands in `signoff/pending` with
+layout picture is of run 10. Top run 10 reached GDS, and a sign-off run of
+its slack, clocks and electrical groups passed every item. Its whole
+sign-off run and the own checks were not made. Each miss stands in `signoff/pending` with
 its figure and cause.
 
 The partition figures below come from partitions run 6 (flow of commit
