@@ -14,7 +14,7 @@ probe_bank,bench_result_rate_pct,100
 probe_bank,bench_starved_probe_drains,127
 probe_bank,bench_steady_from_ns,4106.9
 probe_bank,bench_steady_to_ns,9015.5
-probe_bank,bench_zero_base_fetches,54
+probe_bank,bench_zero_base_fetches,52
 probe_bank,cell_area_um2,889.963
 probe_bank,core_area_um2,23217.9
 probe_bank,die_area_um2,23893.5

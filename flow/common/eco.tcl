@@ -307,7 +307,7 @@ if {"setup" in $repairs} {
 if {$repairs ne ""} {
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_ports test_mode]
-  repair_step repair_timing -hold -setup_margin 5 -hold_margin 5 -verbose
+  repair_step capped_hold_repair eco 5 -setup_margin 5
   set traded [expr {[info exists eco_trade_setup_margin] && [sta::worst_slack -min -corner FF] < 0}]
   if {$traded} {
     trade_hold_delay $eco_trade_setup_margin

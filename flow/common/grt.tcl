@@ -74,7 +74,7 @@ proc repair_round {round} {
   # than on the global routes.
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_ports test_mode]
-  repair_timing -hold -hold_margin 20 -verbose
+  capped_hold_repair grt 20
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
 

@@ -346,3 +346,67 @@ proc setup_repair_options {} {
   }
   return {}
 }
+
+# Capped hold repair with padding of the endpoints that it leaves
+# The resizer's hold repair can stop gaining on an endpoint and then add
+# about one buffer a pass that gains nothing, up to its default cap of 20%
+# of the instances: in top run probe_engine_route_12 a scan input in the
+# north rows stayed at -18.2 ps from pass 170 to pass 1,240 while the
+# buffers went from 544 to 1,631. A level that sets hold_buffer_percent
+# caps each repair at that share of the instances; the flop inputs still
+# short of hold then get buffers of their own (hold_pad_cell) at the pin,
+# one at a time, up to half the repair's margin while the pin keeps
+# pad_setup_guard ps of setup slack.
+# Ports and partition pins are left to the next stage.
+proc capped_hold_repair {stage margin args} {
+  global hold_buffer_percent
+  if {![info exists hold_buffer_percent]} {
+    repair_timing -hold -hold_margin $margin -verbose {*}$args
+    return
+  }
+  if {[catch {repair_timing -hold -hold_margin $margin -verbose \
+                -max_buffer_percent $hold_buffer_percent {*}$args} message]} {
+    if {![string match *RSZ-0060* $message]} {
+      error $message
+    }
+    puts "$stage: hold repair stopped at its cap of $hold_buffer_percent% of the instances in buffers"
+  }
+  pad_hold_endpoints $stage [expr {$margin / 2.0}]
+}
+
+proc pad_hold_endpoints {stage target} {
+  global hold_pad_cell pad_setup_guard
+  set cell [lindex [get_lib_cells */$hold_pad_cell] 0]
+  # The endpoints are named first: a path end does not outlive a change of
+  # the netlist.
+  set names {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max [expr {$target - 0.001}] \
+                      -group_path_count 200 -endpoint_path_count 1] {
+    lappend names [get_full_name [$path_end pin]]
+  }
+  set padded 0
+  set left {}
+  foreach name $names {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      lappend left $name
+      continue
+    }
+    if {![string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend left $name
+      continue
+    }
+    for {set count 0} {$count < 6} {incr count} {
+      set hold [get_property $pin slack_min]
+      set setup [get_property $pin slack_max]
+      if {$hold >= $target || $setup < $pad_setup_guard} break
+      set index [incr ::hold_pad_index]
+      insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+        -buffer_name ${stage}_hold_pad_$index -net_name ${stage}_hold_pad_net_$index
+      incr padded
+    }
+    puts [format "%s: %s padded with %d buffers, hold %.1f ps, setup %.1f ps" \
+      $stage $name $count [get_property $pin slack_min] [get_property $pin slack_max]]
+  }
+  puts "$stage: $padded hold pad buffers; [llength $left] ports and partition pins left: [lrange $left 0 9]"
+}

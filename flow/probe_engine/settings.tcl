@@ -116,7 +116,14 @@ set side_nets {u_batcher BUFx12f_ASAP7_75t_R {scan_en test_mode}}
 # channel reached those on its west edge around it, and on the global
 # routes of top run probe_engine_route_9 they were clocked 189 ps after
 # the rest. The flops above the batcher and those along its west edge
-# therefore have taps of their own.
+# therefore have taps of their own. The rows north of the north banks hold
+# configuration and counter flops that the spine taps cannot reach but
+# across a bank: in top run probe_engine_route_11 a leaf of the spine_east
+# tap fed two of them over bank 1 through 133 um of wire (251 ps of slew
+# and 84 ps of wire delay at FF on the global routes), and hold repair
+# could not close the scan path into one of them (-38.1 ps). Those rows
+# get a tap of their own, fed from the east end of the trunk beside the
+# bank column.
 set clock_trunk {
   {pin    {}     3.0   51.0}
   {west_a pin    61.2  100.0}
@@ -131,6 +138,7 @@ set clock_trunk {
 }
 set clock_regions {
   {west_north 0.0   61.2   west_n 249.0 1000.0}
+  {north      61.2  457.0  east_2 296.4 1000.0}
   {west_edge  0.0   6.5    pin    0.0   249.0}
   {west       0.0   61.2   west_3}
   {spine_west 61.2  259.5  west_2}
@@ -144,6 +152,16 @@ set clock_regions {
 set hold_corner        FF
 set hold_corner_clocks {reg_clk}
 set hold_margin        20
+
+# Hold repair after global and detailed routing stops at 3% of the
+# instances in buffers and pads the flop inputs that it leaves
+# (capped_hold_repair). In top run probe_engine_route_11 it stalled on one
+# scan input at -23.7 ps after 462 buffers and went on adding about one
+# buffer a pass with no gain, 2,300 buffers after 2,100 passes, when it was
+# stopped; in run 12 it stalled after about 700.
+set hold_buffer_percent 3
+set hold_pad_cell       BUFx2_ASAP7_75t_R
+set pad_setup_guard     60
 
 # Macro clock buffers hang one level above the nets of the leaf buffers'
 # drivers, and tree buffers are sized up to 50 ps of slew at SS.
