@@ -23,7 +23,7 @@ define flow_run
 endef
 
 FLOW_STAGES := synth.v 2_floorplan.odb 3_macros.odb 4_pins.odb 5_pdn.odb 6_scan.odb 7_global.odb 8_place.odb \
-               9_stitch.odb 10_cts.odb 11_grt.odb 12_route.odb 13_eco.odb 13_trim.odb
+               9_stitch.odb 10_cts.odb 11_grt.odb 12_route.odb 13_eco.odb 13_trim.odb 13_pad.odb
 .SECONDARY: $(foreach level,$(FLOW_LEVELS) probe_engine,$(FLOW_STAGES:%=build/$(level)/%))
 
 .PHONY: flow-synth flow-place flow-route flow-gds flow-views flow-early flow-all ci-flow \
@@ -120,7 +120,12 @@ build/%/13_eco.odb: build/%/12_route.odb flow/common/eco.tcl flow/common/clock_f
 build/%/13_trim.odb: build/%/13_eco.odb flow/common/trim.tcl flow/common/trim_session.tcl
 	$(call flow_run,$*,flow/common/trim.tcl,,13_trim)
 
-build/%/final.odb: build/%/13_trim.odb flow/common/finish.tcl
+# The last flop-input hold misses at FF get pads of their own, where the
+# level sets a pad margin. Without one the trimmed database passes on.
+build/%/13_pad.odb: build/%/13_trim.odb flow/common/pad.tcl
+	$(call flow_run,$*,flow/common/pad.tcl,,13_pad)
+
+build/%/final.odb: build/%/13_pad.odb flow/common/finish.tcl
 	$(call flow_run,$*,flow/common/finish.tcl,,14_finish)
 
 # KLayout streams the DEF with the platform's layer map and the cells'

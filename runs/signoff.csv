@@ -42,7 +42,7 @@ probe_batcher,bench_result_rate_pct,100
 probe_batcher,bench_starved_probe_drains,127
 probe_batcher,bench_steady_from_ns,4106.9
 probe_batcher,bench_steady_to_ns,9015.5
-probe_batcher,bench_zero_base_fetches,54
+probe_batcher,bench_zero_base_fetches,52
 probe_batcher,cell_area_um2,5391.26
 probe_batcher,core_area_um2,9088.03
 probe_batcher,die_area_um2,9610.93

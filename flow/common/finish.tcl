@@ -4,7 +4,7 @@
 
 source flow/common/procs.tcl
 
-open_clocked_stage 13_trim
+open_clocked_stage 13_pad
 
 # ----------------------------------------------------------------------------
 # Fill

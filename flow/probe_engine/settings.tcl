@@ -163,6 +163,10 @@ set hold_buffer_percent 3
 set hold_pad_cell       BUFx2_ASAP7_75t_R
 set pad_setup_guard     60
 
+# Flop inputs under 3 ps of hold at FF after the trim get pads
+# (flow/common/pad.tcl).
+set pad_hold_margin     3
+
 # Macro clock buffers hang one level above the nets of the leaf buffers'
 # drivers, and tree buffers are sized up to 50 ps of slew at SS.
 set macro_feed_levels 1
