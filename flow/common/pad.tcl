@@ -46,7 +46,7 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-$top_routing -clock M4-$top_routing
 
 set block [ord::get_db_block]
-puts [format "pad: before func FF hold WNS %.1f ps" [sta::time_sta_ui [sta::worst_slack -min]]]
+puts [format "pad: before func FF hold WNS %.1f ps" [sta::worst_slack -min]]
 
 # Masters and the pins of every signal net, to find what the pads change
 proc net_pins {net} {
