@@ -257,7 +257,9 @@ proc budget_delay {direction args} {
   set clock ""
   set reference ""
   set sides {max min}
-  while {[string match -* [lindex $args 0]]} {
+  # A negative delay (the bank's output hold budget, -min -50) is a value,
+  # not an option.
+  while {[string match -* [lindex $args 0]] && ![string is double -strict [lindex $args 0]]} {
     set args [lassign $args option]
     switch -- $option {
       -clock         { set args [lassign $args clock] }
