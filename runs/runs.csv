@@ -126,3 +126,9 @@ partitions_route_6,probe_batcher,trim,16.8,0.0,15.8,,,5391.3
 partitions_route_6,probe_batcher,signoff,16.8,0.0,15.8,,0,5391.3
 probe_engine_route_11,probe_engine,placement,12.6,0.0,11.4,,,3510.2
 probe_engine_route_11,probe_engine,cts,12.4,0.0,-3.9,,,3863.7
+probe_engine_route_12,probe_engine,cts,7.1,0.0,-12.4,,,3935.2
+probe_engine_route_12,probe_engine,global_route,-30.6,-30.6,18.6,0,,4194.0
+probe_engine_route_12,probe_engine,routed,-23.8,-27.5,3.2,,0,4194.0
+probe_engine_route_12,probe_engine,eco,24.9,0.0,1.9,,0,4194.9
+probe_engine_route_12,probe_engine,trim,24.9,0.0,-4.7,,,4194.9
+probe_engine_route_12,probe_engine,signoff,24.3,0.0,4.1,,0,4195.2

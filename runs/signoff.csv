@@ -56,28 +56,34 @@ probe_batcher,synth_cells,33228
 probe_batcher,timed_endpoints,22496
 probe_batcher,wire_length_um,181511
 probe_engine,bench_cycles,10289
+probe_engine,bench_drop_reads_at_three_edges,13
+probe_engine,bench_drop_reads_at_two_edges,5
+probe_engine,bench_fetch_resume_cycles,5
 probe_engine,bench_lookup_latency_bank0,8
 probe_engine,bench_lookup_latency_bank1,8
 probe_engine,bench_lookup_latency_bank2,8
 probe_engine,bench_lookup_latency_bank3,8
+probe_engine,bench_old_base_fetches_after_reset,21
+probe_engine,bench_owed_beats_dropped,20736
 probe_engine,bench_probe_rate_pct,100
 probe_engine,bench_result_rate_pct,100
 probe_engine,bench_starved_probe_drains,127
 probe_engine,bench_steady_from_ns,4106.9
 probe_engine,bench_steady_to_ns,9015.5
-probe_engine,cell_area_um2,4326.31
+probe_engine,bench_zero_base_fetches,52
+probe_engine,cell_area_um2,4195.21
 probe_engine,core_area_um2,147917
 probe_engine,die_area_um2,149634
-probe_engine,excepted_endpoints,8
+probe_engine,excepted_endpoints,12
 probe_engine,exceptions,6
-probe_engine,hold_slack_ns,-0.000257
+probe_engine,hold_slack_ns,0.004099
 probe_engine,lookup_latency_bank1_minus_bank0,0
 probe_engine,lookup_latency_bank2_minus_bank0,0
 probe_engine,lookup_latency_bank3_minus_bank0,0
 probe_engine,max_delays_ns,0.909
 probe_engine,period_ns,0.909
-probe_engine,power_mw,442.804
-probe_engine,setup_slack_ns,0.000913
-probe_engine,synth_cells,20242
-probe_engine,timed_endpoints,23886
-probe_engine,wire_length_um,465583
+probe_engine,power_mw,443.114
+probe_engine,setup_slack_ns,0.024253
+probe_engine,synth_cells,20326
+probe_engine,timed_endpoints,24070
+probe_engine,wire_length_um,454994
