@@ -193,8 +193,14 @@ partition budgets                FAIL at SS: 3 port groups over, all at the batc
                                  inner outputs 503.3 ps against 500 ps (``idle``); every
                                  bank group met; PASS at FF (run 9: 12 over at SS, 5
                                  under at FF)
-scan shift, every chain          (running at the time of this record; see section 7)
+scan shift, every chain          PASS at every level: 13,397 flops in 12 chains at the
+                                 top, 0 of 512 pattern bits wrong in each chain
 ================================ =========================================================
+
+Each own check's run on a bad input (``make checks-fails``) failed as it
+should: flat timing on a 600 ps clock, budgets on a 50 ps bank budget,
+channels on a 13.8 um channel, the clock tree on a netlist without a tree
+and scan shift on tied scan inputs.
 
 The budgets check first stopped on the bank's output hold budget
 (``set_output_delay -min -50``), whose value it took for an option;
@@ -206,7 +212,13 @@ commit 4d06a1a reads a negative delay as a value.
 - The reset synchronizer's port skew (section 1). The flow's port-register
   list should count the registers of the reset pins, as sign-off does, so
   that the clock checks keep them on their leaves; that changes the
-  global-route and ECO stages of every level.
+  global-route and ECO stages of every level. Keeping it on its leaf is
+  not enough: with its clock pin tied straight to the leaf net, on the
+  final database with that net on a placement estimate, it read 112 ps of
+  slew at TT and 114 ps at SS, and still 31 ps after its leaf's other
+  flops at SS. It needs a clock source by the pin, such as a clock region
+  of its own at the west edge's south end, behind delay buffers as the
+  west-edge tap is.
 - The batcher's tool row, so the top's levels check stays open.
 - The tree stage's own hold repair is not capped by the level and stalled
   in this run (section 2); the north tap made every tap 70.6 ps later.

@@ -88,7 +88,7 @@ the last release run; none covers the repaired RTL.
 | Starting utilization, bank / batcher | 53% / 55% | 52.9% / 55.0% | scripts/channels.tcl |
 | Plain channels between partitions | at most 12 um | 10.758 to 10.842 um | scripts/channels.tcl, probe_engine_route_12 |
 | Outlines | frozen | top 493.938 x 302.940 um, bank 187.488 x 127.440 um, batcher 49.302 x 194.940 um | floorplan, and the outline checks |
-| Scan shift, every chain | pass | pass, every chain of every level (13,270 flops in 12 chains at the top) | tests/scan on the routed netlists of run 9 |
+| Scan shift, every chain | pass | pass, every chain of every level (13,397 flops in 12 chains at the top) | tests/scan on the routed netlists of run 12 |
 | Four-state reset simulation | no unknown control output | pass | `make xcheck` |
 
 ## Open items
@@ -98,7 +98,9 @@ the last release run; none covers the repaired RTL.
   (`flow/common/clock_fixes.tcl`) should count the registers of the reset
   pins, as sign-off does, so that the clock-slew fix keeps them on their
   leaves; that changes the global-route and ECO stages of every level, so
-  the partitions need their layout again with it.
+  the partitions need their layout again with it. On its leaf alone it
+  would read 112 ps of clock-pin slew at TT (a trial on run 12's final
+  database), so it also needs a clock source by the pin.
 - The batcher's tool row (`probe_batcher:rtl:random`), and so the top's
   levels check. It would go if the fetch request register held
   bucket[1:0] once, which changes the batcher's RTL and layout.
