@@ -37,9 +37,17 @@ proc clock_registers {clock} {
 }
 
 # Registers on port paths: fed from a data input or feeding an output.
-# Clock, reset, scan and test ports are left out.
+# Clock, scan and test ports are left out, and so are the reset ports
+# unless the level lists them in port_register_resets. Sign-off counts the
+# registers behind the reset ports as port registers.
 proc port_registers {clock} {
-  set excluded {clk rst_n reg_rst_n scan_en test_mode scan_in*}
+  global port_register_resets
+  set excluded {clk scan_en test_mode scan_in*}
+  foreach port {rst_n reg_rst_n} {
+    if {![info exists port_register_resets] || [lsearch -exact $port_register_resets $port] < 0} {
+      lappend excluded $port
+    }
+  }
   set inputs {}
   foreach port [all_inputs -no_clocks] {
     set name [get_full_name $port]

@@ -9,6 +9,34 @@ open_stage 8_place
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
+# Synchronizers
+# ----------------------------------------------------------------------------
+
+# The two stages of a synchronizer stand side by side: the wire between
+# them takes from the time that a metastable first stage has to settle, and
+# both stages then share a leaf of the clock tree. The placer left the
+# first stage of the rst_n synchronizer beside its pin, 128 um south of the
+# second stage, where no other flop of clk stands. In top run
+# probe_engine_route_12 its leaf buffer stood 121 um away, and sign-off read
+# its clock 79.3 ps after the mean at SS, past the port skew limit of 5% of
+# the period. A first stage more than 10 um from its second moves beside it,
+# and the legalization below gives it a free site.
+foreach inst [$block getInsts] {
+  if {![regexp {^(.*)\.first_stage(.*)$} [$inst getName] -> prefix suffix]} continue
+  set second [$block findInst "${prefix}.sync_out$suffix"]
+  if {$second eq "NULL"} {
+    error "stitch: [$inst getName] has no second stage ${prefix}.sync_out$suffix"
+  }
+  lassign [$inst getLocation] x y
+  lassign [$second getLocation] second_x second_y
+  set distance [expr {(abs($x - $second_x) + abs($y - $second_y)) / double($dbu)}]
+  if {$distance <= 10.0} continue
+  $inst setOrient [$second getOrient]
+  $inst setLocation [expr {$second_x + [[$second getMaster] getWidth]}] $second_y
+  puts [format "stitch: %s moved %.1f um, beside %s" [$inst getName] $distance [$second getName]]
+}
+
+# ----------------------------------------------------------------------------
 # Order
 # ----------------------------------------------------------------------------
 

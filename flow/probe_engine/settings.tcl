@@ -200,6 +200,15 @@ set shift_hold_offset 69
 # 89.1 ps after the mean at SS, and three registers of the fetch output
 # buffer 55 ps after it, whom the delay buffers for early ones cannot help.
 set eco_port_skew  {clk 30 BUFx4_ASAP7_75t_L 40}
+
+# The reset pins' registers count as port registers, as sign-off counts
+# them: in top run probe_engine_route_12 the global-route stage's slew fix,
+# which leaves port registers on their leaves, gave the rst_n
+# synchronizer's first stage a clock buffer of its own, 79.3 ps after the
+# mean at SS. At the top each reset pin feeds only a synchronizer's first
+# stage. The partitions' stages leave their reset inputs out; sign-off read
+# those registers within the limit in partitions run 6.
+set port_register_resets {rst_n reg_rst_n}
 set eco_clock_slew {58 BUFx4_ASAP7_75t_L}
 
 # The ECO's setup repair times the nets of the cells that it resizes on
