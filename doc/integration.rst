@@ -18,8 +18,8 @@ netlist, Liberty models and SPEF at SS, TT and FF, and the SDC of both
 modes.
 
 The engine is not signed off. The figures below name the run that made
-them, top run ``probe_engine_route_9`` or partitions run
-``partitions_route_4``, and section 8 lists what failed or was not run.
+them, top run ``probe_engine_route_13`` or partitions run
+``partitions_route_6``, and section 8 lists what failed or was not run.
 
 1 Outline, orientation and pins
 ===============================
@@ -27,7 +27,7 @@ them, top run ``probe_engine_route_9`` or partitions run
 The outline is 493.938 x 302.940 um (aspect 1.63, long axis west to east),
 with the core inset 1.08 um on every side. It was fixed at RTL freeze and is
 a goal of the top's sign-off (149,600 to 149,670 um2), which top run
-``probe_engine_route_9`` met at 149,630 um2. The batcher stands in the west
+``probe_engine_route_13`` met at 149,634 um2. The batcher stands in the west
 column, the banks in two rows about the crossbar spine (banks 0 and 1 at R0
 in the north row, 2 and 3 at MX in the south row), and the reorder buffer's
 eight register files in the east column.
@@ -39,7 +39,7 @@ and no other orientation has been considered. The south edge has no pins.
 No keep-out around the outline has been derived.
 
 The signal pins are listed below by edge, with their spans as placed in top
-run ``probe_engine_route_9``. Every pin is 0.204 um deep and 0.024 um wide
+run ``probe_engine_route_13``. Every pin is 0.204 um deep and 0.024 um wide
 on the outline. West and east pins are on M4, north pins on M5. The probe
 and fetch pins each face the batcher pin of the same name, and every other
 group is spread at a pitch of 0.192 um.
@@ -150,19 +150,19 @@ under activity from the testbench.
 ================= ======= ========================= ======= ======================
 Level             Limit   VDD                       VSS     Run
 ================= ======= ========================= ======= ======================
-``probe_engine``  2%      1.81% (12.7 mV)           1.78%   probe_engine_route_9
-``probe_bank``    1%      0.74%                     0.74%   partitions_route_4
-``probe_batcher`` 1%      0.64%                     0.68%   partitions_route_4
+``probe_engine``  2%      1.81% (12.7 mV)           1.79%   probe_engine_route_13
+``probe_bank``    1%      0.74%                     0.74%   partitions_route_6
+``probe_batcher`` 1%      0.64%                     0.68%   partitions_route_6
 ================= ======= ========================= ======= ======================
 
 The top's worst VDD drop lies over ``u_bank0`` at (160.4, 230.4) um and its
 worst VSS drop (12.5 mV) over ``u_bank3`` at (358.7, 72.9) um. Adding each
-partition's worst drop to the top's gives at most 2.55% (VDD) and 2.52%
-(VSS) at a bank and 2.45% and 2.46% at the batcher, within 3%.
+partition's worst drop to the top's gives at most 2.55% (VDD) and 2.53%
+(VSS) at a bank and 2.45% and 2.47% at the batcher, within 3%.
 
-The engine draws 442.8 mW at TT in the workload run (top run
-``probe_engine_route_9``), with each bank at 80.2 mW and the batcher at
-31.0 mW of their own runs (partitions run ``partitions_route_4``). These
+The engine draws 443.1 mW at TT in the workload run (top run
+``probe_engine_route_13``), with each bank at 80.4 mW and the batcher at
+31.0 mW of their own runs (partitions run ``partitions_route_6``). These
 power and IR-drop figures are estimates. The SRAM and register-file models
 are typical-only, so their power is taken as 4 mW for each 256x128 macro and
 2 mW for each two-port macro, and the activity comes from a simulation
@@ -182,7 +182,7 @@ repeater chains from the tree. ``reg_clk`` is ``clk`` through the register
 clock gate (ICGx1_ASAP7_75t_R), enabled by ``reg_phase`` or ``test_mode``,
 and is defined as ``clk`` divided by two at the gate's output.
 
-The clock latency from the ``clk`` pin in top run ``probe_engine_route_9``
+The clock latency from the ``clk`` pin in top run ``probe_engine_route_13``
 is given below in ps. The mean register latency is sign-off's figure for
 the top's own registers, midway between early and late arrival with the
 derates, and the port budgets of section 1 count from the register nearest
@@ -194,15 +194,16 @@ top's own sinks and as means for the partitions.
 ====== ============ ============== ===================== ======= ==============
 Corner Mean, clk    Mean, reg_clk  Top's own sinks       Batcher Banks
 ====== ============ ============== ===================== ======= ==============
-SS     534.8        548.3          502.6 / 570.9 / 671.8 579.1   574.9 to 595.7
-TT     423.9        434.5          394.1 / 452.5 / 540.4 444.6   447.4 to 463.4
-FF     358.6        367.3          330.4 / 382.7 / 466.4 366.8   372.9 to 386.7
+SS     588.1        572.9          572.7 / 626.0 / 773.0 649.8   637.5 to 644.6
+TT     459.9        448.6          447.2 / 489.5 / 638.9 499.9   500.3 to 513.5
+FF     384.8        376.1          373.8 / 409.5 / 558.8 412.5   417.2 to 437.2
 ====== ============ ============== ===================== ======= ==============
 
-Note that the tree behind these figures misses its limits. The clock-tree
-check read 169.1 ps of skew at SS across both levels against 45 ps, and
-sign-off found four of 505 port registers up to 89.1 ps from the mean
-arrival at SS against 45.5 ps (section 8).
+Sign-off found every one of the 505 port registers of ``clk`` within
+43.0 ps of the mean arrival at SS (limit 45.5 ps), and every one of the 85
+port registers of ``reg_clk`` within 1.9 ps. The tree across both levels
+misses the clock-tree check's limits: 200.3 ps of skew at SS against
+45 ps, and 95 clock pins over 60 ps of slew at SS (section 8).
 
 The chip's clock controller drives ``reg_phase`` high in every other
 ``clk`` cycle, in the cycle that ends with the rising edge of its own
@@ -266,30 +267,26 @@ run.
 
 The chains at the top are listed below. The lengths come from the scan
 shift simulation (``tests/scan``) on the routed netlists of top run
-``probe_engine_route_9`` and partitions run ``partitions_route_4``, and
-agree with the stitch stage's own count in the logs of those runs. The
-totals below are also those of the record of top run
-``probe_engine_route_9``.
+``probe_engine_route_13`` and partitions run ``partitions_route_6``, and
+agree with the stitch stage's own count in the logs of those runs.
 
-========== ============================ ========= ========
-Chain      Passes                       Flops     Inverts
-========== ============================ ========= ========
-0, 1       Top's own registers          2,387     yes
-2, 3       ``u_batcher`` chains 0, 1    2,690     no
-4, 5       ``u_bank0`` chains 0, 1      389, 390  yes, no
-6, 7       ``u_bank1`` chains 0, 1      389, 390  yes, no
-8, 9       ``u_bank2`` chains 0, 1      389, 390  yes, no
-10, 11     ``u_bank3`` chains 0, 1      389, 390  yes, no
-========== ============================ ========= ========
+========== ============================ ============= ========
+Chain      Passes                       Flops         Inverts
+========== ============================ ============= ========
+0, 1       Top's own registers          2,410         no
+2, 3       ``u_batcher`` chains 0, 1    2,730, 2,731  no, yes
+4, 5       ``u_bank0`` chains 0, 1      389, 390      yes, no
+6, 7       ``u_bank1`` chains 0, 1      389, 390      yes, no
+8, 9       ``u_bank2`` chains 0, 1      389, 390      yes, no
+10, 11     ``u_bank3`` chains 0, 1      389, 390      yes, no
+========== ============================ ============= ========
 
-Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The top holds 13,270
-scan flops in its 12 chains, the batcher 5,380 in two and each bank 779 in
-two. The longest chain holds 2,690 flops, so one load takes 13.45 us. The
+Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The top holds 13,397
+scan flops in its 12 chains, the batcher 5,461 in two and each bank 779 in
+two. The longest chain holds 2,731 flops, so one load takes 13.66 us. The
 simulation passed 512 pseudo-random bits through every chain of every
-level. Flat timing of the shift mode met setup at SS (+279.5 ps) and missed
-hold at FF by 0.3 ps, on the same path from the register block to the
-configuration registers as in the functional mode (top run
-``probe_engine_route_9``).
+level. Flat timing of the shift mode met setup at SS (+267.4 ps) and hold
+at FF (+2.9 ps) (top run ``probe_engine_route_13``).
 
 7 Partition budgets
 ===================
@@ -303,13 +300,13 @@ by a BUFx4_ASAP7_75t_L (left out when the timing models are written), and
 every output carries 5 fF. In scan shift both partitions take 2,500 ps
 outside at every port, half of the 5 ns period.
 
-The budgets of ``probe_bank`` in the functional mode are listed below. The
-fill, reset and scan groups were widened after the budgets check on top run
-``probe_engine_route_9`` found the top's side of those paths over 500 ps,
-and the result and release outputs are held 50 ps past the reference
-because the top's side read down to -32.6 ps of hold at FF. The bank was
-closed again to this set, and the table below that one gives the figures
-of run 9, which were judged against the earlier single 500 ps set.
+The budgets of ``probe_bank`` in the functional mode are listed below, and
+the bank of partitions run ``partitions_route_6`` was closed to them. The
+fill, reset and scan groups take more than 500 ps outside because the
+budgets check on top run ``probe_engine_route_9`` found the top's side of
+those paths over 500 ps, and the result and release outputs are held 50 ps
+past the reference because the top's side read down to -32.6 ps of hold
+at FF in that run.
 
 ================= ============================ === =========== ====== ====== ==================
 Group             Ports                        Dir Outside max Min    Inside Load or driver
@@ -347,34 +344,30 @@ Group             Ports                                Dir Outside max Min    In
 
 One bank budget set holds at all four bank placements only where the
 budgets check (``scripts/partition_budgets.tcl``, ``make budgets``) passes
-at every bank. It does not yet hold. The last run of the check, on the
-routed netlists of top run ``probe_engine_route_9``, found 12 port groups
-off budget at SS (nine over their maximum and three bank output groups
-under their minimum) and 5 under their minimum at FF. The worst figure of
-each group is given below in ps, with its budget in parentheses, and a
-figure off budget is marked with an asterisk.
+at every bank. The last run of the check, on the routed netlists of top
+run ``probe_engine_route_13``, found every bank group within its budget at
+all four banks, and three batcher groups over their maximum at SS; every
+group met its minimum at SS and FF. The worst figure of each group is
+given below in ps, with its budget in parentheses, over the four banks for
+the bank's groups, and a figure off budget is marked with an asterisk.
 
 ============= ================= ================= ============ ============
-Instance      Group             Setup, SS         Hold, SS (0) Hold, FF (0)
+Instance      Group             Setup, SS         Hold, SS     Hold, FF
 ============= ================= ================= ============ ============
-``u_bank0``   ``bank_inputs``   572.9 (500) \*    64.4         29.1
-``u_bank0``   ``bank_outputs``  327.2 (500)       -18.8 \*     -11.1 \*
-``u_bank1``   ``bank_inputs``   510.9 (500) \*    65.5         34.1
-``u_bank1``   ``bank_outputs``  551.7 (500) \*    13.1         -7.0 \*
-``u_bank2``   ``bank_inputs``   602.9 (500) \*    56.8         23.9
-``u_bank2``   ``bank_outputs``  324.2 (500)       -18.1 \*     -9.5 \*
-``u_bank3``   ``bank_inputs``   646.5 (500) \*    84.4         47.6
-``u_bank3``   ``bank_outputs``  602.6 (500) \*    -11.6 \*     -32.6 \*
-``u_batcher`` ``west_inputs``   413.0 (410) \*    16.5         16.5
-``u_batcher`` ``west_outputs``  457.9 (410) \*    98.4         -9.9 \*
-``u_batcher`` ``inner_inputs``  625.9 (500) \*    45.2         35.8
-``u_batcher`` ``inner_outputs`` 420.4 (500)       80.7         25.6
+banks         ``bank_inputs``   446.2 (500)       73.7 (0)     24.2 (0)
+banks         ``reset_input``   466.4 (560)       243.7 (0)    170.9 (0)
+banks         ``fill_inputs``   597.3 (650)       63.6 (0)     22.6 (0)
+banks         ``scan_inputs``   658.7 (700)       164.3 (0)    105.4 (0)
+banks         ``bank_outputs``  386.1 (500)       -19.6 (-50)  -16.9 (-50)
+banks         ``scan_outputs``  573.3 (650)       287.4 (0)    189.9 (0)
+``u_batcher`` ``west_inputs``   453.9 (410) \*    32.1 (0)     23.2 (0)
+``u_batcher`` ``west_outputs``  390.6 (410)       47.9 (0)     43.1 (0)
+``u_batcher`` ``inner_inputs``  593.6 (500) \*    61.6 (0)     32.3 (0)
+``u_batcher`` ``inner_outputs`` 516.7 (500) \*    42.9 (0)     9.9 (0)
 ============= ================= ================= ============ ============
 
-The bank inputs are worst at ``fill_data`` (banks 0 and 2) and ``scan_in``
-(banks 1 and 3), the bank outputs at ``scan_out`` for setup and
-``result_payload`` for hold, and the batcher at ``probe_valid``,
-``probe_ready`` and ``cfg_table_base``. The check takes no credit for the
+The batcher groups over budget are worst at ``probe_key[44]``,
+``cfg_table_base[10]`` and ``idle``. The check takes no credit for the
 clock path that the top and a partition share, which flat timing keeps, so
 a group can miss its budget where the flat paths meet timing.
 
@@ -388,39 +381,39 @@ notes.
 * The SRAM and register-file models are typical-only. Every timing figure
   on a path through them is an estimate, taken with a 10% derate in place
   of 5%, and so are the power and IR-drop figures of section 3.
-* The engine is not signed off. The batcher misses setup at SS by 38.8 ps
-  on its window's insertion paths (667 endpoints, partitions run
-  ``partitions_route_4``). The top misses hold at FF by 0.26 ps, the slew
-  limit of 320 ps at nine pins (worst 442.1 ps at SS, at the scan-enable
-  pin of the ``u_return.release_valid[2]`` register), port skew (89.1 ps
-  against 45.5 ps at SS) and clock-pin slew (230.3 ps at TT against
-  60 ps), and its levels check fails on the batcher's verdict (top run
-  ``probe_engine_route_9``).
+* The engine is not signed off. The top's sign-off run passes every item
+  but its levels check, which is open on the batcher's verdict (top run
+  ``probe_engine_route_13``). The batcher passes every limit and is open
+  on one item that the sign-off command cannot decide: the RTL check's
+  random half differs from the netlist in cycle 0 on two bits of the fetch
+  request register, which synthesis merged with two other bits of the
+  same value (partitions run ``partitions_route_6``). The top meets setup
+  at SS by 1.6 ps and port skew by 2.4 ps.
 * Sign-off timed the top with the partitions' Liberty models. Only the
   project's flat-timing script times both levels together.
-* Flat timing of both levels misses setup at SS by 38.8 ps (the batcher's
-  window paths) and hold at FF by 0.3 ps in both modes. The clock tree
-  across the levels misses its skew limit (169.1 ps at SS, 146.3 ps at TT,
-  135.9 ps at FF, against 45 ps) and has 129 clock pins over 60 ps of slew
-  at SS, the worst 300.6 ps at the west tap's leaf buffers and up to
-  159.4 ps at the macro clock buffers of every bank (top run
-  ``probe_engine_route_9``).
+* Flat timing of both levels misses setup at SS by 8.4 ps, on one path
+  from ``probe_valid`` through the top's port buffer into the batcher's
+  ``u_control.idle`` register, which is clocked 69 ps before the register
+  that the top's port budgets count from; it meets hold (+2.9 ps at FF) and every corner of the shift mode.
+  The clock tree across the levels misses its skew limit (200.3 ps at SS,
+  191.7 ps at TT, 185.0 ps at FF, against 45 ps) and has 95 clock pins over
+  60 ps of slew at SS: 35 at the top, the worst 215.9 ps at the input of
+  the tap of the rows north of the north banks, at the end of its 200 um
+  feed, and 15 in each bank at its macro clock buffers, up to 201.2 ps (top
+  run ``probe_engine_route_13``).
 * The partition budgets do not hold (section 7).
-* The RTL with four copies of the batcher's allocation register, which
-  addresses the window paths, has been built only to a routed and
-  extracted trial (-2.9 ps at SS, partitions run ``partitions_route_4``).
-  It has not been through the ECO stage, views or sign-off, and both
-  partitions' sign-off reports predate it.
-* The top's clock regions bounded in y, which give the flops above and
-  beside the batcher taps of their own, have been run through the tree
-  stage and global route only.
+* No release run, a rebuild of every level from one clean checkout, covers
+  the RTL or the flow of these runs. The partitions of run
+  ``partitions_route_6`` were rebuilt by make alone from an empty build
+  folder; the top of run ``probe_engine_route_13`` was laid out on them
+  from the placement of an earlier top run in the same folder.
 * No run record covers hand-off views (abstract, Liberty models, SPEF)
   written from the databases of these runs. The last recorded hand-off is
   that of release run ``release_3``, at a window depth of 17, which no
   longer describes the design.
 * DRC was judged on 310 of the top's 1,550 windows, which the sign-off
-  command draws. 438,180 markers in 16 rules that stock blocks also break
-  were not judged.
+  command draws. 437,237 markers in 16 rules that stock blocks also break
+  were not judged (top run ``probe_engine_route_13``).
 * ASAP7 has no LVS deck. The layout's metal and vias were traced to the
   cells' pins and no device was extracted, the partitions were traced to
   their pins at the top and not checked inside, and the register files are
