@@ -132,3 +132,9 @@ probe_engine_route_12,probe_engine,routed,-23.8,-27.5,3.2,,0,4194.0
 probe_engine_route_12,probe_engine,eco,24.9,0.0,1.9,,0,4194.9
 probe_engine_route_12,probe_engine,trim,24.9,0.0,-4.7,,,4194.9
 probe_engine_route_12,probe_engine,signoff,24.3,0.0,4.1,,0,4195.2
+probe_engine_route_13,probe_engine,cts,-4.8,-4.8,2.4,,,3945.8
+probe_engine_route_13,probe_engine,global_route,-49.8,-68.1,18.4,0,,4205.6
+probe_engine_route_13,probe_engine,routed,-26.8,-49.7,4.0,,0,4205.6
+probe_engine_route_13,probe_engine,eco,2.0,0.0,7.2,,0,4206.2
+probe_engine_route_13,probe_engine,trim,2.0,0.0,-7.6,,,4206.2
+probe_engine_route_13,probe_engine,signoff,1.6,0.0,2.9,,0,4206.6

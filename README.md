@@ -12,7 +12,7 @@ macros in all.
 
 ![Routed top level](doc/images/probe_engine_routed.png)
 
-The picture is the routed top level of run 12 (`runs/probe_engine_route_12.rst`),
+The picture is the routed top level of run 13 (`runs/probe_engine_route_13.rst`),
 drawn by `make picture` from its final database: the batcher, 194.9 um
 tall, in the west column, the four banks in two rows about the spine, and
 the reorder buffer's eight register files in the east column. The
@@ -33,37 +33,33 @@ registers of their own and kept the intake register's load logic away
 from it (commits 6f9d87a, 785cd83 and 95d8cb6). The
 partitions' RTL is unchanged.
 
-The top was laid out from the repaired RTL to GDS in top run 12
-(`runs/probe_engine_route_12.rst`, flow of commits 3b62248 to 61d7a81), on
-the partitions of run 6 (`runs/partitions_route_6.rst`), whose databases
-the build folder still held. Its whole sign-off run reads SIGNOFF FAIL, 27
-passed: setup +24.3 ps at SS, hold +4.1 ps at FF, no slew or capacitance
-miss, IR drop 1.81% (VDD) and 1.79% (VSS), DRC and LVS pass, 443.1 mW. It
-fails on one port register's clock: the first stage of the `rst_n`
-synchronizer, by the west pins, is clocked 79.3 ps after the mean at SS
-(limit 45.5 ps), behind a clock buffer that the global-route stage gave
-it for slew, since the flow's list of port registers leaves out the
-registers of the reset pins. Its levels check is open on the batcher's
-verdict. Both items stand in `signoff/pending`.
+The top was laid out from the repaired RTL to GDS in top run 13
+(`runs/probe_engine_route_13.rst`, flow of commit 56504fc), from the
+placement of run 11, as run 12 was, and on the partitions of run 6
+(`runs/partitions_route_6.rst`), whose databases the build folder still
+held. Its whole sign-off run reads SIGNOFF OPEN, 28 passed: every timing, clock,
+electrical, power, DRC, LVS and IR item passes (setup +1.6 ps at SS, hold
++2.9 ps at FF, port skew 43.0 ps against 45.5 ps, clock-pin slew 52.1 ps
+at TT, IR drop 1.81% and 1.79%, 443.1 mW), and its levels check is open on
+the batcher's verdict, the one row of `signoff/pending` that it uses.
 
-The run found three flow faults, and the committed flow now mends each: a leaf of
-the spine tree fed two flops in the rows north of bank 1 across the bank
-(251 ps of slew), so those rows got a clock tap of their own; the hold
-repair after routing stalled on single endpoints and went on adding
-buffers with no gain, so it is capped at 3% of the instances a round and
-the flop inputs that it leaves get pads of their own; and no stage after
-the tree repaired hold from `reg_clk`, so a pad stage after the trim times
-the routed database at FF alone, as sign-off does. The north tap came out
-the slowest, so every tap is 70.6 ps later than in run 11, and its 200 um
-feed has 213 ps of slew (the clock-tree check below).
+Run 12 had failed on the port skew of the `rst_n` synchronizer's first
+stage (79.3 ps after the mean at SS): the placer had left that stage by
+its pin, 128.7 um from its second stage and 121 um from the nearest leaf
+of the clock tree. The scan-stitch stage now moves a synchronizer's first
+stage beside its second (commit 56504fc), which also shortens the wire
+that a metastable first stage has to settle through; the top's clock
+checks after the tree now count the reset pins' registers as port
+registers, as sign-off does.
 
 The partitions' sign-off runs were made again with signoff 1.6d on the
 databases of partitions run 6: the bank SIGNOFF PASS (28 passed), the
 batcher SIGNOFF OPEN (26 passed, every limit met), on one row of
 `signoff/pending` that starts with `tool:`: the RTL check's random half
 differs in cycle 0 on two register bits that synthesis merged. The
-partitions' stages were not run again for the flow changes of run 12,
-which act only where a level sets their margins, as only the top does.
+partitions' stages were not run again for the flow changes of runs 12 and
+13, which act only on the top: the top alone sets the margins of the
+steps of run 12, and no partition holds a synchronizer.
 Release run 4 (`runs/release_4.rst`), a clean clone of commit 4961c45, is
 the last release run; none covers the repaired RTL.
 
@@ -77,43 +73,39 @@ the last release run; none covers the repaired RTL.
 | Mutants caught, all / control | 85% / 70% | top 96.7% / 95%, batcher 100% / 90%, bank 100% / 95% | the same runs |
 | Bank sign-off | SIGNOFF PASS | PASS, 28 passed: setup +5.9 ps SS, hold +3.4 ps FF, clock-pin slew 37.3 ps, port skew 22.4 ps, 80.4 mW, IR 0.74% | partitions_route_6, sign-off run again with signoff 1.6d in probe_engine_route_12 |
 | Batcher sign-off | SIGNOFF PASS | OPEN, 26 passed, every limit met: setup +16.8 ps SS, hold +15.8 ps FF, clock-pin slew 23.9 ps, port skew 26.9 ps, IR 0.68%, 31.0 mW; open on one tool row (the RTL check's cycle 0 on two merged register bits) | partitions_route_6, sign-off run again with signoff 1.6d in probe_engine_route_12 |
-| Top sign-off | SIGNOFF PASS | FAIL, 27 passed: setup +24.3 ps SS, hold +4.1 ps FF, clock-pin slew 52.0 ps TT, no slew or capacitance miss; fails on port skew (the `rst_n` synchronizer's first stage 79.3 ps after the mean at SS, 47.5 ps at TT, limit 45.5 ps); levels open on the batcher | probe_engine_route_12 |
-| Top IR drop | at most 2% per rail | VDD 1.81%, VSS 1.79% | probe_engine_route_12 |
-| Top DRC | 0 markers | 0 (judged rules, on the 310 of 1,550 windows that the command draws); LVS pass | probe_engine_route_12 |
-| Top power at TT, workload | (reported) | 443.1 mW | probe_engine_route_12 |
-| Flat timing, both levels | met | not met: func SS setup -2.9 ps on one shift path that the functional mode times (`scan_in[11]` into bank 3's scan input; run 9: -38.8 ps); FF hold +4.1 ps; TT and scan_shift met | scripts/flat_timing.tcl, probe_engine_route_12 |
-| Clock across levels | skew 45 ps, slew 60 ps | not met: skew 199.3 ps SS (run 9: 169.1 ps), partitions' means 10.8 to 28.1 ps after the top's; slew 213.0 ps at the north rows' tap, 91 pins over at SS | scripts/clock_tree.tcl, probe_engine_route_12 |
-| Budgets at four placements | within each partition's SDC | not met: 3 port groups over at SS, all at the batcher (inner inputs 585.7 ps against 500 ps at cfg_table_base, west inputs 420.7 ps against 410 ps, inner outputs 503.3 ps against 500 ps); every group met at FF, every bank group met (run 9: 12 over at SS, 5 under at FF) | scripts/partition_budgets.tcl, probe_engine_route_12 |
-| SLVT share, bank / batcher / top | at most 28% | 9.9% / 19.9% / 0.6% | scripts/vt_share.tcl on the final databases of partitions run 6 and top run 12 |
+| Top sign-off | SIGNOFF PASS | OPEN, 28 passed, every limit met: setup +1.6 ps SS, hold +2.9 ps FF, port skew 43.0 ps SS (limit 45.5 ps), clock-pin slew 52.1 ps TT, no slew or capacitance miss; levels open on the batcher | probe_engine_route_13 |
+| Top IR drop | at most 2% per rail | VDD 1.81%, VSS 1.79% | probe_engine_route_13 |
+| Top DRC | 0 markers | 0 (judged rules, on the 310 of 1,550 windows that the command draws); LVS pass | probe_engine_route_13 |
+| Top power at TT, workload | (reported) | 443.1 mW | probe_engine_route_13 |
+| Flat timing, both levels | met | not met: func SS setup -8.4 ps on one path, `probe_valid` into the batcher's `idle` register (run 12: -2.9 ps); FF hold +2.9 ps; TT and scan_shift met | scripts/flat_timing.tcl, probe_engine_route_13 |
+| Clock across levels | skew 45 ps, slew 60 ps | not met: skew 200.3 ps SS (run 12: 199.3 ps), partitions' means 11.5 to 23.8 ps after the top's; slew 215.9 ps at the north rows' tap, 95 pins over at SS | scripts/clock_tree.tcl, probe_engine_route_13 |
+| Budgets at four placements | within each partition's SDC | not met: 3 port groups over at SS, all at the batcher (inner inputs 593.6 ps against 500 ps at cfg_table_base, west inputs 453.9 ps against 410 ps at probe_key, inner outputs 516.7 ps against 500 ps at idle); every group met at FF, every bank group met | scripts/partition_budgets.tcl, probe_engine_route_13 |
+| SLVT share, bank / batcher / top | at most 28% | 9.9% / 19.9% / 0.6% | scripts/vt_share.tcl on the final databases of partitions run 6 and top run 13 |
 | Starting utilization, bank / batcher | 53% / 55% | 52.9% / 55.0% | scripts/channels.tcl |
-| Plain channels between partitions | at most 12 um | 10.758 to 10.842 um | scripts/channels.tcl, probe_engine_route_12 |
+| Plain channels between partitions | at most 12 um | 10.758 to 10.842 um | scripts/channels.tcl, probe_engine_route_13 |
 | Outlines | frozen | top 493.938 x 302.940 um, bank 187.488 x 127.440 um, batcher 49.302 x 194.940 um | floorplan, and the outline checks |
-| Scan shift, every chain | pass | pass, every chain of every level (13,397 flops in 12 chains at the top) | tests/scan on the routed netlists of run 12 |
+| Scan shift, every chain | pass | pass, every chain of every level (13,397 flops in 12 chains at the top) | tests/scan on the routed netlists of run 13 |
 | Four-state reset simulation | no unknown control output | pass | `make xcheck` |
 
 ## Open items
 
-- Port skew of the `rst_n` synchronizer's first stage at the top (79.3 ps
-  against 45.5 ps at SS, run 12). The flow's port-register list
-  (`flow/common/clock_fixes.tcl`) should count the registers of the reset
-  pins, as sign-off does, so that the clock-slew fix keeps them on their
-  leaves; that changes the global-route and ECO stages of every level, so
-  the partitions need their layout again with it. On its leaf alone it
-  would read 112 ps of clock-pin slew at TT (a trial on run 12's final
-  database), so it also needs a clock source by the pin.
 - The batcher's tool row (`probe_batcher:rtl:random`), and so the top's
   levels check. It would go if the fetch request register held
   bucket[1:0] once, which changes the batcher's RTL and layout.
-- Clock skew across levels: 199.3 ps against 45 ps at SS (run 12). The
-  north rows' tap, new in run 12, is fed through 200 um of wire (213 ps of
-  slew) and came out the slowest, so every other tap was delayed 70.6 ps
-  to it; the bank's own tree spreads 53 ps at SS, so the target also needs
-  a tighter bank tree.
-- The tree stage's own hold repair is not capped by the level and stalled
-  in run 12 (-68.5 ps on one scan enable from pass 20 to pass 2,340).
-- Partition budgets: three batcher groups over at SS on run 12 (the inner
-  inputs by 85.7 ps at `cfg_table_base`).
-- Flat timing: one shift path in the functional mode at -2.9 ps (run 12).
+- The top meets setup at SS by 1.6 ps and port skew by 2.4 ps (run 13):
+  little margin for a rebuild that does not repeat run 13 exactly.
+- Flat timing: `probe_valid` into the batcher's `idle` register at
+  -8.4 ps at SS (run 13). The register is clocked 69 ps before the
+  register that the top's port budgets count from.
+- Clock skew across levels: 200.3 ps against 45 ps at SS (run 13). The
+  north rows' tap is fed through 200 um of wire (215.9 ps of slew) and came
+  out the slowest, so every other tap is delayed to it; the bank's own
+  tree spreads 53 ps at SS, so the target also needs a tighter bank tree.
+- The tree stage's own hold repair is not capped by the level; in run 13
+  it stalled at -17.9 ps on one scan input from pass 2,350 to its end,
+  adding about one buffer a pass.
+- Partition budgets: three batcher groups over at SS on run 13 (the inner
+  inputs by 93.6 ps at `cfg_table_base`).
 - The fill path's beat registers are placed beside the batcher's west
   edge as often as above it, and 68 nets of run 10's placement cross the
   batcher, which the top can cross east-west only on M8.
@@ -121,8 +113,8 @@ the last release run; none covers the repaired RTL.
   from a master swap) on its routed database even with one failing
   endpoint, so its repair is off and the trim stage takes the last setup
   miss.
-- No release run covers the repaired RTL or the flow of run 12; the
-  partitions' stages were not run again for that flow's changes.
+- No release run covers the repaired RTL or the flow of runs 12 and 13;
+  the partitions' stages were not run again for those flows' changes.
 - At depth 64 the window holds at most 63 entries (design review, row P8).
 - The surviving mutants and why no port shows them are in the test plan
   (`doc/testbench.rst`, section 7).
