@@ -391,16 +391,16 @@ notes.
   at SS by 1.6 ps and port skew by 2.4 ps.
 * Sign-off timed the top with the partitions' Liberty models. Only the
   project's flat-timing script times both levels together.
-* Flat timing of both levels misses setup at SS by 8.4 ps, on one path
-  from ``probe_valid`` through the top's port buffer into the batcher's
+* Flat timing of both levels misses setup at SS by 8.4 ps, on one path from
+  ``probe_valid`` through the top's port buffer into the batcher's
   ``u_control.idle`` register, which is clocked 69 ps before the register
-  that the top's port budgets count from; it meets hold (+2.9 ps at FF) and every corner of the shift mode.
-  The clock tree across the levels misses its skew limit (200.3 ps at SS,
-  191.7 ps at TT, 185.0 ps at FF, against 45 ps) and has 95 clock pins over
-  60 ps of slew at SS: 35 at the top, the worst 215.9 ps at the input of
-  the tap of the rows north of the north banks, at the end of its 200 um
-  feed, and 15 in each bank at its macro clock buffers, up to 201.2 ps (top
-  run ``probe_engine_route_13``).
+  that the top's port budgets count from; it meets hold (+2.9 ps at FF) and
+  every corner of the shift mode. The clock tree across the levels misses
+  its skew limit (200.3 ps at SS, 191.7 ps at TT, 185.0 ps at FF, against
+  45 ps) and has 95 clock pins over 60 ps of slew at SS: 35 at the top, the
+  worst 215.9 ps at the input of the tap of the rows north of the north
+  banks, at the end of its 200 um feed, and 15 in each bank at its macro
+  clock buffers, up to 201.2 ps (top run ``probe_engine_route_13``).
 * The partition budgets do not hold (section 7).
 * No release run, a rebuild of every level from one clean checkout, covers
   the RTL or the flow of these runs. The partitions of run
