@@ -743,6 +743,32 @@ Four copies of the allocation register  Sign-off of ``partitions_route_4``: setu
 that holds the new bucket, one for the  -38.8 ps at SS on the window's insertion
 compares of each quarter of the window  paths, 164 ps of them in the buffers that
 (``keep``)                              carried one register to all 64 compares
+A second ``reg_rst_n`` synchronizer on  Testbench run ``reset_min``: resets that
+``clk``; the full reset needs both      did not overlap at the pins, or overlapped
+synchronized resets low at seven        for less than a full reset, cleared the
+consecutive edges (section 4.2)         beat tracker while beats were still owed
+The batcher's TABLE_BASE is a copy      Testbench run ``reg_reset``: a register
+that loads only while the engine is     reset sent TABLE_BASE 0 to the fetches of
+idle with intake closed; intake stays   probes accepted before it
+closed while a kept twin differs from
+the register (section 4.1)
+The beat-drop event is registered       Testbench run ``registers``:
+beside the fill and counted directly    BEAT_DROP_COUNT left out a drop three
+                                        ``clk`` edges after it; the first
+                                        placement of the repair then read -392.3
+                                        ps on the global-route estimate with the
+                                        slot lookup ahead of the counters
+The intake register takes one           Placements of top run
+registered term (ENABLE and the         ``probe_engine_route_11``: with the
+TABLE_BASE compare) and has a kept      compare ahead of it, the intake register
+twin for the copy's load logic          was pulled away from the west pins
+                                        (-196.9 ps at ``probe_ready`` on the
+                                        global-route estimate)
+The fetch request word holds            Sign-off of ``partitions_route_6``: the
+``bucket[1:0]`` once, and the port      RTL check's random half differed in cycle 0
+repeats it in bits 63:62                at ``fetch_request[32]`` and ``[63]``,
+                                        because the two copies, which have no
+                                        reset, were merged by synthesis
 ======================================= ============================================
 
 The outlines are fixed at the freeze. The batcher keeps its width and is

@@ -9,9 +9,11 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
 FLOW_OPENROAD  = openroad -no_init -no_splash -exit -threads $(FLOW_CORES)
 FLOW_COMMON   := flow/common/procs.tcl
 
-# The top's stages start once both partitions are routed, so they run
-# alone, on twelve threads. Results repeat only at a fixed count.
-FLOW_CORES_probe_engine := 12
+# The batcher takes eight threads beside the bank's four. The top's stages
+# start once both partitions are routed, so they run alone, on twelve
+# threads. Results repeat only at a fixed count.
+FLOW_CORES_probe_batcher := 8
+FLOW_CORES_probe_engine  := 12
 
 # One openroad script of a level, logged under build/LEVEL/logs
 define flow_run

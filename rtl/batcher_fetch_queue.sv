@@ -43,6 +43,7 @@ module batcher_fetch_queue (
   logic                     store_pop;
   fetch_t                   source;
   logic [31:0]              table_base;
+  logic [61:0]              request_word;
   logic [3:0]               occupancy_next;
 
   // --------------------------------------------------------------------------
@@ -157,11 +158,16 @@ module batcher_fetch_queue (
     end
   end
 
+  // The word holds bucket[1:0] once, and the port repeats it in its top
+  // bits. Two copies in a register without a reset can power up different,
+  // which the netlist cannot do once synthesis has merged them.
   always_ff @(posedge clk) begin
     if (request_load) begin
-      fetch_request <= {source.bucket[1:0], source.slot, source.bucket, page_sum(table_base, 32'(source.bucket))};
+      request_word <= {source.slot, source.bucket, page_sum(table_base, 32'(source.bucket))};
     end
   end
+
+  assign fetch_request = {request_word[33:32], request_word};
 
   // --------------------------------------------------------------------------
   // Full flag
