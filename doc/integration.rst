@@ -382,13 +382,12 @@ notes.
   on a path through them is an estimate, taken with a 10% derate in place
   of 5%, and so are the power and IR-drop figures of section 3.
 * The engine is not signed off. The top's sign-off run passes every item
-  but its levels check, which is open on the batcher's verdict (top run
-  ``probe_engine_route_13``). The batcher passes every limit and is open
-  on one item that the sign-off command cannot decide: the RTL check's
-  random half differs from the netlist in cycle 0 on two bits of the fetch
-  request register, which synthesis merged with two other bits of the
-  same value (partitions run ``partitions_route_6``). The top meets setup
-  at SS by 1.6 ps and port skew by 2.4 ps.
+  but its levels check (top run ``probe_engine_route_13``), which was open
+  on the batcher of partitions run ``partitions_route_6``. The batcher
+  rebuilt with the fetch request word that holds ``bucket[1:0]`` once
+  passes (partitions run ``partitions_route_7``), and the top has to be
+  laid out on it. The top meets setup at SS by 1.6 ps and port skew by
+  2.4 ps.
 * Sign-off timed the top with the partitions' Liberty models. Only the
   project's flat-timing script times both levels together.
 * Flat timing of both levels misses setup at SS by 8.4 ps, on one path from

@@ -138,3 +138,9 @@ probe_engine_route_13,probe_engine,routed,-26.8,-49.7,4.0,,0,4205.6
 probe_engine_route_13,probe_engine,eco,2.0,0.0,7.2,,0,4206.2
 probe_engine_route_13,probe_engine,trim,2.0,0.0,-7.6,,,4206.2
 probe_engine_route_13,probe_engine,signoff,1.6,0.0,2.9,,0,4206.6
+partitions_route_7,probe_batcher,placement,9.7,0.0,,,,5074.7
+partitions_route_7,probe_batcher,cts,13.1,0.0,14.3,,,5259.9
+partitions_route_7,probe_batcher,global_route,15.7,0.0,19.5,0,,5399.0
+partitions_route_7,probe_batcher,eco,3.3,0.0,13.4,,0,5399.0
+partitions_route_7,probe_batcher,trim,3.3,0.0,13.4,,,5399.0
+partitions_route_7,probe_batcher,signoff,3.3,0.0,13.4,,0,5399.0

@@ -52,14 +52,15 @@ that a metastable first stage has to settle through; the top's clock
 checks after the tree now count the reset pins' registers as port
 registers, as sign-off does.
 
-The partitions' sign-off runs were made again with signoff 1.6d on the
-databases of partitions run 6: the bank SIGNOFF PASS (28 passed), the
-batcher SIGNOFF OPEN (26 passed, every limit met), on one row of
-`signoff/pending` that starts with `tool:`: the RTL check's random half
-differs in cycle 0 on two register bits that synthesis merged. The
-partitions' stages were not run again for the flow changes of runs 12 and
-13, which act only on the top: the top alone sets the margins of the
-steps of run 12, and no partition holds a synchronizer.
+The batcher was rebuilt in partitions run 7 (`runs/partitions_route_7.rst`)
+after commit 6d6a84b, whose fetch request word holds `bucket[1:0]` once:
+the two copies of run 6, which have no reset, had been merged by synthesis,
+so the RTL check's random half differed from the netlist in cycle 0. The
+batcher now reads SIGNOFF PASS (27 passed). The bank's SIGNOFF PASS is that
+of partitions run 6 (28 passed, made again with signoff 1.6d). The top
+figures below still come from run 13, which was laid out on run 6's
+batcher, so the top must be laid out again on run 7's batcher before its
+levels check can pass.
 Release run 4 (`runs/release_4.rst`), a clean clone of commit 4961c45, is
 the last release run; none covers the repaired RTL.
 
@@ -72,7 +73,7 @@ the last release run; none covers the repaired RTL.
 | RTL line and branch coverage | 90% | 100% and 100% at every level | sign-off `--only lock,design,bench,coverage,mutants` |
 | Mutants caught, all / control | 85% / 70% | top 96.7% / 95%, batcher 100% / 90%, bank 100% / 95% | the same runs |
 | Bank sign-off | SIGNOFF PASS | PASS, 28 passed: setup +5.9 ps SS, hold +3.4 ps FF, clock-pin slew 37.3 ps, port skew 22.4 ps, 80.4 mW, IR 0.74% | partitions_route_6, sign-off run again with signoff 1.6d in probe_engine_route_12 |
-| Batcher sign-off | SIGNOFF PASS | OPEN, 26 passed, every limit met: setup +16.8 ps SS, hold +15.8 ps FF, clock-pin slew 23.9 ps, port skew 26.9 ps, IR 0.68%, 31.0 mW; open on one tool row (the RTL check's cycle 0 on two merged register bits) | partitions_route_6, sign-off run again with signoff 1.6d in probe_engine_route_12 |
+| Batcher sign-off | SIGNOFF PASS | PASS, 27 passed: setup +3.3 ps SS, hold +13.4 ps FF, clock-pin slew 24.1 ps, port skew 23.7 ps, IR 0.68%, 31.0 mW | partitions_route_7 |
 | Top sign-off | SIGNOFF PASS | OPEN, 28 passed, every limit met: setup +1.6 ps SS, hold +2.9 ps FF, port skew 43.0 ps SS (limit 45.5 ps), clock-pin slew 52.1 ps TT, no slew or capacitance miss; levels open on the batcher | probe_engine_route_13 |
 | Top IR drop | at most 2% per rail | VDD 1.81%, VSS 1.79% | probe_engine_route_13 |
 | Top DRC | 0 markers | 0 (judged rules, on the 310 of 1,550 windows that the command draws); LVS pass | probe_engine_route_13 |
@@ -80,7 +81,7 @@ the last release run; none covers the repaired RTL.
 | Flat timing, both levels | met | not met: func SS setup -8.4 ps on one path, `probe_valid` into the batcher's `idle` register (run 12: -2.9 ps); FF hold +2.9 ps; TT and scan_shift met | scripts/flat_timing.tcl, probe_engine_route_13 |
 | Clock across levels | skew 45 ps, slew 60 ps | not met: skew 200.3 ps SS (run 12: 199.3 ps), partitions' means 11.5 to 23.8 ps after the top's; slew 215.9 ps at the north rows' tap, 95 pins over at SS | scripts/clock_tree.tcl, probe_engine_route_13 |
 | Budgets at four placements | within each partition's SDC | not met: 3 port groups over at SS, all at the batcher (inner inputs 593.6 ps against 500 ps at cfg_table_base, west inputs 453.9 ps against 410 ps at probe_key, inner outputs 516.7 ps against 500 ps at idle); every group met at FF, every bank group met | scripts/partition_budgets.tcl, probe_engine_route_13 |
-| SLVT share, bank / batcher / top | at most 28% | 9.9% / 19.9% / 0.6% | scripts/vt_share.tcl on the final databases of partitions run 6 and top run 13 |
+| SLVT share, bank / batcher / top | at most 28% | 9.9% / 17.9% / 0.6% | scripts/vt_share.tcl on the final databases of partitions run 6 (bank), partitions run 7 (batcher) and top run 13 |
 | Starting utilization, bank / batcher | 53% / 55% | 52.9% / 55.0% | scripts/channels.tcl |
 | Plain channels between partitions | at most 12 um | 10.758 to 10.842 um | scripts/channels.tcl, probe_engine_route_13 |
 | Outlines | frozen | top 493.938 x 302.940 um, bank 187.488 x 127.440 um, batcher 49.302 x 194.940 um | floorplan, and the outline checks |
@@ -89,9 +90,9 @@ the last release run; none covers the repaired RTL.
 
 ## Open items
 
-- The batcher's tool row (`probe_batcher:rtl:random`), and so the top's
-  levels check. It would go if the fetch request register held
-  bucket[1:0] once, which changes the batcher's RTL and layout.
+- The top's levels check: the top must be laid out again on the batcher
+  of partitions run 7, which passes, since the check needs the batcher's
+  verdict on the same GDS.
 - The top meets setup at SS by 1.6 ps and port skew by 2.4 ps (run 13):
   little margin for a rebuild that does not repeat run 13 exactly.
 - Flat timing: `probe_valid` into the batcher's `idle` register at
