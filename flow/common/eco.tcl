@@ -380,27 +380,20 @@ puts "eco: $added cells added, $resized resized, $moved moved, $removed removed"
 # routed wire around the patch is a blockage, and a patch of 296 hold
 # buffers in the bank left one M2 edge over capacity, so congestion is
 # allowed here; the detailed router's violation count decides the stage.
-# A level that sets eco_reroute_all has the wires of every signal net
-# destroyed instead, so that the patched netlist is routed whole from the
-# new guides, as in the route stage.
-set reroute_all [expr {[info exists eco_reroute_all] && $eco_reroute_all}]
 set changed 0
 set destroyed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
-  set same [expr {[dict exists $net_signatures $name] && [dict get $net_signatures $name] eq [net_pins $net]}]
-  if {!$same} {
-    incr changed
-  }
-  if {$same && !$reroute_all} continue
+  if {[dict exists $net_signatures $name] && [dict get $net_signatures $name] eq [net_pins $net]} continue
+  incr changed
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr destroyed
   }
 }
-puts "eco: $changed nets changed, wires of $destroyed nets destroyed"
+puts "eco: $changed nets changed, wires of $destroyed of them destroyed"
 global_route -allow_congestion -verbose
 
 # A pin without an access point (DRT-1231) can stop the router on a net

@@ -236,14 +236,6 @@ set eco_input_slew {320 BUFx4_ASAP7_75t_L}
 # probe_engine_route_4 the reroute left 172 markers after its first round.
 set eco_on_markers unrepaired
 
-# The patch of top run probe_engine_route_14 (8 cells added, 80 resized,
-# 183 nets) left 170 markers in each of two rounds, between the supply
-# rails and tap clock nets whose pins the patch had not touched, as the
-# first round of run 4 had. The ECO stage therefore routes the whole
-# patched netlist again from its guides, which the route stage finishes
-# with no marker.
-set eco_reroute_all 1
-
 # After hold repair, a hold miss left at FF gets the SLVT hold trade of the
 # ECO stage (eco.tcl), with hold repair by SLVT buffers down to 10 ps of
 # setup slack. On fetch_ready, the ECO stage's session of both corners read
