@@ -144,3 +144,7 @@ partitions_route_7,probe_batcher,global_route,15.7,0.0,19.5,0,,5399.0
 partitions_route_7,probe_batcher,eco,3.3,0.0,13.4,,0,5399.0
 partitions_route_7,probe_batcher,trim,3.3,0.0,13.4,,,5399.0
 partitions_route_7,probe_batcher,signoff,3.3,0.0,13.4,,0,5399.0
+probe_engine_route_14,probe_engine,cts,12.2,0.0,2.4,,,3895.9
+probe_engine_route_14,probe_engine,global_route,5.7,0.0,18.7,0,,4204.7
+probe_engine_route_14,probe_engine,routed,-47.4,-67.6,2.6,,0,4204.7
+probe_engine_route_14,probe_engine,eco,-31.5,-31.5,-11.9,,0,4205.9

@@ -31,7 +31,8 @@ mutation run pass at the top on the RTL of commit 95d8cb6 (`signoff run
 repaired top moved the beat-drop event and the TABLE_BASE compare behind
 registers of their own and kept the intake register's load logic away
 from it (commits 6f9d87a, 785cd83 and 95d8cb6). The
-partitions' RTL is unchanged.
+bank's RTL is unchanged, and the batcher's changed only in its fetch
+request word (commit 6d6a84b, below).
 
 The top was laid out from the repaired RTL to GDS in top run 13
 (`runs/probe_engine_route_13.rst`, flow of commit 56504fc), from the
@@ -60,7 +61,13 @@ batcher now reads SIGNOFF PASS (27 passed). The bank's SIGNOFF PASS is that
 of partitions run 6 (28 passed, made again with signoff 1.6d). The top
 figures below still come from run 13, which was laid out on run 6's
 batcher, so the top must be laid out again on run 7's batcher before its
-levels check can pass.
+levels check can pass. Top run 14 (`runs/probe_engine_route_14.rst`) did
+so from run 11's placement to a clean detailed route (+5.7 ps at SS on
+the global route, against -49.8 ps in run 13) and stopped in its ECO
+stage, where the router left 170 markers on tap clock nets that the patch
+had not touched; an attempt that routed the whole patched netlist again
+lost the clock routing and was reverted (commit af245e4). The top is not
+yet signed off on the new batcher.
 Release run 4 (`runs/release_4.rst`), a clean clone of commit 4961c45, is
 the last release run; none covers the repaired RTL.
 
@@ -92,7 +99,9 @@ the last release run; none covers the repaired RTL.
 
 - The top's levels check: the top must be laid out again on the batcher
   of partitions run 7, which passes, since the check needs the batcher's
-  verdict on the same GDS.
+  verdict on the same GDS. Top run 14 stopped in its ECO stage on router
+  markers at unchanged clock nets; an incremental global route about the
+  patch has not been tried.
 - The top meets setup at SS by 1.6 ps and port skew by 2.4 ps (run 13):
   little margin for a rebuild that does not repeat run 13 exactly.
 - Flat timing: `probe_valid` into the batcher's `idle` register at
