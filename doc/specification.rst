@@ -503,15 +503,20 @@ A single tree over the die reached the top's flops 260 ps apart. The top
 therefore has a trunk of BUFx16f buffers from the ``clk`` pin up the channel
 beside the batcher to the middle of the spine, and from there west and east
 along the spine, with a branch up the channel to the batcher's north edge.
-The flops are divided into six regions. Each region has a tap fed from one
-trunk node, and the tree builder makes the tree under each tap. A region is
-an x range, with a y range where one is given, and a flop belongs to the
-first region in the list below that contains it.
+The flops are divided into eight regions. Each region has a BUFx12 tap at
+the centre of its flops, fed from one trunk node through a BUFx16f feed
+buffer beside the node, and the tree builder makes the tree under each tap.
+A feed wire longer than 50 um carries a BUFx12 repeater every 50 um along
+an L-shaped path clear of the blocks. A region is an x range, with a y
+range where one is given, and a flop belongs to the first region in the
+list below that contains it.
 
 ============== =============== ============= ========== ==================
 Region         x (um)          y (um)        Trunk node Node at x, y (um)
 ============== =============== ============= ========== ==================
 ``west_north`` 0 to 61.2       from 249.0    ``west_n`` 61.2, 251.0
+``north_west`` 61.2 to 259.5   from 296.4    ``west_n`` 61.2, 251.0
+``north``      259.5 to 457.0  from 296.4    ``east_2`` 457.0, 151.5
 ``west_edge``  0 to 6.5        0 to 249.0    ``pin``    3.0, 51.0
 ``west``       0 to 61.2       any           ``west_3`` 61.2, 148.8
 ``spine_west`` 61.2 to 259.5   any           ``west_2`` 160.0, 148.8
@@ -519,31 +524,20 @@ Region         x (um)          y (um)        Trunk node Node at x, y (um)
 ``east``       from 457.0      any           ``east_2`` 457.0, 151.5
 ============== =============== ============= ========== ==================
 
-``west_north`` takes the flops above the batcher, ``west_edge`` those
+``west_north`` takes the flops above the batcher, ``north_west`` and
+``north`` those in the rows above banks 0 and 1, ``west_edge`` those
 between the batcher and the west edge, and ``west`` the rest west of the
-banks, most of them in the channel east of the batcher. Delay buffers are
-then added ahead of each tap, up to 24, as long as each brings the mean
-clock arrival of its flops at SS nearer that of the slowest region. The
-register clock gate, the five partitions' clock pins and the reorder-buffer
-macros are then hung on the built tree, each partition so that its flops,
-which lie on average the mean insertion delay that its views give behind
-its clock pin, are clocked on average with the top's flops.
-
-Top run ``probe_engine_route_9`` was built with the earlier four regions,
-in which ``west`` held every flop west of the banks and the trunk had no
-``west_n`` node. The single west tap, in the channel, reached the flops on
-the batcher's west edge on straight wires, which the router takes around
-the batcher, and on the global routes two registers of the beat tracker
-were clocked 189 ps apart. The six regions have been tried on that run's
-placement through global route only. The tree stage levelled the taps to
-within 10 ps at SS, except the ``west_edge`` tap, which stayed 55.8 ps early
-behind the twelve delay buffers that a tap could then take, and on the
-global routes the clocks of the same two beat-tracker registers differ by
-2.5 ps. Top run ``probe_engine_route_10`` built the six regions to detailed
-routing with the same result at its tree stage. With up to 24, the tree
-stage alone on that run's database gave the ``west_edge`` tap 14 delay
-buffers and left its flops 7.7 ps before the slowest region's. The six
-regions have not been through the ECO stage and sign-off.
+banks, most of them in the channel east of the batcher. The rows above the
+banks hold configuration and counter flops that a spine tap can reach only
+across a bank; their feeds climb the channel between the batcher and
+bank 0 and the channel between bank 1 and the reorder-buffer macros. Delay
+buffers are then added ahead of each tap, up to 24, as long as each brings
+the mean clock arrival of its flops at SS nearer that of the slowest
+region. The register clock gate, the five partitions' clock pins and the
+reorder-buffer macros are then hung on the built tree, each partition so
+that its flops, which lie on average the mean insertion delay that its
+views give behind its clock pin, are clocked on average with the top's
+flops.
 
 Each buffer that hangs a partition or the clock gate on the tree stands at
 the clock pin, and a chain of BUFx12 repeaters leads to it from the driver

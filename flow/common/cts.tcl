@@ -41,6 +41,130 @@ foreach iterm [concat $macro_clocks $late_clocks] {
 puts "cts: [llength $macro_clocks] macro clock pins, [llength $late_clocks] partition and gate clock pins held back"
 
 # ----------------------------------------------------------------------------
+# Repeater chains
+# ----------------------------------------------------------------------------
+
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set delay_master  [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+
+set block_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend block_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+proc inside_block {x y} {
+  global block_boxes
+  foreach box $block_boxes {
+    lassign $box left bottom right top
+    if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Repeater places from a tree net's driver towards a pin, every
+# repeater_spacing um along an L-shaped path (x first or y first), with
+# none inside a block. The first stands beside the driver. A path shorter
+# than the spacing needs none; "none" means that both paths cross a block.
+set repeater_spacing 50.0
+proc repeater_points {from_x from_y to_x to_y} {
+  global repeater_spacing dbu
+  set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+  set step [expr {$repeater_spacing * $dbu}]
+  if {$length <= $step} {
+    return {}
+  }
+  foreach corner [list [list $to_x $from_y] [list $from_x $to_y]] {
+    lassign $corner corner_x corner_y
+    set legs [list [list $from_x $from_y $corner_x $corner_y] [list $corner_x $corner_y $to_x $to_y]]
+    set points {}
+    set clear 1
+    for {set along 0.0} {$along < $length - 0.5 * $step} {set along [expr {$along + $step}]} {
+      set left $along
+      foreach leg $legs {
+        lassign $leg x1 y1 x2 y2
+        set leg_length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+        if {$left <= $leg_length} {
+          set fraction [expr {$leg_length > 0 ? $left / $leg_length : 0.0}]
+          set point [list [expr {round($x1 + ($x2 - $x1) * $fraction)}] \
+                          [expr {round($y1 + ($y2 - $y1) * $fraction)}]]
+          break
+        }
+        set left [expr {$left - $leg_length}]
+      }
+      if {[inside_block {*}$point]} {
+        set clear 0
+        break
+      }
+      lappend points $point
+    }
+    if {$clear} {
+      return $points
+    }
+  }
+  return none
+}
+
+# A chain of repeaters from net to the buffer's input, as a list of
+# {instance net} pairs; the buffer's input moves to the chain's end.
+proc build_repeaters {net buffer points name {delays 0}} {
+  global block buffer_master delay_master
+  set chain {}
+  set source $net
+  set index 0
+  foreach point $points {
+    set repeater [odb::dbInst_create $block $buffer_master "${name}_rep$index"]
+    $repeater setLocation {*}$point
+    $repeater setPlacementStatus PLACED
+    [$repeater findITerm A] connect $source
+    set output [odb::dbNet_create $block "${name}_rep${index}_net"]
+    $output setSigType CLOCK
+    [$repeater findITerm Y] connect $output
+    lappend chain [list $repeater $output]
+    set source $output
+    incr index
+  }
+
+  # Delay buffers stand beside the last repeater, or beside the net's
+  # driver where the chain has none.
+  if {[llength $points]} {
+    set place [lindex $points end]
+  } else {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set place [[$iterm getInst] getLocation]
+      }
+    }
+  }
+  for {set step 0} {$step < $delays} {incr step} {
+    set delay [odb::dbInst_create $block $delay_master "${name}_delay$step"]
+    $delay setLocation [lindex $place 0] [expr {[lindex $place 1] + 270 * ($step + 1)}]
+    $delay setPlacementStatus PLACED
+    [$delay findITerm A] connect $source
+    set output [odb::dbNet_create $block "${name}_delay${step}_net"]
+    $output setSigType CLOCK
+    [$delay findITerm Y] connect $output
+    lappend chain [list $delay $output]
+    set source $output
+  }
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect $source
+  return $chain
+}
+
+proc remove_repeaters {chain buffer} {
+  [$buffer findITerm A] disconnect
+  foreach link $chain {
+    lassign $link repeater output
+    odb::dbInst_destroy $repeater
+    odb::dbNet_destroy $output
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Tree
 # ----------------------------------------------------------------------------
 
@@ -125,8 +249,22 @@ if {[info exists clock_trunk]} {
     $feed_net setSigType CLOCK
     [$feed findITerm Y] connect $feed_net
     [$tap findITerm A] connect $feed_net
+
+    # A feed wire longer than the repeater spacing gets a chain of
+    # repeaters along a path clear of the blocks; the feed buffer stands
+    # where the chain's first repeater would. The north rows' single feed
+    # ran 290 um round bank 1 unbuffered in top run probe_engine_route_13,
+    # at 215.9 ps of slew at its tap.
+    lassign [$tap getLocation] tap_x tap_y
+    set points [repeater_points $x [expr {$y + 270}] $tap_x $tap_y]
+    if {$points eq "none"} {
+      error "cts: no path from trunk node $node to tap $name around the blocks"
+    }
+    set chain [build_repeaters $feed_net $tap [lrange $points 1 end] "clkbuf_feed_$name"]
     lappend taps [list $name $tap $tap_net $feed_net]
-    puts "cts: tap $name with [llength $sinks] sinks, fed from trunk node $node"
+    puts [format "cts: tap %s with %d sinks, fed from trunk node %s through %d repeaters over %.1f um" \
+      $name [llength $sinks] $node [llength $chain] \
+      [expr {(abs($tap_x - $x) + abs($tap_y - $y - 270)) / double($dbu)}]]
   }
   if {[llength [$clock_net getITerms]] != 1} {
     error "cts: [expr {[llength [$clock_net getITerms]] - 1}] sinks of clk lie in no clock region"
@@ -186,8 +324,6 @@ foreach net [$block getNets] {
 # 100 ps after the flops. Fed two levels up, the twelve macro buffers of a
 # bank sat on its root net beside the four second-level buffers, at 135 ps
 # of slew (top run probe_engine_route_8, clock tree check).
-set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set delay_master  [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 foreach iterm $macro_clocks {
   lassign [$iterm getAvgXY] found x y
   set best ""
@@ -315,8 +451,18 @@ if {[info exists clock_trunk]} {
     set target [expr {max($target, [tap_arrival [lindex $tap 0]])}]
   }
 
+  # Delay buffers stack in a column from the tap towards the middle of the
+  # die, or in a row towards it where the column would reach a block, so
+  # that those of the north rows' taps stay inside the core and out of the
+  # banks.
+  set die [$block getDieArea]
+  set die_middle_x [expr {([$die xMin] + [$die xMax]) / 2}]
+  set die_middle_y [expr {([$die yMin] + [$die yMax]) / 2}]
   foreach tap $taps {
     lassign $tap name tap_inst tap_net feed_net
+    lassign [$tap_inst getLocation] tap_x tap_y
+    set delay_step   [expr {$tap_y > $die_middle_y ? -1 : 1}]
+    set delay_step_x [expr {$tap_x > $die_middle_x ? -1 : 1}]
     set arrival [tap_arrival $name]
     set delays 0
     while {$delays < 24} {
@@ -324,7 +470,12 @@ if {[info exists clock_trunk]} {
       set previous [$input getNet]
       lassign [$tap_inst getLocation] x y
       set delay [odb::dbInst_create $block $delay_master "clkbuf_delay_${name}_$delays"]
-      $delay setLocation $x [expr {$y + 270 * ($delays + 1)}]
+      set delay_y [expr {$y + $delay_step * 270 * ($delays + 1)}]
+      if {[inside_block $x $delay_y]} {
+        $delay setLocation [expr {$x + $delay_step_x * 1080 * ($delays + 1)}] $y
+      } else {
+        $delay setLocation $x $delay_y
+      }
       $delay setPlacementStatus PLACED
       [$delay findITerm A] connect $previous
       set delay_net [odb::dbNet_create $block "clknet_delay_${name}_$delays"]
@@ -350,123 +501,6 @@ if {[info exists clock_trunk]} {
   }
   foreach tap $taps {
     puts [format "cts: tap %s flops at %.1f ps" [lindex $tap 0] [tap_arrival [lindex $tap 0]]]
-  }
-}
-
-set block_boxes {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  lappend block_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-proc inside_block {x y} {
-  global block_boxes
-  foreach box $block_boxes {
-    lassign $box left bottom right top
-    if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# Repeater places from a tree net's driver towards a pin, every
-# repeater_spacing um along an L-shaped path (x first or y first), with
-# none inside a block. The first stands beside the driver. A path shorter
-# than the spacing needs none; "none" means that both paths cross a block.
-set repeater_spacing 50.0
-proc repeater_points {from_x from_y to_x to_y} {
-  global repeater_spacing dbu
-  set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
-  set step [expr {$repeater_spacing * $dbu}]
-  if {$length <= $step} {
-    return {}
-  }
-  foreach corner [list [list $to_x $from_y] [list $from_x $to_y]] {
-    lassign $corner corner_x corner_y
-    set legs [list [list $from_x $from_y $corner_x $corner_y] [list $corner_x $corner_y $to_x $to_y]]
-    set points {}
-    set clear 1
-    for {set along 0.0} {$along < $length - 0.5 * $step} {set along [expr {$along + $step}]} {
-      set left $along
-      foreach leg $legs {
-        lassign $leg x1 y1 x2 y2
-        set leg_length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
-        if {$left <= $leg_length} {
-          set fraction [expr {$leg_length > 0 ? $left / $leg_length : 0.0}]
-          set point [list [expr {round($x1 + ($x2 - $x1) * $fraction)}] \
-                          [expr {round($y1 + ($y2 - $y1) * $fraction)}]]
-          break
-        }
-        set left [expr {$left - $leg_length}]
-      }
-      if {[inside_block {*}$point]} {
-        set clear 0
-        break
-      }
-      lappend points $point
-    }
-    if {$clear} {
-      return $points
-    }
-  }
-  return none
-}
-
-# A chain of repeaters from net to the buffer's input, as a list of
-# {instance net} pairs; the buffer's input moves to the chain's end.
-proc build_repeaters {net buffer points name {delays 0}} {
-  global block buffer_master delay_master
-  set chain {}
-  set source $net
-  set index 0
-  foreach point $points {
-    set repeater [odb::dbInst_create $block $buffer_master "${name}_rep$index"]
-    $repeater setLocation {*}$point
-    $repeater setPlacementStatus PLACED
-    [$repeater findITerm A] connect $source
-    set output [odb::dbNet_create $block "${name}_rep${index}_net"]
-    $output setSigType CLOCK
-    [$repeater findITerm Y] connect $output
-    lappend chain [list $repeater $output]
-    set source $output
-    incr index
-  }
-
-  # Delay buffers stand beside the last repeater, or beside the net's
-  # driver where the chain has none.
-  if {[llength $points]} {
-    set place [lindex $points end]
-  } else {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set place [[$iterm getInst] getLocation]
-      }
-    }
-  }
-  for {set step 0} {$step < $delays} {incr step} {
-    set delay [odb::dbInst_create $block $delay_master "${name}_delay$step"]
-    $delay setLocation [lindex $place 0] [expr {[lindex $place 1] + 270 * ($step + 1)}]
-    $delay setPlacementStatus PLACED
-    [$delay findITerm A] connect $source
-    set output [odb::dbNet_create $block "${name}_delay${step}_net"]
-    $output setSigType CLOCK
-    [$delay findITerm Y] connect $output
-    lappend chain [list $delay $output]
-    set source $output
-  }
-  set input [$buffer findITerm A]
-  $input disconnect
-  $input connect $source
-  return $chain
-}
-
-proc remove_repeaters {chain buffer} {
-  [$buffer findITerm A] disconnect
-  foreach link $chain {
-    lassign $link repeater output
-    odb::dbInst_destroy $repeater
-    odb::dbNet_destroy $output
   }
 }
 

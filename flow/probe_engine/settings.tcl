@@ -122,8 +122,14 @@ set side_nets {u_batcher BUFx12f_ASAP7_75t_R {scan_en test_mode}}
 # tap fed two of them over bank 1 through 133 um of wire (251 ps of slew
 # and 84 ps of wire delay at FF on the global routes), and hold repair
 # could not close the scan path into one of them (-38.1 ps). Those rows
-# get a tap of their own, fed from the east end of the trunk beside the
-# bank column.
+# get taps of their own: the rows above bank 0 from the trunk's node at
+# the batcher's north-east corner, up the channel west of the bank, and
+# the rows above bank 1 from the trunk's east end, up the channel east of
+# it. A single tap at the centre of all of them, fed from the east end,
+# clocked the five west-most configuration flops about 140 ps after the
+# mean on the sign-off extraction of top run probe_engine_route_13: its
+# flops span 290 um of rows, and its feed wire ran 290 um around bank 1
+# (215.9 ps of slew at the tap's input).
 set clock_trunk {
   {pin    {}     3.0   51.0}
   {west_a pin    61.2  100.0}
@@ -138,7 +144,8 @@ set clock_trunk {
 }
 set clock_regions {
   {west_north 0.0   61.2   west_n 249.0 1000.0}
-  {north      61.2  457.0  east_2 296.4 1000.0}
+  {north_west 61.2  259.5  west_n 296.4 1000.0}
+  {north      259.5 457.0  east_2 296.4 1000.0}
   {west_edge  0.0   6.5    pin    0.0   249.0}
   {west       0.0   61.2   west_3}
   {spine_west 61.2  259.5  west_2}
