@@ -17,9 +17,10 @@ hand-off of every level (``make handoff``) holds its GDS, LEF abstract,
 netlist, Liberty models and SPEF at SS, TT and FF, and the SDC of both
 modes.
 
-The engine is not signed off. The figures below name the run that made
-them, top run ``probe_engine_route_13`` or partitions run
-``partitions_route_6``, and section 8 lists what failed or was not run.
+Every level reads SIGNOFF PASS. The figures below name the run that made
+them, top run ``probe_engine_route_15`` or partitions run
+``partitions_route_6`` (bank) or ``partitions_route_7`` (batcher), and
+section 8 lists what failed or was not run.
 
 1 Outline, orientation and pins
 ===============================
@@ -27,7 +28,7 @@ them, top run ``probe_engine_route_13`` or partitions run
 The outline is 493.938 x 302.940 um (aspect 1.63, long axis west to east),
 with the core inset 1.08 um on every side. It was fixed at RTL freeze and is
 a goal of the top's sign-off (149,600 to 149,670 um2), which top run
-``probe_engine_route_13`` met at 149,634 um2. The batcher stands in the west
+``probe_engine_route_15`` met at 149,634 um2. The batcher stands in the west
 column, the banks in two rows about the crossbar spine (banks 0 and 1 at R0
 in the north row, 2 and 3 at MX in the south row), and the reorder buffer's
 eight register files in the east column.
@@ -39,7 +40,7 @@ and no other orientation has been considered. The south edge has no pins.
 No keep-out around the outline has been derived.
 
 The signal pins are listed below by edge, with their spans as placed in top
-run ``probe_engine_route_13``. Every pin is 0.204 um deep and 0.024 um wide
+run ``probe_engine_route_15``. Every pin is 0.204 um deep and 0.024 um wide
 on the outline. West and east pins are on M4, north pins on M5. The probe
 and fetch pins each face the batcher pin of the same name, and every other
 group is spread at a pitch of 0.192 um.
@@ -150,9 +151,9 @@ under activity from the testbench.
 ================= ======= ========================= ======= ======================
 Level             Limit   VDD                       VSS     Run
 ================= ======= ========================= ======= ======================
-``probe_engine``  2%      1.81% (12.7 mV)           1.79%   probe_engine_route_13
+``probe_engine``  2%      1.81% (12.7 mV)           1.79%   probe_engine_route_15
 ``probe_bank``    1%      0.74%                     0.74%   partitions_route_6
-``probe_batcher`` 1%      0.64%                     0.68%   partitions_route_6
+``probe_batcher`` 1%      0.64%                     0.68%   partitions_route_7
 ================= ======= ========================= ======= ======================
 
 The top's worst VDD drop lies over ``u_bank0`` at (160.4, 230.4) um and its
@@ -160,9 +161,10 @@ worst VSS drop (12.5 mV) over ``u_bank3`` at (358.7, 72.9) um. Adding each
 partition's worst drop to the top's gives at most 2.55% (VDD) and 2.53%
 (VSS) at a bank and 2.45% and 2.47% at the batcher, within 3%.
 
-The engine draws 443.1 mW at TT in the workload run (top run
-``probe_engine_route_13``), with each bank at 80.4 mW and the batcher at
-31.0 mW of their own runs (partitions run ``partitions_route_6``). These
+The engine draws 443.0 mW at TT in the workload run (top run
+``probe_engine_route_15``), with each bank at 80.4 mW and the batcher at
+31.0 mW of their own runs (partitions runs ``partitions_route_6`` and
+``partitions_route_7``). These
 power and IR-drop figures are estimates. The SRAM and register-file models
 are typical-only, so their power is taken as 4 mW for each 256x128 macro and
 2 mW for each two-port macro, and the activity comes from a simulation
@@ -182,7 +184,7 @@ repeater chains from the tree. ``reg_clk`` is ``clk`` through the register
 clock gate (ICGx1_ASAP7_75t_R), enabled by ``reg_phase`` or ``test_mode``,
 and is defined as ``clk`` divided by two at the gate's output.
 
-The clock latency from the ``clk`` pin in top run ``probe_engine_route_13``
+The clock latency from the ``clk`` pin in top run ``probe_engine_route_15``
 is given below in ps. The mean register latency is sign-off's figure for
 the top's own registers, midway between early and late arrival with the
 derates, and the port budgets of section 1 count from the register nearest
@@ -194,16 +196,16 @@ top's own sinks and as means for the partitions.
 ====== ============ ============== ===================== ======= ==============
 Corner Mean, clk    Mean, reg_clk  Top's own sinks       Batcher Banks
 ====== ============ ============== ===================== ======= ==============
-SS     588.1        572.9          572.7 / 626.0 / 773.0 649.8   637.5 to 644.6
-TT     459.9        448.6          447.2 / 489.5 / 638.9 499.9   500.3 to 513.5
-FF     384.8        376.1          373.8 / 409.5 / 558.8 412.5   417.2 to 437.2
+SS     528.2        517.1          513.0 / 563.0 / 610.4 611.8   575.8 to 583.7
+TT     413.0        405.7          402.4 / 440.3 / 493.1 464.3   452.6 to 460.2
+FF     345.7        340.6          337.2 / 368.6 / 422.4 379.2   380.5 to 387.7
 ====== ============ ============== ===================== ======= ==============
 
 Sign-off found every one of the 505 port registers of ``clk`` within
-43.0 ps of the mean arrival at SS (limit 45.5 ps), and every one of the 85
-port registers of ``reg_clk`` within 1.9 ps. The tree across both levels
-misses the clock-tree check's limits: 200.3 ps of skew at SS against
-45 ps, and 95 clock pins over 60 ps of slew at SS (section 8).
+37.2 ps of the mean arrival at SS (limit 45.5 ps), and every one of the 85
+port registers of ``reg_clk`` within 1.4 ps. The tree across both levels
+misses the clock-tree check's limits: 123.4 ps of skew at SS against
+45 ps, and 96 clock pins over 60 ps of slew at SS (section 8).
 
 The chip's clock controller drives ``reg_phase`` high in every other
 ``clk`` cycle, in the cycle that ends with the rising edge of its own
@@ -267,7 +269,8 @@ run.
 
 The chains at the top are listed below. The lengths come from the scan
 shift simulation (``tests/scan``) on the routed netlists of top run
-``probe_engine_route_13`` and partitions run ``partitions_route_6``, and
+``probe_engine_route_15`` and partitions runs ``partitions_route_6`` and
+``partitions_route_7``, and
 agree with the stitch stage's own count in the logs of those runs.
 
 ========== ============================ ============= ========
@@ -285,8 +288,8 @@ Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The top holds 13,397
 scan flops in its 12 chains, the batcher 5,461 in two and each bank 779 in
 two. The longest chain holds 2,731 flops, so one load takes 13.66 us. The
 simulation passed 512 pseudo-random bits through every chain of every
-level. Flat timing of the shift mode met setup at SS (+267.4 ps) and hold
-at FF (+2.9 ps) (top run ``probe_engine_route_13``).
+level. Flat timing of the shift mode met setup at SS (+265.4 ps) and hold
+at FF (+5.3 ps) (top run ``probe_engine_route_15``).
 
 7 Partition budgets
 ===================
@@ -345,29 +348,37 @@ Group             Ports                                Dir Outside max Min    In
 One bank budget set holds at all four bank placements only where the
 budgets check (``scripts/partition_budgets.tcl``, ``make budgets``) passes
 at every bank. The last run of the check, on the routed netlists of top
-run ``probe_engine_route_13``, found every bank group within its budget at
-all four banks, and three batcher groups over their maximum at SS; every
-group met its minimum at SS and FF. The worst figure of each group is
-given below in ps, with its budget in parentheses, over the four banks for
-the bank's groups, and a figure off budget is marked with an asterisk.
+run ``probe_engine_route_15``, found every bank group within its budget at
+all four banks, and four batcher misses at SS: three groups over their
+maximum and ``west_inputs`` under its minimum; every group met its minimum
+at FF. The worst figure of each group is given below in ps, with its
+budget in parentheses, over the four banks for the bank's groups, and a
+figure off budget is marked with an asterisk.
 
 ============= ================= ================= ============ ============
 Instance      Group             Setup, SS         Hold, SS     Hold, FF
 ============= ================= ================= ============ ============
-banks         ``bank_inputs``   446.2 (500)       73.7 (0)     24.2 (0)
-banks         ``reset_input``   466.4 (560)       243.7 (0)    170.9 (0)
-banks         ``fill_inputs``   597.3 (650)       63.6 (0)     22.6 (0)
-banks         ``scan_inputs``   658.7 (700)       164.3 (0)    105.4 (0)
-banks         ``bank_outputs``  386.1 (500)       -19.6 (-50)  -16.9 (-50)
-banks         ``scan_outputs``  573.3 (650)       287.4 (0)    189.9 (0)
-``u_batcher`` ``west_inputs``   453.9 (410) \*    32.1 (0)     23.2 (0)
-``u_batcher`` ``west_outputs``  390.6 (410)       47.9 (0)     43.1 (0)
-``u_batcher`` ``inner_inputs``  593.6 (500) \*    61.6 (0)     32.3 (0)
-``u_batcher`` ``inner_outputs`` 516.7 (500) \*    42.9 (0)     9.9 (0)
+banks         ``bank_inputs``   446.7 (500)       71.4 (0)     31.0 (0)
+banks         ``reset_input``   451.8 (560)       246.1 (0)    173.3 (0)
+banks         ``fill_inputs``   593.6 (650)       62.2 (0)     21.3 (0)
+banks         ``scan_inputs``   677.6 (700)       169.8 (0)    106.5 (0)
+banks         ``bank_outputs``  392.1 (500)       -16.3 (-50)  -13.6 (-50)
+banks         ``scan_outputs``  575.4 (650)       282.3 (0)    189.8 (0)
+``u_batcher`` ``west_inputs``   443.3 (410) \*    -5.5 (0) \*   7.7 (0)
+``u_batcher`` ``west_outputs``  388.4 (410)       38.0 (0)     24.7 (0)
+``u_batcher`` ``inner_inputs``  585.7 (500) \*    47.6 (0)     33.7 (0)
+``u_batcher`` ``inner_outputs`` 555.0 (500) \*    57.8 (0)     7.2 (0)
 ============= ================= ================= ============ ============
 
-The batcher groups over budget are worst at ``probe_key[44]``,
-``cfg_table_base[10]`` and ``idle``. The check takes no credit for the
+The batcher's misses are worst at ``probe_valid`` (setup) and
+``probe_key[2]`` (hold), ``cfg_table_base[1]`` and ``idle``. The
+batcher's flops are clocked 48.8 ps after the top's mean at SS, because
+the tree stage sets the partitions' clock feeds on placement parasitics,
+and routed, the top's own flops come 44.5 ps sooner than estimated. The
+``idle`` output is captured by a register that also feeds the register
+block and the TABLE_BASE copy's load logic, and stands beside them in the
+east column, 410 um from the pin. The ``probe_valid`` input passes a hold
+buffer at the port and the intake gate. The check takes no credit for the
 clock path that the top and a partition share, which flat timing keeps, so
 a group can miss its budget where the flat paths meet timing.
 
@@ -381,38 +392,35 @@ notes.
 * The SRAM and register-file models are typical-only. Every timing figure
   on a path through them is an estimate, taken with a 10% derate in place
   of 5%, and so are the power and IR-drop figures of section 3.
-* The engine is not signed off. The top's sign-off run passes every item
-  but its levels check (top run ``probe_engine_route_13``), which was open
-  on the batcher of partitions run ``partitions_route_6``. The batcher
-  rebuilt with the fetch request word that holds ``bucket[1:0]`` once
-  passes (partitions run ``partitions_route_7``), and the top has to be
-  laid out on it. The top meets setup at SS by 1.6 ps and port skew by
-  2.4 ps.
+* The top meets setup at SS by 4.3 ps and hold at FF by 5.0 ps (top run
+  ``probe_engine_route_15``), and the batcher setup at SS by 3.3 ps.
 * Sign-off timed the top with the partitions' Liberty models. Only the
   project's flat-timing script times both levels together.
-* Flat timing of both levels misses setup at SS by 8.4 ps, on one path from
-  ``probe_valid`` through the top's port buffer into the batcher's
-  ``u_control.idle`` register, which is clocked 69 ps before the register
-  that the top's port budgets count from; it meets hold (+2.9 ps at FF) and
-  every corner of the shift mode. The clock tree across the levels misses
-  its skew limit (200.3 ps at SS, 191.7 ps at TT, 185.0 ps at FF, against
-  45 ps) and has 95 clock pins over 60 ps of slew at SS: 35 at the top, the
-  worst 215.9 ps at the input of the tap of the rows north of the north
-  banks, at the end of its 200 um feed, and 15 in each bank at its macro
-  clock buffers, up to 201.2 ps (top run ``probe_engine_route_13``).
+* Flat timing of both levels misses setup at SS by 26.3 ps, on two paths
+  from ``scan_in[11]`` and ``scan_in[10]`` into scan inputs of
+  ``u_bank3``, which the functional mode times against the SDC's nominal
+  100 ps outside the scan ports; it meets hold (+5.3 ps at FF) and every
+  corner of the shift mode. The clock tree across the levels misses its
+  skew limit (123.4 ps at SS, 108.9 ps at TT, 99.8 ps at FF, against
+  45 ps) and has 96 clock pins over 60 ps of slew at SS: 36 at the top,
+  the worst 106.8 ps at a leaf buffer of the ``spine_east`` tap, and 15 in
+  each bank at its macro clock buffers, up to 201.2 ps (top run
+  ``probe_engine_route_15``).
 * The partition budgets do not hold (section 7).
 * No release run, a rebuild of every level from one clean checkout, covers
-  the RTL or the flow of these runs. The partitions of run
-  ``partitions_route_6`` were rebuilt by make alone from an empty build
-  folder; the top of run ``probe_engine_route_13`` was laid out on them
-  from the placement of an earlier top run in the same folder.
+  the RTL or the flow of these runs. The bank of run ``partitions_route_6``
+  and the batcher of run ``partitions_route_7`` were built by make; the
+  top of run ``probe_engine_route_15`` was laid out on them from the
+  placement of an earlier top run in the same folder, made on the
+  batcher's earlier abstract, and its final database was read again from
+  its DEF under the current abstract (``scripts/refresh_abstracts.tcl``).
 * No run record covers hand-off views (abstract, Liberty models, SPEF)
   written from the databases of these runs. The last recorded hand-off is
   that of release run ``release_3``, at a window depth of 17, which no
   longer describes the design.
 * DRC was judged on 310 of the top's 1,550 windows, which the sign-off
-  command draws. 437,237 markers in 16 rules that stock blocks also break
-  were not judged (top run ``probe_engine_route_13``).
+  command draws. 437,554 markers in 15 rules that stock blocks also break
+  were not judged (top run ``probe_engine_route_15``).
 * ASAP7 has no LVS deck. The layout's metal and vias were traced to the
   cells' pins and no device was extracted, the partitions were traced to
   their pins at the top and not checked inside, and the register files are

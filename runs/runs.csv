@@ -148,3 +148,8 @@ probe_engine_route_14,probe_engine,cts,12.2,0.0,2.4,,,3895.9
 probe_engine_route_14,probe_engine,global_route,5.7,0.0,18.7,0,,4204.7
 probe_engine_route_14,probe_engine,routed,-47.4,-67.6,2.6,,0,4204.7
 probe_engine_route_14,probe_engine,eco,-31.5,-31.5,-11.9,,0,4205.9
+probe_engine_route_15,probe_engine,cts,13.5,0.0,5.4,,,3888.7
+probe_engine_route_15,probe_engine,global_route,-4.3,-4.3,18.5,0,,4193.6
+probe_engine_route_15,probe_engine,routed,-45.5,-88.8,-8.1,,0,4193.6
+probe_engine_route_15,probe_engine,eco,4.3,0.0,5.1,,0,4202.5
+probe_engine_route_15,probe_engine,signoff,4.3,0.0,5.0,,0,4202.5
