@@ -66,7 +66,20 @@ if {![info exists grt_setup_margin]} {
 }
 proc repair_round {round} {
   global build grt_setup_margin
+
+  # The resizer leaves nets under case analysis alone, so the test pins are
+  # freed for the design repair too. This is the first repair that sees the
+  # routes, and a scan-enable net that placement had repeated along a
+  # straight line across a bank detours round it: in the top's rebuild
+  # from a clean checkout at commit 3b181a6, the net into wire10146 read
+  # 765.5 ps of slew at SS on the global routes, and no repair after
+  # placement changed it (391 ps at sign-off, limit 320 ps).
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports test_mode]
   repair_design {*}[design_repair_options]
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+
   repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -verbose {*}[setup_repair_options]
 
   # The scan pins are freed for hold repair, as after the tree. The margin
