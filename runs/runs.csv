@@ -160,3 +160,18 @@ probe_engine_route_16,probe_engine,routed,-40.1,-87.1,6.1,,0,4202.3
 probe_engine_route_16,probe_engine,eco,,,,,180,
 probe_engine_route_16,probe_engine,trim,10.2,0.0,6.6,,,4202.3
 probe_engine_route_16,probe_engine,eco_third_pass,15.3,0.0,0.6,,0,
+release_5,probe_bank,signoff,6.1,0.0,3.9,,0,890.0
+release_5,probe_batcher,trim,-4.0,,13.4,,,
+release_5,probe_batcher,signoff,-4.0,-5.9,13.4,,0,5398.9
+release_5,probe_engine,placement,14.1,0.0,11.1,,,3510.7
+release_5,probe_engine,cts,13.6,0.0,8.7,,,3891.3
+release_5,probe_engine,global_route,-76.3,-76.3,18.2,0,,4194.3
+release_5,probe_engine,routed,-15.5,-20.9,1.3,,0,4194.3
+release_5,probe_engine,eco,17.5,0.0,6.9,,0,
+probe_engine_route_17,probe_batcher,trim,15.1,0.0,13.4,,,
+probe_engine_route_17,probe_batcher,signoff,15.1,0.0,13.4,,0,
+probe_engine_route_17,probe_engine,global_route,-76.3,-76.3,18.2,0,,4197.6
+probe_engine_route_17,probe_engine,routed,-19.0,-22.5,0.4,,0,4197.6
+probe_engine_route_17,probe_engine,eco,21.8,0.0,6.6,,0,
+probe_engine_route_17,probe_engine,trim,20.2,0.0,4.7,,,
+probe_engine_route_17,probe_engine,signoff,20.2,0.0,4.7,,0,4198.5

@@ -71,19 +71,19 @@ probe_engine,bench_starved_probe_drains,127
 probe_engine,bench_steady_from_ns,4106.9
 probe_engine,bench_steady_to_ns,9015.5
 probe_engine,bench_zero_base_fetches,52
-probe_engine,cell_area_um2,4202.54
+probe_engine,cell_area_um2,4198.46
 probe_engine,core_area_um2,147917
 probe_engine,die_area_um2,149634
 probe_engine,excepted_endpoints,12
 probe_engine,exceptions,6
-probe_engine,hold_slack_ns,0.00498
+probe_engine,hold_slack_ns,0.004696
 probe_engine,lookup_latency_bank1_minus_bank0,0
 probe_engine,lookup_latency_bank2_minus_bank0,0
 probe_engine,lookup_latency_bank3_minus_bank0,0
 probe_engine,max_delays_ns,0.909
 probe_engine,period_ns,0.909
-probe_engine,power_mw,442.993
-probe_engine,setup_slack_ns,0.004284
+probe_engine,power_mw,443.01
+probe_engine,setup_slack_ns,0.020222
 probe_engine,synth_cells,20326
 probe_engine,timed_endpoints,24070
-probe_engine,wire_length_um,454532
+probe_engine,wire_length_um,455404

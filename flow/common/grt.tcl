@@ -69,11 +69,10 @@ proc repair_round {round} {
 
   # The resizer leaves nets under case analysis alone, so the test pins are
   # freed for the design repair too. This is the first repair that sees the
-  # routes, and a scan-enable net that placement had repeated along a
-  # straight line across a bank detours round it: in the top's rebuild
-  # from a clean checkout at commit 3b181a6, the net into wire10146 read
-  # 765.5 ps of slew at SS on the global routes, and no repair after
-  # placement changed it (391 ps at sign-off, limit 320 ps).
+  # routes: a test net that placement repeated along a straight line across
+  # a partition detours round it, and reads far more slew on the routes
+  # than on the placement estimate (release run 5: 200.2 ps estimated,
+  # 765.5 ps on the global routes and 390.9 ps extracted, limit 320 ps).
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_ports test_mode]
   repair_design {*}[design_repair_options]

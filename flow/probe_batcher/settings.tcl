@@ -108,11 +108,10 @@ set grt_setup_margin 15
 # endpoints at most.
 #
 # Before those rounds, every cell but the flops on the paths under 5 ps of
-# setup at SS is made SLVT. Rebuilt from a clean checkout at commit
-# 3b181a6, the routed batcher read -11.0 ps at SS, and the rounds alone
-# left -4.0 ps at u_window.aged[2598], which sign-off read as -4.017 ps;
-# with this, 31 cells so took it to +15.1 ps, and hold at FF stayed at
-# +13.4 ps.
+# setup at SS is made SLVT, since five cells a path do not recover the
+# window's insertion paths: release run 5's routed batcher read -11.0 ps,
+# -4.0 ps after the rounds alone, and +15.1 ps with this (31 cells), with
+# hold at FF unchanged at +13.4 ps.
 set eco_repair        0
 set trim_setup_margin 2.0
 set trim_cells        5
