@@ -13,9 +13,9 @@
 #
 # A level that sets pad_hold_margin (ps) has this stage time the trimmed
 # database at FF alone in the functional mode, on the ECO stage's
-# extraction, and pad every flop input under that margin with buffers of
-# its own (pad_hold_endpoints), legalize them with every other cell locked,
-# and route the nets that they change. A level without the margin passes
+# extraction, and pad every flop and partition input under that margin
+# with buffers of its own (pad_hold_endpoints), legalize them with every
+# other cell locked, and route the nets that they change. A level without the margin passes
 # its trimmed database on unchanged. Setup of the padded paths at SS is
 # left to the final report and to sign-off; each padded pin's FF setup
 # slack must stay above pad_setup_guard.
@@ -78,7 +78,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {[llength $added] == 0} {
-  puts "pad: no flop input under $pad_hold_margin ps of hold at FF, $source_stage written on unchanged"
+  puts "pad: no flop or partition input padded under $pad_hold_margin ps of hold at FF, $source_stage written on unchanged"
   write_db $build/13_pad.odb
   exit 0
 }

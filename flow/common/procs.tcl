@@ -372,11 +372,12 @@ proc setup_repair_options {} {
 # of the instances: in top run probe_engine_route_12 a scan input in the
 # north rows stayed at -18.2 ps from pass 170 to pass 1,240 while the
 # buffers went from 544 to 1,631. A level that sets hold_buffer_percent
-# caps each repair at that share of the instances; the flop inputs still
-# short of hold then get buffers of their own (hold_pad_cell) at the pin,
-# one at a time, up to half the repair's margin while the pin keeps
-# pad_setup_guard ps of setup slack.
-# Ports and partition pins are left to the next stage.
+# caps each repair at that share of the instances; the flop inputs and
+# partition inputs still short of hold then get buffers of their own
+# (hold_pad_cell) at the pin, one at a time, up to half the repair's margin
+# while the pin keeps pad_setup_guard ps of setup slack.
+# Output ports, and partition inputs whose nets are held with dont_touch,
+# are left and listed: those nets meet hold by the partition's own budget.
 proc capped_hold_repair {stage margin args} {
   global hold_buffer_percent
   if {![info exists hold_buffer_percent]} {
@@ -394,7 +395,11 @@ proc capped_hold_repair {stage margin args} {
 }
 
 proc pad_hold_endpoints {stage target} {
-  global hold_pad_cell pad_setup_guard
+  global hold_pad_cell pad_setup_guard partition_levels
+  set partitions {}
+  if {[info exists partition_levels]} {
+    set partitions $partition_levels
+  }
   set cell [lindex [get_lib_cells */$hold_pad_cell] 0]
   # The endpoints are named first: a path end does not outlive a change of
   # the netlist.
@@ -411,7 +416,14 @@ proc pad_hold_endpoints {stage target} {
       lappend left $name
       continue
     }
-    if {![string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[lsearch -exact $partitions $master] >= 0} {
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      if {$net eq "NULL" || [$net isDoNotTouch]} {
+        lappend left $name
+        continue
+      }
+    } elseif {![string match SDF* $master]} {
       lappend left $name
       continue
     }
@@ -427,5 +439,5 @@ proc pad_hold_endpoints {stage target} {
     puts [format "%s: %s padded with %d buffers, hold %.1f ps, setup %.1f ps" \
       $stage $name $count [get_property $pin slack_min] [get_property $pin slack_max]]
   }
-  puts "$stage: $padded hold pad buffers; [llength $left] ports and partition pins left: [lrange $left 0 9]"
+  puts "$stage: $padded hold pad buffers; [llength $left] pins left (ports, macro pins, held partition pins): [lrange $left 0 9]"
 }

@@ -63,9 +63,22 @@ set_load 5 [all_outputs]
 # and the batcher keeps 382 ps. Minimum delays are 0 ps, so hold is met
 # inside the batcher without credit for the top's clock-to-output.
 #
+# The probe inputs are the exception. The top holds its nets from these
+# ports to the pins with dont_touch, so no top stage pads their hold, and
+# where the top's clock reaches the batcher's flops differs from build to
+# build: at FF the batcher's clock pin was at 235.1 ps in top run
+# probe_engine_route_17 and at 276.7 ps in a clean build of commit
+# 6df0b85, where the probe word reached the pins 15.7 ps short of the
+# batcher's hold. Their minimum is therefore -80 ps: the batcher pads its
+# own intake so as to meet hold for a word that arrives up to 80 ps before
+# its mean clock arrival. Ahead of the pads, the routed batcher of top run
+# probe_engine_route_17 had 261 ps of setup slack at SS from these pins to
+# the intake registers, and 108.6 ps to u_control.idle.
+#
 #   Ports                           Direction  Outside max  Outside min  Inside
-#   probe_valid, probe_key,         in         410 ps       0 ps         472 ps
-#   probe_row_id, fetch_ready
+#   probe_valid, probe_key,         in         410 ps       -80 ps       472 ps
+#   probe_row_id
+#   fetch_ready                     in         410 ps       0 ps         472 ps
 #   probe_ready, fetch_valid,       out        410 ps       0 ps         472 ps
 #   fetch_request
 #   cfg_*, fetch_hold, release_*,   in         500 ps       0 ps         382 ps
@@ -80,6 +93,10 @@ set outside [at_mean_arrival clk]
 set west_inputs [get_ports {probe_valid probe_key* probe_row_id* fetch_ready}]
 set_input_delay {*}$outside -max 410 $west_inputs
 set_input_delay {*}$outside -min 0   $west_inputs
+
+# The probe inputs' minimum replaces the one above.
+set probe_inputs [get_ports {probe_valid probe_key* probe_row_id*}]
+set_input_delay {*}$outside -min -80 $probe_inputs
 
 set west_outputs [get_ports {probe_ready fetch_valid fetch_request*}]
 set_output_delay {*}$outside -max 410 $west_outputs
