@@ -90,13 +90,16 @@ test:
 # check is reported. The target then fails on any verdict other than
 # SIGNOFF PASS and on any own check that fails.
 SIGNOFF_CORES := 4
+# The top's run waits for both partitions' runs and the top's GDS, so it
+# runs alone.
+SIGNOFF_CORES_probe_engine := 12
 SIGNOFF_OUT   := build/signoff
 
 $(LEVELS:%=$(SIGNOFF_OUT)/%/report.json): $(SIGNOFF_OUT)/%/report.json: build/%/final.gds build/%/final.odb \
                                           signoff/%.toml signoff/%.limits.toml signoff/pending
 	@mkdir -p $(SIGNOFF_OUT)
 	@echo "signoff run $*"
-	@signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/$* > $(SIGNOFF_OUT)/$*.log 2>&1; \
+	@signoff run signoff/$*.toml -j $(or $(SIGNOFF_CORES_$*),$(SIGNOFF_CORES)) --record --out $(SIGNOFF_OUT)/$* > $(SIGNOFF_OUT)/$*.log 2>&1; \
 	  grep -E "^SIGNOFF" $(SIGNOFF_OUT)/$*.log || echo "signoff run $*: no verdict, see $(SIGNOFF_OUT)/$*.log"
 	@test -f $@ || echo '{"verdict": "ERROR"}' > $@
 

@@ -60,8 +60,8 @@ set_load 5 [all_outputs]
 # input register, order queue, register block, beat tracker, return spine
 # and reorder-buffer retirement at the top). Of the 882 ps left after setup
 # uncertainty, the top keeps 500 ps for its register, wire and repeaters,
-# and the batcher keeps 382 ps. Minimum delays are 0 ps, so hold is met
-# inside the batcher without credit for the top's clock-to-output.
+# and the batcher keeps 382 ps. Minimum input delays are 0 ps, so hold is
+# met inside the batcher without credit for the top's clock-to-output.
 #
 # The probe inputs are the exception. The top holds its nets from these
 # ports to the pins with dont_touch, so no top stage pads their hold, and
@@ -75,6 +75,12 @@ set_load 5 [all_outputs]
 # probe_engine_route_17 had 261 ps of setup slack at SS from these pins to
 # the intake registers, and 108.6 ps to u_control.idle.
 #
+# The registered outputs are held 50 ps past the reference, as the bank's
+# are: the budgets check gives the top's side no credit for the batcher's
+# clock-to-output, and on the routed netlists of top run
+# probe_engine_route_17 it read the top's side from disp_slot[1] at
+# -7.5 ps of hold at FF, where flat timing of the same path kept 65.3 ps.
+#
 #   Ports                           Direction  Outside max  Outside min  Inside
 #   probe_valid, probe_key,         in         410 ps       -80 ps       472 ps
 #   probe_row_id
@@ -84,7 +90,7 @@ set_load 5 [all_outputs]
 #   cfg_*, fetch_hold, release_*,   in         500 ps       0 ps         382 ps
 #   rob_credit, rst_n, scan_*,
 #   test_mode
-#   disp_*, order_*, flush_busy,    out        500 ps       0 ps         382 ps
+#   disp_*, order_*, flush_busy,    out        500 ps       -50 ps       382 ps
 #   idle, scan_out
 
 set outside [at_mean_arrival clk]
@@ -109,4 +115,4 @@ set_input_delay {*}$outside -min 0   $inner_inputs
 
 set inner_outputs [get_ports {disp_* order_* flush_busy idle scan_out*}]
 set_output_delay {*}$outside -max 500 $inner_outputs
-set_output_delay {*}$outside -min 0   $inner_outputs
+set_output_delay {*}$outside -min -50 $inner_outputs

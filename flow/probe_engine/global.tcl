@@ -28,17 +28,43 @@ file mkdir $build/reports
 # A cell whose output also feeds other logic is left to the placer: the
 # cfg_flush register, held beside the batcher, also feeds the flush status
 # that the register block reads back, and that path missed setup by 58.1 ps
-# at SS before the ECO stage of top run probe_engine_route_5.
+# at SS before the ECO stage of top run probe_engine_route_5. Loads on the
+# driver itself are not other logic: the scan input, which the scan stage
+# ties to the flop's own output until the chains are stitched after
+# placement, and a cell that feeds nothing but the driver, such as the hold
+# mux of a register with a load enable. Counted as loads, they stopped the
+# chain at the inverter ahead of every pin: in top run
+# probe_engine_route_17 the TABLE_BASE copy's registers stood in the east
+# column with the first configuration stage, 430 um from the pins, and
+# took 634.3 ps of the pins' 500 ps at SS.
+proc feeds_only {cell target} {
+  foreach output [$cell getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    foreach sink [[$output getNet] getITerms] {
+      if {![$sink isOutputSignal] && [$sink getInst] ne $target} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
 proc boundary_driver_chain {iterm} {
   set chain {}
   set net [$iterm getNet]
   while {$net ne "NULL"} {
     set driver ""
-    set loads 0
+    set sinks {}
     foreach other [$net getITerms] {
       if {[$other isOutputSignal]} {
         set driver [$other getInst]
       } else {
+        lappend sinks [$other getInst]
+      }
+    }
+    set loads 0
+    foreach sink $sinks {
+      if {$driver eq "" || ($sink ne $driver && ![feeds_only $sink $driver])} {
         incr loads
       }
     }
