@@ -327,23 +327,35 @@ The budgets of ``probe_batcher`` in the functional mode are listed below.
 The west groups were set when the probe and fetch pins faced the top's west
 ports directly, as the top's 380 ps and 30 ps for the port buffer and the
 channel wire. The fetch pins now face the registers of the top's fetch
-output buffer, and the budget was kept.
+output buffer, and the budget was kept. The top holds its nets from the
+probe ports to the probe pins with dont_touch, so no top stage pads their
+hold, and where the top's clock reaches the batcher's flops differs from
+build to build; the batcher therefore meets hold for a probe word that
+arrives up to 40 ps before its reference (``probe_inputs``). Its
+registered outputs are held 50 ps past the reference, as the bank's are,
+because the check below gives the top's side no credit for the batcher's
+clock-to-output.
 
 ================= ==================================== === =========== ====== ====== ==================
 Group             Ports                                Dir Outside max Min    Inside Load or driver
 ================= ==================================== === =========== ====== ====== ==================
 ``west_inputs``   ``probe_valid``, ``probe_key``,      in  410 ps      0 ps   472 ps BUFx4_ASAP7_75t_L
                   ``probe_row_id``, ``fetch_ready``
+``probe_inputs``  ``probe_valid``, ``probe_key``,      in              -40 ps
+                  ``probe_row_id``
 ``west_outputs``  ``probe_ready``, ``fetch_valid``,    out 410 ps      0 ps   472 ps 5 fF
                   ``fetch_request``
 ``inner_inputs``  ``rst_n``, ``cfg_*``,                in  500 ps      0 ps   382 ps BUFx4_ASAP7_75t_L
                   ``fetch_hold``, ``release_*``,
                   ``rob_credit``, ``scan_en``,
                   ``test_mode``, ``scan_in``
-``inner_outputs`` ``disp_*``, ``order_*``,             out 500 ps      0 ps   382 ps 5 fF
+``inner_outputs`` ``disp_*``, ``order_*``,             out 500 ps      -50 ps 382 ps 5 fF
                   ``flush_busy``, ``idle``,
                   ``scan_out``
 ================= ==================================== === =========== ====== ====== ==================
+
+``probe_inputs`` sets the minimum of the probe pins alone; their maximum
+is that of ``west_inputs``, and ``fetch_ready`` keeps a minimum of 0 ps.
 
 One bank budget set holds at all four bank placements only where the
 budgets check (``scripts/partition_budgets.tcl``, ``make budgets``) passes

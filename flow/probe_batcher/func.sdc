@@ -66,14 +66,14 @@ set_load 5 [all_outputs]
 # The probe inputs are the exception. The top holds its nets from these
 # ports to the pins with dont_touch, so no top stage pads their hold, and
 # where the top's clock reaches the batcher's flops differs from build to
-# build: at FF the batcher's clock pin was at 235.1 ps in top run
-# probe_engine_route_17 and at 276.7 ps in a clean build of commit
-# 6df0b85, where the probe word reached the pins 15.7 ps short of the
-# batcher's hold. Their minimum is therefore -80 ps: the batcher pads its
-# own intake so as to meet hold for a word that arrives up to 80 ps before
-# its mean clock arrival. Ahead of the pads, the routed batcher of top run
-# probe_engine_route_17 had 261 ps of setup slack at SS from these pins to
-# the intake registers, and 108.6 ps to u_control.idle.
+# build and from corner to corner. In a clean build of commit 6df0b85 the
+# probe word reached the pins 15.7 ps short of the batcher's hold at FF.
+# Their minimum is therefore -40 ps: the batcher pads its own intake so as
+# to meet hold for a word that arrives up to 40 ps before its mean clock
+# arrival. Each picosecond of pad at FF costs about two at SS: a build of
+# commit 984431e, with -80 ps here, gave probe_row_id[28] 255.7 ps of
+# setup time at SS in the batcher's view, and the top's global-route stage
+# then read 68.4 ps of negative setup slack at that pin.
 #
 # The registered outputs are held 50 ps past the reference, as the bank's
 # are: the budgets check gives the top's side no credit for the batcher's
@@ -82,7 +82,7 @@ set_load 5 [all_outputs]
 # -7.5 ps of hold at FF, where flat timing of the same path kept 65.3 ps.
 #
 #   Ports                           Direction  Outside max  Outside min  Inside
-#   probe_valid, probe_key,         in         410 ps       -80 ps       472 ps
+#   probe_valid, probe_key,         in         410 ps       -40 ps       472 ps
 #   probe_row_id
 #   fetch_ready                     in         410 ps       0 ps         472 ps
 #   probe_ready, fetch_valid,       out        410 ps       0 ps         472 ps
@@ -102,7 +102,7 @@ set_input_delay {*}$outside -min 0   $west_inputs
 
 # The probe inputs' minimum replaces the one above.
 set probe_inputs [get_ports {probe_valid probe_key* probe_row_id*}]
-set_input_delay {*}$outside -min -80 $probe_inputs
+set_input_delay {*}$outside -min -40 $probe_inputs
 
 set west_outputs [get_ports {probe_ready fetch_valid fetch_request*}]
 set_output_delay {*}$outside -max 410 $west_outputs

@@ -118,7 +118,7 @@ repair_timing -setup -repair_tns 100
 
 # The batcher's probe inputs leave the top 30 ps for its port buffer, the
 # intake gate and the wire to the pin, and the batcher meets hold behind
-# the pin for any arrival from 80 ps before its mean clock arrival on
+# the pin for any arrival from 40 ps before its mean clock arrival on
 # (its functional constraints). The top's own timing
 # sees the whole path and slack to spare, so repair neither keeps the top's
 # share short nor stops hold repair from padding it. In top run
