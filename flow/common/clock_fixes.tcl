@@ -358,10 +358,9 @@ proc repair_clocks {repairs} {
   }
   if {"clock_slew" in $repairs} {
     lassign $eco_clock_slew limit_ps cell
-    # A port register keeps its place on the tree: its buffer would clock
-    # it about 50 ps late, past the port skew limit (sign-off read 53.2 ps
-    # at u_reorder_buffer.u_retire.result_row_id[5] in top run
-    # probe_engine_route_7, against 45.5 ps), while this guard of the slew
+    # A port register keeps its place on the tree, because its buffer would
+    # clock it about 50 ps late, past the port skew limit of 45.5 ps (53.2 ps
+    # at u_reorder_buffer.u_retire.result_row_id[5]). This guard of the slew
     # at SS stands below sign-off's limit on the clock pins.
     set ports {}
     if {[info exists eco_port_skew]} {

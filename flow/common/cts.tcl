@@ -252,9 +252,9 @@ if {[info exists clock_trunk]} {
 
     # A feed wire longer than the repeater spacing gets a chain of
     # repeaters along a path clear of the blocks; the feed buffer stands
-    # where the chain's first repeater would. The north rows' single feed
-    # ran 290 um round bank 1 unbuffered in top run probe_engine_route_13,
-    # at 215.9 ps of slew at its tap.
+    # where the chain's first repeater would. Unbuffered, the north rows'
+    # single feed runs 290 um round bank 1 and reaches its tap at 215.9 ps
+    # of slew.
     lassign [$tap getLocation] tap_x tap_y
     set points [repeater_points $x [expr {$y + 270}] $tap_x $tap_y]
     if {$points eq "none"} {
@@ -320,10 +320,10 @@ foreach net [$block getNets] {
 # macro_feed_levels above the net that feeds the nearest leaf buffer, so
 # that the long wire to a line-store macro far from the flops is driven
 # from there, and the macros are clocked ahead of the flops, which their
-# 50 ps of hold needs. Fed one level up with a BUFx4, they were clocked
+# 50 ps of hold needs. Fed one level up with a BUFx4, they are clocked
 # 100 ps after the flops. Fed two levels up, the twelve macro buffers of a
-# bank sat on its root net beside the four second-level buffers, at 135 ps
-# of slew (top run probe_engine_route_8, clock tree check).
+# bank sit on its root net beside the four second-level buffers, at 135 ps
+# of slew.
 foreach iterm $macro_clocks {
   lassign [$iterm getAvgXY] found x y
   set best ""
@@ -368,9 +368,9 @@ foreach iterm $macro_clocks {
 # Each held-back pin gets a BUFx12 of its own beside it, fed from the tree
 # net whose trial brings its flops nearest the top's flops at SS. A
 # partition's flops lie, on average, the mean insertion delay that its
-# views give at SS behind its clock pin. Up to top run
-# probe_engine_route_6 the view's max_clock_tree_path stood in, and the
-# partitions' flops came 57 to 80 ps after the top's at SS. The gate's flops
+# views give at SS behind its clock pin. The view's max_clock_tree_path
+# does not serve here, as it puts the partitions' flops 57 to 80 ps after
+# the top's at SS. The gate's flops
 # are measured on its own tree, which the builder made for reg_clk.
 proc insertion_delay {partition} {
   set file build/$partition/views/${partition}_SS.clock
@@ -405,9 +405,8 @@ proc flop_clock_pins {on_gated} {
 
 # The taps that the trunk reaches first get delay buffers ahead of them,
 # one at a time, until their flops are level with the slowest region's.
-# The west-edge tap of the top hangs next to the clk pin, and behind 12
-# delay buffers its flops were still 55.8 ps early in top run
-# probe_engine_route_10, so a tap may take up to 24.
+# A tap may take up to 24, because the west-edge tap of the top hangs next
+# to the clk pin and is still 55.8 ps early behind 12 delay buffers.
 if {[info exists clock_trunk]} {
   set_propagated_clock [all_clocks]
 
@@ -548,10 +547,10 @@ if {[llength $late_clocks] > 0} {
 
     # Trials in order of the estimate, each timed on placement parasitics.
     # The buffer stands at the pin, and a chain of repeaters leads to it from
-    # the tree net's driver, so that the tree net carries one short stub. In
-    # top run probe_engine_route_4, one buffer midway or at the pin put up to
-    # 200 um of wire on a delay buffer of the spine's west tap: 254.5 ps of
-    # slew at the batcher's feed, and the tap's flops 40 ps late.
+    # the tree net's driver, so that the tree net carries one short stub.
+    # One buffer midway or at the pin can put up to 200 um of wire on a
+    # delay buffer of the spine's west tap, which gives 254.5 ps of slew at
+    # the batcher's feed and makes the tap's flops 40 ps late.
     set candidates {}
     foreach entry $tree_nets {
       lassign $entry net driver arrival
@@ -566,10 +565,9 @@ if {[llength $late_clocks] > 0} {
       error "cts: no tree net can reach [$inst getName] around the blocks"
     }
 
-    # The estimate reads long repeater chains short: in top run
-    # probe_engine_route_9 the batcher's feed, chosen among the eight
-    # nearest estimates, was clocked 86.6 ps after its target. The 24
-    # nearest estimates and every trunk net are therefore timed.
+    # The estimate reads long repeater chains short. Chosen among only the
+    # eight nearest estimates, the batcher's feed is clocked 86.6 ps after
+    # its target, so the 24 nearest estimates and every trunk net are timed.
     set trials [lrange [lsort -real -index 0 $candidates] 0 23]
     foreach candidate $candidates {
       if {[string match clknet_trunk_* [[lindex $candidate 1] getName]] && [lsearch -exact $trials $candidate] < 0} {
@@ -577,9 +575,9 @@ if {[llength $late_clocks] > 0} {
       }
     }
     # A chain that arrives early is tried again with up to four delay
-    # buffers. In top run probe_engine_route_9 the batcher's clock pin,
-    # 100 um up its north edge from the trunk, could be reached either
-    # about 100 ps early or 86.6 ps late.
+    # buffers. The batcher's clock pin, 100 um up its north edge from the
+    # trunk, can otherwise be reached only about 100 ps early or 86.6 ps
+    # late.
     set best ""
     foreach candidate $trials {
       lassign $candidate order net points

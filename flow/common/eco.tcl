@@ -8,10 +8,10 @@ if {[info exists ::env(BUILD)]} {
   set build $::env(BUILD)
 }
 
-# A second pass of this stage on its own result was tried in top run
-# probe_engine_route_7: OpenROAD crashed (signal 11 in
-# GlobalRouter::addDirtyNet, from swapMaster) at the first resize, as it
-# did on 12_route itself once the resizer met more than a few endpoints.
+# The stage runs once, on 12_route. A second pass on its own result crashes
+# OpenROAD at the first resize (signal 11 in GlobalRouter::addDirtyNet,
+# from swapMaster), as 12_route itself does once the resizer meets more
+# than a few endpoints.
 set source_stage 12_route
 file mkdir $build/reports
 
@@ -45,10 +45,9 @@ proc extract_stage {name} {
 
 # The extraction is read ahead of the SDC, because the port budgets take
 # their reference register from the clock arrivals when the SDC is read.
-# With the SDC first, the register was chosen on estimated wires, 26 ps at
+# With the SDC first, the register is chosen on estimated wires, 26 ps at
 # FF from the one that sign-off takes, and this stage's figures on
-# fetch_ready stood 7 to 10 ps from sign-off's (top run
-# probe_engine_route_8).
+# fetch_ready stand 7 to 10 ps from sign-off's.
 read_db $build/$source_stage.odb
 read_corners {SS FF}
 extract_stage $source_stage
@@ -64,11 +63,10 @@ set_routing_layers -signal M2-$top_routing -clock M4-$top_routing
 # and closed after the repair, once the wires of the changed nets are gone,
 # so that it makes guides for those nets alone and every other net keeps
 # the guides along which its wires lie. A full global route after the
-# repair gave every net new guides, and on the routed database of top run
-# probe_engine_route_14 the detailed router then left 170 markers between
-# the supply rails and tap clock nets that the patch had not changed, for
-# 61 iterations and two rounds of rerouting; with the route kept
-# incremental, the same patch routed to no marker in four iterations.
+# repair gives every net new guides, and the detailed router can then
+# leave some 170 markers between the supply rails and tap clock nets that
+# the patch did not change. Kept incremental, the same patch routes clean
+# in a few iterations.
 global_route -start_incremental
 
 # Trial hold margin
@@ -238,12 +236,11 @@ proc repair_step {args} {
 
 # SLVT hold trade
 # A hold miss that the hold repair leaves at FF is one whose setup slack at
-# SS cannot pay for more delay of the buffers that it uses. In top run
-# probe_engine_route_7, fetch_ready to the batcher's pin missed hold by
-# 5.3 ps at FF with +12.5 ps of setup at SS: each ps of hold bought there
-# with the regular buffers cost about 2.5 ps of setup, with SLVT buffers
-# about 2.0 ps, and a regular hold buffer made SLVT gave back 3.7 ps of
-# setup for each ps of hold that it lost. A level that sets
+# SS cannot pay for more delay of the buffers that it uses. On fetch_ready
+# to the batcher's pin, each ps of hold costs about 2.5 ps of setup with
+# the regular buffers and about 2.0 ps with SLVT buffers, and a regular
+# hold buffer made SLVT gives back 3.7 ps of setup for each ps of hold
+# that it loses. A level that sets
 # eco_trade_setup_margin (ps) therefore has the buffers on its worst
 # failing hold paths made SLVT, and hold repair runs again with SLVT
 # buffers alone and that setup margin. The flow's dont-use list is set
@@ -292,14 +289,14 @@ if {$clock_buffers > 0} {
 }
 
 # The nets that repair changes are timed on Steiner estimates, which the
-# routed wires exceeded: after the ECO stage of top run probe_engine_route_5,
-# 15 pins were over the 320 ps slew limit, up to 529.5 ps at the input of a
-# buffer that the stage had put beside a bank's pin. The design repair
+# routed wires exceed. A buffer that the stage puts beside a bank's pin can
+# read up to 529.5 ps of slew at its input, against the 320 ps limit. The
+# design repair
 # therefore keeps 20% of slew in hand, and it runs whenever a partition
 # input got a buffer, since the wire to that buffer is the long one.
 # The test pins are freed here too, since the resizer leaves nets under
-# case analysis alone: in top run probe_engine_route_16 the scan enable of
-# the moved idle capture read 815 ps of slew at sign-off.
+# case analysis alone. Left out, the scan enable of the moved idle capture
+# reads 815 ps of slew at sign-off.
 if {"limits" in $repairs || "input_slew" in $repairs} {
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_ports test_mode]
@@ -308,18 +305,18 @@ if {"limits" in $repairs || "input_slew" in $repairs} {
   set_case_analysis 0 [get_ports test_mode]
 }
 # Buffer removal is left out on the routed database: its slew estimate
-# builds a buffered net from the global routes, and OpenROAD crashed there
+# builds a buffered net from the global routes, and OpenROAD crashes there
 # (signal 11 in GlobalRouter::getPinGridPositions, from UnbufferMove) on
-# the batcher's routed database in partitions_route_4.
+# the batcher's routed database.
 if {"setup" in $repairs} {
   repair_step repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose \
     -skip_buffer_removal
 }
 
 # The scan pins are freed for hold repair, as in the flow's earlier stages.
-# Hold repair runs after any other repair, with its 5 ps margin: in top run
-# probe_engine_route_5, hold read +2.8 ps at FF before the stage, which so
-# repaired only setup and slew, and -0.7 ps after it on a scan path.
+# Hold repair runs after any other repair, with its 5 ps margin, because
+# the setup and slew repairs can take a scan path that met hold at FF
+# (+2.8 ps) below zero (-0.7 ps).
 if {$repairs ne ""} {
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_ports test_mode]
@@ -414,14 +411,11 @@ puts "eco: $changed nets changed, wires of $destroyed of them destroyed"
 global_route -end_incremental -allow_congestion -verbose
 
 # The clock tree's upper nets lose their non-default rule before detailed
-# routing. Read back from the database in a new session, the router found
-# 34 M1 and 53 M2 spacing markers between those nets' buffer pins and the
-# supply rails in its first iteration on the clean routed database of top
-# run probe_engine_route_16, with one net's wires destroyed and no other
-# change, and kept them to its last iteration in both ECO passes of that
-# run (180 and 99 markers). With the rules taken off the 22 nets, the same
-# route had 4 markers, none of them there. Sign-off holds these nets to
-# the LEF's spacing, not to the rule's.
+# routing. Read back from the database in a new session, the rule leaves
+# the router with M1 and M2 spacing markers between those nets' buffer
+# pins and the supply rails, which it keeps to its last iteration. Taken
+# off, the rule costs nothing at sign-off, which holds these nets to the
+# LEF's spacing, not to the rule's.
 set ruled 0
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
@@ -472,10 +466,10 @@ proc route_patch {} {
 # A violation that the router leaves gets its nets' wires destroyed, with
 # those of every net with a pin in a window around it, and the router runs
 # again, four rounds at most, the window growing by eco_marker_window each
-# round. On the top, one M2 spacing marker between a long net and the
-# batcher's west edge came back after its own net alone was routed again
-# twice (top run probe_engine_route_3). A database that still has markers
-# is written aside, and the stage fails.
+# round. Routing the marker's own net again is not enough, because an M2
+# spacing marker between a long net and the batcher's west edge on the top
+# comes back after that. A database that still has markers is written
+# aside, and the stage fails.
 set marker_window [expr {[info exists eco_marker_window] ? $eco_marker_window : 3.0}]
 
 # A repair that the router cannot finish is written aside as

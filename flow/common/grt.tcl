@@ -16,10 +16,9 @@ set_routing_layers -signal M2-$top_routing -clock M4-$top_routing
 
 # Port-register skew, register clock-pin slew and partition-input slew are
 # checked on placement parasitics and fixed ahead of global routing, with
-# the ECO stage's rules. In top run probe_engine_route_4 the ECO stage had
-# to add 246 port-register delay buffers, 21 partition-input buffers and 6
-# clock-pin buffers on the routed database. Made after global routing, with
-# an incremental route around them, the repair that followed stopped on
+# the ECO stage's rules. Left to the ECO stage, these fixes take a few
+# hundred buffers on the routed database. Made after global routing, with
+# an incremental route around them, they stop the repair that follows on
 # EST-0104 (inconsistent parasitics state).
 set fix_label grt
 source flow/common/clock_fixes.tcl
@@ -53,9 +52,9 @@ report_corners routed
 exclude_hold_corner_clocks grt
 
 # The partition hold guard of the ECO stage applies here too, so that the
-# hold buffers that it calls for are placed and routed with the rest. In
-# top run probe_engine_route_4 the ECO stage added 105 hold buffers for it
-# on the routed database, and the router left markers where they stood.
+# hold buffers that it calls for are placed and routed with the rest.
+# Added on the routed database instead, about a hundred of them leave
+# the router with markers where they stand.
 apply_partition_hold_guard grt
 
 # Legalizing the repair buffers moves wires, so the repair runs twice, each
@@ -71,8 +70,9 @@ proc repair_round {round} {
   # freed for the design repair too. This is the first repair that sees the
   # routes: a test net that placement repeated along a straight line across
   # a partition detours round it, and reads far more slew on the routes
-  # than on the placement estimate (release run 5: 200.2 ps estimated,
-  # 765.5 ps on the global routes and 390.9 ps extracted, limit 320 ps).
+  # than on the placement estimate. One such net read 200.2 ps estimated,
+  # 765.5 ps on the global routes and 390.9 ps extracted, against a limit
+  # of 320 ps.
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_ports test_mode]
   repair_design {*}[design_repair_options]

@@ -6,10 +6,10 @@
 # leave the hold of paths from and to the divided register clock to the
 # hold corner's session after the tree (exclude_hold_corner_clocks). After
 # routing only the trim stage times those paths, one corner a session, and
-# it changes threshold flavours alone. In top run probe_engine_route_12 it
-# left the TABLE_BITS crossing u_config.table_bits_crossing[0] at -4.7 ps
-# of hold at FF (from reg_clk, setup +604.5 ps at SS), which no flavour
-# combination of its path closed.
+# it changes threshold flavours alone. That leaves misses that no flavour
+# combination of the path closes, such as the TABLE_BITS crossing
+# u_config.table_bits_crossing[0] at -4.7 ps of hold at FF (from reg_clk,
+# setup +604.5 ps at SS).
 #
 # A level that sets pad_hold_margin (ps) has this stage time the trimmed
 # database at FF alone in the functional mode, on the ECO stage's

@@ -94,9 +94,9 @@ proc read_physical {} {
 # The kit's technology LEF gives the cut layers no resistance, so OpenRCX
 # leaves the vias out of every net. Each cut gets the kit's value from its
 # setRC.tcl, in ohms (V9, which that file leaves out, takes V8's). Without
-# them the batcher's slow view read a clock insertion delay of 113.9 ps,
-# and the top's tree clocked the partitions' flops 57 to 80 ps after its
-# own at SS (clock tree check, top run probe_engine_route_6).
+# them the batcher's slow view reads a clock insertion delay of 113.9 ps,
+# and the top's tree clocks the partitions' flops 57 to 80 ps after its
+# own at SS.
 set cut_resistances {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
 
 proc set_cut_resistances {} {
@@ -127,8 +127,8 @@ proc cut_resistance_commands {} {
 
 # A level's settings may give the design repair a wire length (um), a slew
 # margin (%) and a fanout limit of the flow's own; the SDC sets none of them.
-# Without them, long nets that the estimates passed broke the slew limit
-# once extracted, in top run probe_engine_route_6.
+# Without them, long nets that pass on the estimates break the slew limit
+# once extracted.
 proc design_repair_options {{with_margin 1}} {
   set options {}
   if {[info exists ::repair_wire_length]} {
@@ -315,8 +315,8 @@ proc apply_partition_hold_guard {stage} {
   # that much more hold slack here, by a minimum delay whose check includes
   # the clock latencies on both sides. Setup is unchanged. Paths from the
   # top's input ports keep their own hold check: flat timing reads them later
-  # than the top does, and on fetch_ready the guard's hold buffers cost 78 ps
-  # of flat setup (top run probe_engine_route_3).
+  # than the top does, and on fetch_ready the guard's hold buffers would cost
+  # 78 ps of flat setup.
   if {[info exists partition_hold_guard]} {
     set guarded {}
     set launching [all_registers -clock_pins]
@@ -341,8 +341,8 @@ proc apply_partition_hold_guard {stage} {
 # With the slow and fast corners in one session, OpenSTA takes a divided
 # clock's source latency from the slow corner for late arrivals and from
 # the fast corner for early ones, at both corners. Hold of every path into
-# or out of reg_clk then read up to 200 ps short (10_cts and 11_grt of top
-# run probe_engine_route_4), and repair added thousands of buffers for it.
+# or out of reg_clk then reads up to 200 ps short, and repair adds
+# thousands of buffers for it.
 # A level that names a hold corner repairs these paths in a session of
 # that corner alone (hold.tcl), and the sessions of both corners leave
 # their hold to it.
@@ -369,13 +369,13 @@ proc setup_repair_options {} {
 # Capped hold repair with padding of the endpoints that it leaves
 # The resizer's hold repair can stop gaining on an endpoint and then add
 # about one buffer a pass that gains nothing, up to its default cap of 20%
-# of the instances: in top run probe_engine_route_12 a scan input in the
-# north rows stayed at -18.2 ps from pass 170 to pass 1,240 while the
-# buffers went from 544 to 1,631. A level that sets hold_buffer_percent
-# caps each repair at that share of the instances; the flop inputs and
-# partition inputs still short of hold then get buffers of their own
-# (hold_pad_cell) at the pin, one at a time, up to half the repair's margin
-# while the pin keeps pad_setup_guard ps of setup slack.
+# of the instances. A scan input in the north rows can so sit at -18.2 ps
+# for over a thousand passes while the buffer count triples. A level that
+# sets hold_buffer_percent caps each repair at that share of the
+# instances; the flop inputs and partition inputs still short of hold then
+# get buffers of their own (hold_pad_cell) at the pin, one at a time, up to
+# half the repair's margin while the pin keeps pad_setup_guard ps of setup
+# slack.
 # Output ports, and partition inputs whose nets are held with dont_touch,
 # are left and listed: those nets meet hold by the partition's own budget.
 proc capped_hold_repair {stage margin args} {

@@ -16,11 +16,10 @@ set block [ord::get_db_block]
 # them takes from the time that a metastable first stage has to settle, and
 # both stages then share a leaf of the clock tree. The placer left the
 # first stage of the rst_n synchronizer beside its pin, 128 um south of the
-# second stage, where no other flop of clk stands. In top run
-# probe_engine_route_12 its leaf buffer stood 121 um away, and sign-off read
-# its clock 79.3 ps after the mean at SS, past the port skew limit of 5% of
-# the period. A first stage more than 10 um from its second moves beside it,
-# and the legalization below gives it a free site.
+# second stage, where no other flop of clk stands. A leaf buffer 121 um
+# away then clocks it 79.3 ps after the mean at SS, past the port skew
+# limit of 5% of the period. A first stage more than 10 um from its second
+# moves beside it, and the legalization below gives it a free site.
 foreach inst [$block getInsts] {
   if {![regexp {^(.*)\.first_stage(.*)$} [$inst getName] -> prefix suffix]} continue
   set second [$block findInst "${prefix}.sync_out$suffix"]

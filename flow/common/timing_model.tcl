@@ -22,11 +22,10 @@ read_sdc flow/$level/func.sdc
 # Parasitics
 # ----------------------------------------------------------------------------
 
-# The extraction reaches the timer only through a SPEF that is read back:
-# without the read, the views up to top run probe_engine_route_6 were
-# written with no wire parasitics (the batcher's slow view read 113.9 ps
-# of clock insertion, 160.0 ps with them). The cuts get the resistances
-# that OpenRCX otherwise leaves out.
+# The extraction reaches the timer only through a SPEF that is read back.
+# Without the read, the views are written with no wire parasitics, and the
+# batcher's slow view reads 113.9 ps of clock insertion instead of
+# 160.0 ps. The cuts get the resistances that OpenRCX otherwise leaves out.
 set_cut_resistances
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules

@@ -6,10 +6,9 @@
 # budgets take one reference register for both corners, the one nearest
 # the mean clock arrival at both, where sign-off times each corner alone
 # against the register nearest that corner's mean. On fetch_ready into the
-# batcher the ECO stage so read setup at SS 7 to 10 ps higher and hold at
-# FF 7 to 8 ps lower than sign-off (top runs probe_engine_route_7 and 8),
-# and with a window of about 5 ps between the two, its repair could not
-# land inside it: run 8 left hold at -1.1 ps with setup at +6.4 ps.
+# batcher the ECO stage so reads setup at SS 7 to 10 ps higher and hold at
+# FF 7 to 8 ps lower than sign-off. The window between the two is only
+# about 5 ps, which is too narrow for its repair to land inside.
 #
 # This stage therefore times the routed database as sign-off does, one
 # mode and one corner in each openroad session (trim_session.tcl), on the

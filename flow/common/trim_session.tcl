@@ -26,9 +26,9 @@ set mode   $::env(TRIM_MODE)
 set task   $::env(TRIM_TASK)
 
 # The parasitics come before the SDC, whose port budgets take as reference
-# the register nearest the mean clock arrival when it is read: with the SDC
-# first, that register was chosen on the tree without its wires, 26 ps
-# away from sign-off's choice at FF (top run probe_engine_route_8).
+# the register nearest the mean clock arrival when it is read. With the SDC
+# first, that register is chosen on the tree without its wires, 26 ps away
+# from sign-off's choice at FF.
 read_db $::env(TRIM_DB)
 read_corner $corner
 read_spef $::env(TRIM_SPEF)

@@ -59,8 +59,8 @@ set_load 5 [all_outputs]
 # register, the spine wire and its repeaters, and the bank keeps 382 ps
 # from pin to register and from register to pin. Every bank faces the spine
 # with the same edge, so one set holds at all four placements. Flat timing
-# of top run probe_engine_route_9 read the top's side over 500 ps on four
-# groups, which are budgeted apart: the fill data reaches the west banks
+# reads the top's side over 500 ps on four groups, which are budgeted
+# apart: the fill data reaches the west banks
 # from the fill registers at the batcher (602.9 ps at u_bank2), the reset
 # comes from one distribution register (520.2 ps), and the scan ports join
 # chains that hop between the levels (646.5 ps into scan_in, 602.6 ps out

@@ -80,7 +80,7 @@ set clock_slew_target 50.0
 
 # Registers on port paths must be clocked within 5% of the period (45 ps)
 # of the mean arrival. With the macro buffers below the root net, one
-# bank register on the fill path was 46.0 ps early at SS in the bank's
-# sign-off run of partitions_route_4. Those more than 30 ps early at SS,
-# with derates, get a delay buffer ahead of their clock pins.
+# bank register on the fill path reads 46.0 ps early at SS. Those more
+# than 30 ps early at SS, with derates, get a delay buffer ahead of their
+# clock pins.
 set eco_port_skew {clk 30 BUFx4_ASAP7_75t_L}

@@ -63,23 +63,16 @@ set_load 5 [all_outputs]
 # and the batcher keeps 382 ps. Minimum input delays are 0 ps, so hold is
 # met inside the batcher without credit for the top's clock-to-output.
 #
-# The probe inputs are the exception. The top holds its nets from these
-# ports to the pins with dont_touch, so no top stage pads their hold, and
-# where the top's clock reaches the batcher's flops differs from build to
-# build and from corner to corner. In a clean build of commit 6df0b85 the
-# probe word reached the pins 15.7 ps short of the batcher's hold at FF.
-# Their minimum is therefore -40 ps: the batcher pads its own intake so as
-# to meet hold for a word that arrives up to 40 ps before its mean clock
-# arrival. Each picosecond of pad at FF costs about two at SS: a build of
-# commit 984431e, with -80 ps here, gave probe_row_id[28] 255.7 ps of
-# setup time at SS in the batcher's view, and the top's global-route stage
-# then read 68.4 ps of negative setup slack at that pin.
+# The probe inputs are the exception. The top holds their nets with
+# dont_touch from its ports to these pins, so no top stage pads their hold,
+# and the top's clock reaches the batcher's flops at a time that moves
+# with the build and the corner. Their minimum is therefore -40 ps, and
+# the batcher pads its own intake. A deeper minimum costs setup at SS, at
+# about two picoseconds for each one of pad at FF.
 #
 # The registered outputs are held 50 ps past the reference, as the bank's
-# are: the budgets check gives the top's side no credit for the batcher's
-# clock-to-output, and on the routed netlists of top run
-# probe_engine_route_17 it read the top's side from disp_slot[1] at
-# -7.5 ps of hold at FF, where flat timing of the same path kept 65.3 ps.
+# are, because the budgets check gives the top's side no credit for the
+# batcher's clock-to-output.
 #
 #   Ports                           Direction  Outside max  Outside min  Inside
 #   probe_valid, probe_key,         in         410 ps       -40 ps       472 ps

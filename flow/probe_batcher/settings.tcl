@@ -78,9 +78,9 @@ set clock_slew_target 50.0
 
 # Registers on port paths must be clocked within 5% of the period (45 ps)
 # of the mean arrival. With the macro buffers below the root net, one
-# bank register on the fill path was 46.0 ps early at SS in the bank's
-# sign-off run of partitions_route_4. Those more than 30 ps early at SS,
-# with derates, get a delay buffer ahead of their clock pins.
+# bank register on the fill path reads 46.0 ps early at SS. Those more
+# than 30 ps early at SS, with derates, get a delay buffer ahead of their
+# clock pins.
 set eco_port_skew {clk 30 BUFx4_ASAP7_75t_L}
 
 # ----------------------------------------------------------------------------
@@ -89,10 +89,10 @@ set eco_port_skew {clk 30 BUFx4_ASAP7_75t_L}
 
 # The window's insertion paths read 43 ps worse once routed and extracted
 # than on the global routes (+4.1 ps after repair at global route, -38.8 ps
-# at SS after extraction, partitions_route_4), and the ECO stage's setup
-# repair crashed on that many endpoints. Setup is repaired 15 ps above the
-# SDC at global route. At 40 ps the repair had not finished after 12
-# minutes, with 2,984 endpoints under the margin.
+# at SS after extraction), and the ECO stage's setup repair crashes on that
+# many endpoints. Setup is therefore repaired 15 ps above the SDC at global
+# route. A 40 ps margin puts 2,984 endpoints under it, and the repair does
+# not finish in 12 minutes.
 set grt_setup_margin 15
 
 # ----------------------------------------------------------------------------
@@ -109,9 +109,9 @@ set grt_setup_margin 15
 #
 # Before those rounds, every cell but the flops on the paths under 5 ps of
 # setup at SS is made SLVT, since five cells a path do not recover the
-# window's insertion paths: release run 5's routed batcher read -11.0 ps,
-# -4.0 ps after the rounds alone, and +15.1 ps with this (31 cells), with
-# hold at FF unchanged at +13.4 ps.
+# window's insertion paths. From -11.0 ps on the routed batcher, the
+# rounds alone reach -4.0 ps and this step (31 cells) reaches +15.1 ps,
+# with hold at FF unchanged at +13.4 ps.
 set eco_repair        0
 set trim_setup_margin 2.0
 set trim_cells        5

@@ -20,23 +20,14 @@ file mkdir $build/reports
 # Global placement
 # -----------------------------------------------------------------------------
 
-# The second configuration stage belongs beside the batcher, but its wire
-# length is the same anywhere between the two stages, and the placer left it
-# in the east column (setup -57.3 ps into cfg_table_base in signoff run
-# probe_engine_route_3). Each register driving such a pin, with any inverter
-# or buffer between, is held just outside the pin during global placement.
-# A cell whose output also feeds other logic is left to the placer: the
-# cfg_flush register, held beside the batcher, also feeds the flush status
-# that the register block reads back, and that path missed setup by 58.1 ps
-# at SS before the ECO stage of top run probe_engine_route_5. Loads on the
-# driver itself are not other logic: the scan input, which the scan stage
-# ties to the flop's own output until the chains are stitched after
-# placement, and a cell that feeds nothing but the driver, such as the hold
-# mux of a register with a load enable. Counted as loads, they stopped the
-# chain at the inverter ahead of every pin: in top run
-# probe_engine_route_17 the TABLE_BASE copy's registers stood in the east
-# column with the first configuration stage, 430 um from the pins, and
-# took 634.3 ps of the pins' 500 ps at SS.
+# Registers that drive a batcher pin, with any inverters or buffers between,
+# are held just outside the pin during global placement. Their wire length
+# is the same anywhere between the two configuration stages, so the placer
+# would leave them in the east column, 430 um from the pins. A cell whose
+# output also feeds other logic, such as cfg_flush and its status read-back,
+# is left to the placer. The driver's own scan input, tied to its output
+# until the chains are stitched, and cells that feed only the driver, such
+# as a load-enable hold mux, are not counted as other logic.
 proc feeds_only {cell target} {
   foreach output [$cell getITerms] {
     if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
@@ -130,19 +121,14 @@ estimate_parasitics -placement
 # Port buffers and electrical repair
 # -----------------------------------------------------------------------------
 
-# Every port gets a buffer, those facing the batcher's pins too. Without
-# one, 66 probe and fetch ports met the batcher or logic directly (sign-off
-# electrical check, top run probe_engine_route_4), where fetch_request had
-# 316 ps of setup and 92 ps of hold slack to spare.
+# Every port gets a buffer, those facing the batcher's pins too, because
+# the electrical check asks for one at each port that switches.
 buffer_ports
 
-# The test pins stand below the batcher's south-west corner. Their buffer
-# trees grew north along the die's west edge and then crossed the batcher,
-# which the top can cross east-west only on M8, so the routed nets detoured
-# round it and read up to 442 ps of slew at SS (nine pins over the limit in
-# top run probe_engine_route_9). Every load of these nets that is not west
-# of the batcher hangs on a buffer at the batcher's south-east corner, and
-# the trees grow from there.
+# The test pins stand below the batcher's south-west corner, and the top can
+# cross the batcher east-west only on M8. Trees grown along the west edge
+# detour round it and exceed the slew limit, so every load that is not west
+# of the batcher hangs on a buffer at its south-east corner.
 lassign $side_nets partition side_master side_ports
 set block [ord::get_db_block]
 set box   [[$block findInst $partition] getBBox]

@@ -66,9 +66,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # The partitions bring their supplies out on M6, which the M7 straps cross.
 # The core straps stop partition_pdn_halo short of a partition, inside the
 # rows' halo, so that the M5 straps reach the outermost rail of the rows
-# beside it. With the rows' halo here, the M5 straps stopped at the first
-# M6 strap, and the outer VSS rail of each spine edge fed its row from the
-# rail's far ends (50% drop at SS in signoff run probe_engine_route_2).
+# beside it. With the rows' halo here, the M5 straps stop at the first M6
+# strap, and the outer VSS rail of each spine edge feeds its row from the
+# rail's far ends, with a drop of 50% at SS.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {probe_bank probe_batcher} \
   -halo [list $partition_pdn_halo $partition_pdn_halo $partition_pdn_halo $partition_pdn_halo]
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
@@ -76,8 +76,7 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 # The reorder-buffer macros have M4 supply rails. Their own M5 straps,
 # macro_m5_pitch apart for each net and clear of the pin edges, cross the
 # rails and meet the core's M6 straps. With the core's M5 straps alone,
-# the macros dropped 6.3% (VDD) and 7.5% (VSS) in signoff run
-# probe_engine_route_2.
+# the macros drop 6.3% (VDD) and 7.5% (VSS).
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters \
   -orient {R0 R180 MX MY} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_stripe -grid macros -layer M5 -width $m5_strap_width \

@@ -21,10 +21,10 @@ file mkdir $build/reports
 # -----------------------------------------------------------------------------
 
 # A top register that captures a partition output pin is pulled towards its
-# own loads. In top run probe_engine_route_15 the batcher's idle capture sat
-# 422 um from the pin, beside the status read and the TABLE_BASE load logic,
-# and its repeated net took 463.8 ps of the pin's 500 ps budget (555.0 ps
-# at SS). Each capture named in boundary_captures is therefore moved along
+# own loads. The batcher's idle capture lands 422 um from the pin, beside
+# the status read and the TABLE_BASE load logic, and its repeated net then
+# takes 463.8 ps of the pin's 500 ps budget (555.0 ps at SS). Each capture
+# named in boundary_captures is therefore moved along
 # the line from the pin to where the placer put it, to within
 # boundary_capture_reach of the pin. The repeaters of the pin's net are
 # removed first, and both nets are repaired again for the new place.
@@ -91,8 +91,8 @@ foreach {partition patterns} $boundary_captures {
   }
 }
 # The test pins are freed for this repair, as in global placement, since
-# the moved register's scan enable is part of its nets (815 ps of slew at
-# sign-off in top run probe_engine_route_16, where it was left out).
+# the moved register's scan enable is part of its nets. Left out, it reads
+# 815 ps of slew at sign-off.
 if {$changed_captures > 0} {
   estimate_parasitics -placement
   unset_case_analysis [get_ports scan_en]
@@ -121,11 +121,11 @@ repair_timing -setup -repair_tns 100
 # the pin for any arrival from 40 ps before its mean clock arrival on
 # (its functional constraints). The top's own timing
 # sees the whole path and slack to spare, so repair neither keeps the top's
-# share short nor stops hold repair from padding it. In top run
-# probe_engine_route_15 the tree stage's hold repair, on estimated wires,
-# put two buffers on probe_valid (46.8 ps at SS), which took the budget to
-# 443.3 ps against 410 ps, while the routed path kept 8.5 ps of hold at FF
-# without them. Each net from these ports to the batcher therefore drives
+# share short nor stops hold repair from padding it. The tree stage's hold
+# repair, on estimated wires, puts two buffers on probe_valid (46.8 ps at
+# SS), which takes the path to 443.3 ps against its 410 ps budget, while
+# the routed path keeps 8.5 ps of hold at FF without them. Each net from
+# these ports to the batcher therefore drives
 # only the next cell of the path, other loads hang on a buffer of their
 # own, the path's cells are SLVT, and the nets are dont_touch from here on.
 proc partition_path_nets {net partition depth} {
