@@ -304,12 +304,12 @@ every output carries 5 fF. In scan shift both partitions take 2,500 ps
 outside at every port, half of the 5 ns period.
 
 The budgets of ``probe_bank`` in the functional mode are listed below, and
-the bank of partitions run ``partitions_route_6`` was closed to them. The
-fill, reset and scan groups take more than 500 ps outside because the
-budgets check on top run ``probe_engine_route_9`` found the top's side of
-those paths over 500 ps, and the result and release outputs are held 50 ps
-past the reference because the top's side read down to -32.6 ps of hold
-at FF in that run.
+the bank of release run ``release_6`` was closed to them. The fill, reset
+and scan groups take more than 500 ps outside because the top's side of
+those paths, from the west pins and the spine, is longer than 500 ps (the
+table at the end of this section). The result and release outputs are held
+50 ps past the reference because the check below gives the top's side no
+credit for the bank's clock-to-output, and so reads its hold below 0 ps.
 
 ================= ============================ === =========== ====== ====== ==================
 Group             Ports                        Dir Outside max Min    Inside Load or driver
@@ -324,10 +324,10 @@ Group             Ports                        Dir Outside max Min    Inside Loa
 ================= ============================ === =========== ====== ====== ==================
 
 The budgets of ``probe_batcher`` in the functional mode are listed below.
-The west groups were set when the probe and fetch pins faced the top's west
-ports directly, as the top's 380 ps and 30 ps for the port buffer and the
-channel wire. The fetch pins now face the registers of the top's fetch
-output buffer, and the budget was kept. The top holds its nets from the
+The west groups give the top's side 380 ps, its own port budget, and 30 ps
+for the port buffer and the channel wire, as for pins that face the top's
+west ports. The probe pins face them; the fetch pins face the registers of
+the top's fetch output buffer, which need less. The top holds its nets from the
 probe ports to the probe pins with dont_touch, so no top stage pads their
 hold, and where the top's clock reaches the batcher's flops differs from
 build to build; the batcher therefore meets hold for a probe word that

@@ -175,3 +175,15 @@ probe_engine_route_17,probe_engine,routed,-19.0,-22.5,0.4,,0,4197.6
 probe_engine_route_17,probe_engine,eco,21.8,0.0,6.6,,0,
 probe_engine_route_17,probe_engine,trim,20.2,0.0,4.7,,,
 probe_engine_route_17,probe_engine,signoff,20.2,0.0,4.7,,0,4198.5
+release_6,probe_bank,eco,5.7,0.0,4.4,,0,890.0
+release_6,probe_bank,signoff,6.1,0.0,3.9,,0,890.0
+release_6,probe_batcher,global_route,15.5,0.0,19.5,0,,5435.8
+release_6,probe_batcher,routed,-6.1,-10.2,13.5,,0,5435.8
+release_6,probe_batcher,trim,5.4,0.0,13.5,,,
+release_6,probe_batcher,signoff,5.4,0.0,13.5,,0,5435.8
+release_6,probe_engine,placement,-2.6,-2.6,11.4,,,3519.9
+release_6,probe_engine,cts,18.7,0.0,5.2,,,3865.1
+release_6,probe_engine,global_route,-115.3,-899.3,18.1,0,,4170.0
+release_6,probe_engine,routed,-33.7,-396.6,-6.3,,0,4170.0
+release_6,probe_engine,eco,15.6,0.0,-2.7,,0,4178.6
+release_6,probe_engine,trim,13.6,0.0,-2.7,,,

@@ -43,18 +43,18 @@ probe_batcher,bench_starved_probe_drains,127
 probe_batcher,bench_steady_from_ns,4106.9
 probe_batcher,bench_steady_to_ns,9015.5
 probe_batcher,bench_zero_base_fetches,52
-probe_batcher,cell_area_um2,5398.94
+probe_batcher,cell_area_um2,5435.8
 probe_batcher,core_area_um2,9088.03
 probe_batcher,die_area_um2,9610.93
 probe_batcher,excepted_endpoints,0
 probe_batcher,exceptions,4
-probe_batcher,hold_slack_ns,0.013438
+probe_batcher,hold_slack_ns,0.013467
 probe_batcher,period_ns,0.909
-probe_batcher,power_mw,31.0234
-probe_batcher,setup_slack_ns,0.015131
+probe_batcher,power_mw,31.2276
+probe_batcher,setup_slack_ns,0.005415
 probe_batcher,synth_cells,33500
 probe_batcher,timed_endpoints,22496
-probe_batcher,wire_length_um,191553
+probe_batcher,wire_length_um,194195
 probe_engine,bench_cycles,10289
 probe_engine,bench_drop_reads_at_three_edges,13
 probe_engine,bench_drop_reads_at_two_edges,5

@@ -20,35 +20,24 @@ partitions are drawn as their abstracts; supply wiring is hidden.
 
 ## Status
 
-Every level reads SIGNOFF PASS: the bank, the batcher and, since top run
-17, the top. Flat timing across both levels meets at every corner of both
-modes. The project's own checks still miss their clock-skew and
-partition-budget targets (table and open items below).
+Release run 6 (`runs/release_6.rst`), `make signoff` from a clean
+checkout of commit 9220951, rebuilt every level from RTL. The bank and the
+batcher read SIGNOFF PASS. The top's ECO stage met setup at SS by 15.6 ps
+and left -2.7 ps of hold at FF to the pad stage, which padded the two
+pins with one buffer each. The run was stopped in that stage's detailed
+route, so the top of commit 9220951 has no GDS and no verdict, and the own
+checks did not run on its layout (open items).
 
-Each level's figures come from its last layout and sign-off run:
+An earlier `make signoff` from a clean checkout of commit 452db5b, whose
+build was lost with its machine, read SIGNOFF PASS at every level and
+failed only the own checks named on the pending list (`signoff/pending`):
+flat timing across both levels, the clock tree across levels and one
+partition budget. Its figures are in the same record (section 7). The last
+top layout with a kept sign-off record is top run 17
+(`runs/probe_engine_route_17.rst`, SIGNOFF PASS, on the flow of commit
+2437dd3); the top's rows below that name it give its figures.
 
-- The bank: release run 5 (`runs/release_5.rst`, `make signoff` from a
-  clean checkout of commit 3b181a6), SIGNOFF PASS, 27 passed.
-- The batcher: release run 5's routed database, trimmed in top run 17
-  (`runs/probe_engine_route_17.rst`) with the trim settings of commit
-  2437dd3, SIGNOFF PASS, 27 passed.
-- The top: run 17, SIGNOFF PASS, 29 passed, with both partitions'
-  verdicts. It is release run 5's top to the clock tree, placed from the
-  floorplan by the committed flow, and from global route to GDS the flow
-  of commit 2437dd3, whose global-route repair frees `scan_en` and
-  `test_mode`.
-
-Run 17 took each level from the first stage that commit 2437dd3 changes.
-Both partitions' global-route stages, run again with that commit's
-script on release run 5's databases, wrote equal databases, so their
-later stages stand.
-
-The top-level RTL is that of commit 95d8cb6, and the batcher's that of
-commit 6d6a84b; the testbench, coverage and the mutation run pass at every
-level in the sign-off runs behind these figures.
-
-No release run covers commit 2437dd3: a whole `make signoff` from a
-clean checkout has not been run on it (open items).
+Each row names the run that made its figures:
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
@@ -57,17 +46,17 @@ clean checkout has not been run on it (open items).
 | Lookup latency, banks 0 to 3 | at most 10, equal | 8, 8, 8, 8 | `make sim-latency`, and the sign-off runs' bench (RTL) |
 | Drain bound, ascending stream | 3 x 64 drains | 127 drains | testbench run `drain` |
 | RTL line and branch coverage | 90% | 100% and 100% at every level | sign-off `--only lock,design,bench,coverage,mutants` |
-| Mutants caught, all / control | 85% / 70% | top 96.7% / 95%, batcher 100% / 90%, bank 100% / 95% | the sign-off runs of probe_engine_route_17 and release_5 |
-| Bank sign-off | SIGNOFF PASS | PASS, 27 passed: setup +6.1 ps SS, hold +3.9 ps FF, clock-pin slew 37.6 ps, port skew 22.7 ps, 80.4 mW, IR 0.74% | release_5 |
-| Batcher sign-off | SIGNOFF PASS | PASS, 27 passed: setup +15.1 ps SS, hold +13.4 ps FF, clock-pin slew 23.9 ps, port skew 23.2 ps, IR 0.68%, 31.0 mW | release_5's routed database, trimmed again in probe_engine_route_17 |
-| Top sign-off | SIGNOFF PASS | PASS, 29 passed: setup +20.2 ps SS, hold +4.7 ps FF, port skew 24.7 ps SS (limit 45.5 ps), clock-pin slew 40.0 ps TT, no slew or capacitance miss (worst slew 278.5 ps at SS, limit 320 ps) | probe_engine_route_17 |
+| Mutants caught, all / control | 85% / 70% | top 96.7% / 95%, batcher 100% / 90%, bank 100% / 95% | probe_engine_route_17 (top), release_6 (partitions) |
+| Bank sign-off | SIGNOFF PASS | PASS, 27 passed: setup +6.1 ps SS, hold +3.9 ps FF, clock-pin slew 37.6 ps, port skew 22.7 ps, 80.4 mW, IR 0.74% | release_6 |
+| Batcher sign-off | SIGNOFF PASS | PASS, 26 passed: setup +5.4 ps SS, hold +13.5 ps FF, clock-pin slew 23.8 ps, port skew 23.6 ps, IR 0.68%, 31.2 mW | release_6 |
+| Top sign-off | SIGNOFF PASS | run 17: PASS, 29 passed: setup +20.2 ps SS, hold +4.7 ps FF, port skew 24.7 ps SS (limit 45.5 ps), clock-pin slew 40.0 ps TT, no slew or capacitance miss (worst slew 278.5 ps at SS, limit 320 ps) | probe_engine_route_17; the make signoff of 452db5b read PASS, 29 passed, +3.1 ps and +5.0 ps; release_6: no verdict |
 | Top IR drop | at most 2% per rail | VDD 1.81%, VSS 1.79% | probe_engine_route_17 |
 | Top DRC | 0 markers | 0 (judged rules, on the 310 of 1,550 windows that the command draws); LVS pass | probe_engine_route_17 |
 | Top power at TT, workload | (reported) | 443 mW | probe_engine_route_17 |
-| Flat timing, both levels | met | met: func SS setup +15.0 ps, hold +19.2 ps; func TT +146.5 ps and +9.7 ps; func FF +214.4 ps and +4.7 ps; scan_shift met at every corner | scripts/flat_timing.tcl, probe_engine_route_17 |
-| Clock across levels | skew 45 ps, slew 60 ps | not met: skew 160.7 ps SS (run 15: 123.4 ps), the top's flops from 507.5 to 668.2 ps and the partitions' means 0.8 to 16.8 ps after the top's; 107 tree pins over 60 ps at SS, 47 at the top and 15 in each bank at its macro clock buffers (worst 201.2 ps) | scripts/clock_tree.tcl, probe_engine_route_17 |
-| Budgets at four placements | within each partition's SDC | not met: 3 misses, all at the batcher (west inputs 417.9 ps against 410 ps at probe_valid and inner inputs 634.3 ps against 500 ps at cfg_table_base[16], at SS; inner outputs hold -7.5 ps at disp_slot[1] at FF); idle meets (inner outputs setup 484.8 ps against 500 ps), every bank group met | scripts/partition_budgets.tcl, probe_engine_route_17 |
-| SLVT share, bank / batcher / top | at most 28% | 9.9% / 17.9% / 1.0% | scripts/vt_share.tcl on the final databases of release run 5 (bank) and top run 17 (batcher, top) |
+| Flat timing, both levels | met | not met in the make signoff of 452db5b: func SS setup -9.4 ps (TNS -16.9 ps), from `scan_in[10]` and `scan_in[11]` into scan inputs of `u_bank3`; hold met at every corner of both modes (func FF +6.8 ps), shift setup met (SS +278.0 ps). Run 17 met (func SS +15.0 ps) | scripts/flat_timing.tcl, the make signoff of 452db5b and probe_engine_route_17 |
+| Clock across levels | skew 45 ps, slew 60 ps | not met: skew 113.9 ps SS; 95 of 16,599 tree pins over 60 ps at SS, the worst 201.2 ps at a bank's macro clock buffer | scripts/clock_tree.tcl, the make signoff of 452db5b |
+| Budgets at four placements | within each partition's SDC | not met: 1 miss, the batcher's `inner_inputs` 523.3 ps against 500 ps at SS (`rob_credit[0]`); `probe_inputs` hold -0.3 ps SS and +2.2 ps FF against -40 ps; every bank group met | scripts/partition_budgets.tcl, the make signoff of 452db5b |
+| SLVT share, bank / batcher / top | at most 28% | 9.9% / 17.9% / 1.0% | scripts/vt_share.tcl on the final databases of release run 5 (bank) and top run 17 (batcher, top); release run 6 did not reach it |
 | Starting utilization, bank / batcher | 53% / 55% | 52.9% / 55.0% | scripts/channels.tcl |
 | Plain channels between partitions | at most 12 um | 10.758 to 10.842 um | scripts/channels.tcl, probe_engine_route_17 |
 | Outlines | frozen | top 493.938 x 302.940 um, bank 187.488 x 127.440 um, batcher 49.302 x 194.940 um | floorplan, and the outline checks |
@@ -76,33 +65,43 @@ clean checkout has not been run on it (open items).
 
 ## Open items
 
-- No release run covers commit 2437dd3. Release run 5 (`make signoff`
-  from a clean checkout of 3b181a6) built every level to GDS, and its top
-  sign-off run was stopped before its verdict; top run 17 reran each level
-  from its first changed stage on that run's databases. A whole
-  `make signoff` from a clean checkout of the present commit has not been
-  run.
-- Partition budgets: three batcher misses on run 17 (table). `probe_valid`
-  reads 417.9 ps against 410 ps, `inner_inputs` 634.3 ps against 500 ps
-  at `cfg_table_base[16]`, and `inner_outputs` -7.5 ps of hold at FF at
-  `disp_slot[1]`. The `idle` output, moved within 280 um of its capture
-  by commit 1f96edb, meets (484.8 ps against 500 ps at `order_valid`, the
-  group's worst).
-- Clock skew across levels: 160.7 ps against 45 ps at SS on run 17 (run
-  15: 123.4 ps). The top's latest flops are clocked at 668.2 ps against
-  a mean of 575.8 ps, and the bank's own tree spreads 73.7 ps at SS, so
-  the target also needs a tighter bank tree.
-- Margins are thin: top hold +4.7 ps at FF, bank setup +6.1 ps and hold
-  +3.9 ps.
-- The integration notes (`doc/integration.rst`) still give the figures of
-  top run 15 for the clock entry, the budgets and the power; run 17's are
-  in this table and in its record.
+- No release run is complete. Release run 6 (`make signoff` from a clean
+  checkout of commit 9220951) signed off both partitions and took the top
+  through its ECO stage, and was stopped in the pad stage because the
+  whole run needs over six hours on this machine. A release run must
+  start with that much time left.
+- Layouts do not repeat from machine to machine: the batcher's detailed
+  route at eight threads read -6.1 ps at SS in release run 6 against
+  -10.3 ps in the make signoff of commit 452db5b, from the same global
+  route, and the top built on it differed from placement on.
+- In release run 6 the top's global-route stage read -115.3 ps at SS at
+  `intake_open`, whose next state combines the core port reset from the
+  west edge with `u_config.cfg_intake_allowed`, placed beside the
+  register block 450 um east. Global placement holds only the registers
+  that drive batcher pins beside the batcher, so this path crosses the
+  die twice. The ECO stage met setup (+15.6 ps), but the placement is
+  left to chance.
+- Flat timing across both levels: the make signoff of commit 452db5b
+  missed func SS setup by 9.4 ps from `scan_in[10]` and `scan_in[11]`
+  into scan inputs of `u_bank3`, across the top's port wire, timed against
+  the nominal 100 ps outside the scan ports. Top run 17 met it.
+- Partition budgets: one batcher miss in the make signoff of commit
+  452db5b, `inner_inputs` 523.3 ps against 500 ps at `rob_credit[0]`.
+- Clock skew across levels: 113.9 ps against 45 ps at SS in the make
+  signoff of commit 452db5b, with 95 tree pins over 60 ps of slew, the
+  worst 201.2 ps at a bank's macro clock buffer.
+- Margins are thin: bank setup +6.1 ps and hold +3.9 ps, batcher setup
+  +5.4 ps (release run 6).
+- The integration notes (`doc/integration.rst`) give the figures of top
+  run 15 and partitions runs 6 and 7 for the pins, the clock entry, IR
+  drop, power, the scan chains and the budgets; no complete release run
+  has replaced them.
+- The tree stage's own hold repair is not capped by the level: in release
+  run 6 it stayed at -38.6 ps on one scan input for 1,400 passes, adding
+  about one buffer a pass, and took the stage to 39 minutes.
 - The finish stage's own report reads hold misses (-108.6 ps at SS,
   -197.3 ps at FF on run 17, and the same on release run 5) that the trim
   stage, flat timing and sign-off do not see. The cause was not traced.
-- The tree stage's own hold repair is not capped by the level; in run 13
-  it stalled at -17.9 ps on one scan input from pass 2,350 to its end,
-  adding about one buffer a pass.
 - The batcher's ECO stage crashes (signal 11 in GlobalRouter::addDirtyNet,
   from a master swap) on its routed database even with one failing
   endpoint, so its repair is off and the trim stage takes the last setup
