@@ -85,6 +85,14 @@ Each row names the run that made its figures:
   missed func SS setup by 9.4 ps from `scan_in[10]` and `scan_in[11]`
   into scan inputs of `u_bank3`, across the top's port wire, timed against
   the nominal 100 ps outside the scan ports. Top run 17 met it.
+- The flat timing check and the top's own flow reference the port budgets
+  to different registers: the sign-off command's SDC helper
+  (`at_mean_arrival`) leaves hardened blocks out of the mean only in
+  OpenROAD, so in the flat sta session the reference is the register
+  nearest the mean over every register of both levels, and in the top's
+  flow and sign-off the one nearest the top's own mean. How far apart
+  the two lie, and how much of the scan-port miss that explains, was not
+  measured.
 - Partition budgets: one batcher miss in the make signoff of commit
   452db5b, `inner_inputs` 523.3 ps against 500 ps at `rob_credit[0]`.
 - Clock skew across levels: 113.9 ps against 45 ps at SS in the make
